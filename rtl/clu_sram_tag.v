@@ -1,0 +1,20 @@
+// Tag SRAM wrapper: one 256x32 macro holding the tags of a bank.
+module clu_sram_tag (
+    input  wire        clk,
+    input  wire        ce,
+    input  wire        we,
+    input  wire [7:0]  addr,
+    input  wire [31:0] wdata,
+    output wire [31:0] rdata
+);
+
+    fakeram7_256x32 u_ram (
+        .clk     (clk),
+        .ce_in   (ce),
+        .we_in   (we),
+        .addr_in (addr),
+        .wd_in   (wdata),
+        .rd_out  (rdata)
+    );
+
+endmodule
