@@ -1,0 +1,152 @@
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+.PHONY: all libs synth-channel synth-top eq-channel eq-channel-placed sim model FORCE
+
+# CONTENT STAMPS
+# $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the files' content or the words change, so
+# that a step depending on STAMP is redone by content rather than by date.
+content_stamp = mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+
+# KIT LIBRARIES
+# Unzipped run-time copies of the kit's NLDM views. Synthesis maps to LVT, the base flavour (SL adds SLVT); repair
+# in layout may also take SLVT.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIB_DIR := build/lib
+VT_FLAVOURS ?= L
+LAYOUT_VT_FLAVOURS ?= L SL
+LIB_GROUPS := AO:211120 INVBUF:220122 OA:211120 SEQ:220123 SIMPLE:211120
+
+# $(call kit_libs,CORNER,FLAVOURS)
+kit_libs = $(foreach vt,$(2),$(foreach group,$(LIB_GROUPS),\
+	$(LIB_DIR)/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(vt)VT_$(1)_nldm_$(word 2,$(subst :, ,$(group))).lib))
+
+SLOW_LIBS := $(call kit_libs,SS,$(VT_FLAVOURS))
+LAYOUT_SLOW_LIBS := $(call kit_libs,SS,$(LAYOUT_VT_FLAVOURS))
+FAST_LIBS := $(call kit_libs,FF,$(LAYOUT_VT_FLAVOURS))
+TYPICAL_LIBS := $(call kit_libs,TT,$(LAYOUT_VT_FLAVOURS))
+MACRO_LIBS := $(KIT_LIB_DIR)/fakeram_256x128.lib $(KIT_LIB_DIR)/fakeram7_256x32.lib
+export PLATFORM_DIR LIB_DIR SLOW_LIBS LAYOUT_SLOW_LIBS FAST_LIBS TYPICAL_LIBS MACRO_LIBS NUM_CORES
+
+libs: $(sort $(SLOW_LIBS) $(LAYOUT_SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+$(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# LEVELS
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+
+CHANNEL_MODULES := clu_channel clu_chan_config clu_chan_entry clu_chan_hash clu_chan_miss clu_chan_pick \
+	clu_chan_port clu_chan_request clu_chan_result clu_async_fifo clu_clk_gate clu_idle clu_reset_sync clu_sync
+
+clu_channel_RTL := $(patsubst %,rtl/%.v,$(CHANNEL_MODULES))
+clu_channel_SDC_FUNC := constraints/clu_channel.func.sdc
+clu_channel_SDC_SHIFT := constraints/clu_channel.shift.sdc
+clu_channel_BLACKBOXES :=
+clu_channel_MACRO_LIBS :=
+clu_channel_PARAMETERS :=
+
+clu_top_RTL := $(RTL_FILES)
+clu_top_SDC_FUNC := constraints/clu_top.func.sdc
+clu_top_SDC_SHIFT := constraints/clu_top.shift.sdc
+clu_top_BLACKBOXES := clu_channel
+clu_top_MACRO_LIBS := $(MACRO_LIBS)
+clu_top_PARAMETERS :=
+
+CHANNEL_SYNTH_DIR := build/clu_channel/synth
+TOP_SYNTH_DIR := build/clu_top/synth
+CHANNEL_NETLIST := $(CHANNEL_SYNTH_DIR)/clu_channel.v
+TOP_NETLIST := $(TOP_SYNTH_DIR)/clu_top.v
+CHANNEL_SDC_FUNC := $(clu_channel_SDC_FUNC)
+CHANNEL_SDC_SHIFT := $(clu_channel_SDC_SHIFT)
+TOP_SDC_FUNC := $(clu_top_SDC_FUNC)
+TOP_SDC_SHIFT := $(clu_top_SDC_SHIFT)
+
+# PLACE AND ROUTE
+# The stages' include reads the netlists and functional constraints named here, and sets FLOW_TARGETS and
+# CHANNEL_PLACED_NETLIST.
+NETLIST_clu_channel := $(CURDIR)/$(CHANNEL_NETLIST)
+NETLIST_clu_top := $(CURDIR)/$(TOP_NETLIST)
+SDC_clu_channel := $(CURDIR)/$(CHANNEL_SDC_FUNC)
+SDC_clu_top := $(CURDIR)/$(TOP_SDC_FUNC)
+-include flow/flow.mk
+
+all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed)
+
+# SYNTHESIS
+synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl
+synth_words = $($(1)_BLACKBOXES) $($(1)_PARAMETERS) $(VT_FLAVOURS)
+
+synth-channel: $(CHANNEL_NETLIST)
+	@cat $(CHANNEL_SYNTH_DIR)/cells.txt
+
+synth-top: $(TOP_NETLIST)
+	@cat $(TOP_SYNTH_DIR)/cells.txt
+
+$(CHANNEL_SYNTH_DIR)/inputs.sha: FORCE | $(SLOW_LIBS)
+	@$(call content_stamp,$@,$(call synth_inputs,clu_channel),$(call synth_words,clu_channel))
+
+$(CHANNEL_NETLIST): $(CHANNEL_SYNTH_DIR)/inputs.sha
+	$(call synthesize,clu_channel,$(CHANNEL_SYNTH_DIR))
+
+$(TOP_SYNTH_DIR)/inputs.sha: FORCE | $(SLOW_LIBS)
+	@$(call content_stamp,$@,$(call synth_inputs,clu_top),$(call synth_words,clu_top))
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
+	$(call synthesize,clu_top,$(TOP_SYNTH_DIR))
+
+# Trial builds of the partition at another miss-table depth, as build/clu_channel/trial/depthN/clu_channel.v
+build/clu_channel/trial/depth%/clu_channel.v: clu_channel_PARAMETERS = MISS_DEPTH=$*
+build/clu_channel/trial/depth%/clu_channel.v: $(CHANNEL_SYNTH_DIR)/inputs.sha
+	$(call synthesize,clu_channel,$(@D))
+	@cat $(@D)/cells.txt
+
+# EQUIVALENCE
+CHANNEL_CLOCKS := core_clk port_clk
+
+eq-channel: build/eq/clu_channel.pass
+
+eq-channel-placed: build/eq/clu_channel_placed.pass
+
+build/eq/clu_channel.sha: FORCE | $(CHANNEL_NETLIST)
+	@$(call content_stamp,$@,$(CHANNEL_NETLIST) $(clu_channel_RTL) tools/eq_synth.yaml tools/drop_outputs.tcl,)
+
+build/eq/clu_channel.pass: build/eq/clu_channel.sha
+	@rm -f $@
+	$(call equivalence,clu_channel,$(CHANNEL_NETLIST),clu_channel,tools/eq_synth.yaml,$(CHANNEL_CLOCKS),,$(CHANNEL_SYNTH_DIR)/stages,$(SLOW_LIBS))
+	@touch $@
+
+build/eq/clu_channel_placed.sha: FORCE | $(CHANNEL_NETLIST) $(CHANNEL_PLACED_NETLIST) $(LAYOUT_SLOW_LIBS)
+	@test -n "$(CHANNEL_PLACED_NETLIST)" || { echo "CHANNEL_PLACED_NETLIST is not set by flow/flow.mk" >&2; exit 1; }
+	@$(call content_stamp,$@,$(CHANNEL_PLACED_NETLIST) $(clu_channel_RTL) tools/eq_placed.yaml tools/drop_outputs.tcl,)
+
+build/eq/clu_channel_placed.pass: build/eq/clu_channel_placed.sha
+	@rm -f $@
+	$(call equivalence,clu_channel,$(CHANNEL_PLACED_NETLIST),clu_channel_placed,tools/eq_placed.yaml,$(CHANNEL_CLOCKS),scan_out,$(CHANNEL_SYNTH_DIR)/stages,$(LAYOUT_SLOW_LIBS))
+	@touch $@
+
+# SIMULATION
+BENCH_LIST ?= tb/bench.f
+BENCH_TOP ?= clu_tb
+BENCH_ARGS ?=
+SEED ?= 1
+
+sim:
+	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),$(SEED),$(BENCH_ARGS))
+
+# MODEL
+ifneq ($(wildcard model/Makefile.model),)
+include model/Makefile.model
+else
+model:
+	@echo "model/Makefile.model is missing" >&2
+	@exit 1
+endif
