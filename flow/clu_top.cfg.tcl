@@ -1,0 +1,79 @@
+# LIBRARIES
+set ASAP7_USE_VT {LVT SLVT}
+set ADDITIONAL_LEFS [list \
+  $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+  $::env(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+  $::env(BUILD_DIR)/clu_channel/clu_channel.lef]
+set ADDITIONAL_LIBS [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+  $::env(BUILD_DIR)/clu_channel/clu_channel.lib]
+set DONT_USE_CELLS {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+# 430 x 196 um die (2.19:1) and a core 1.08 um inside it, cut to whole rows and sites
+set PLACE_SITE asap7sc7p5t
+set DIE_AREA {0 0 430 196}
+set CORE_AREA {1.08 1.08 428.92 194.92}
+set MACRO_PLACEMENT_TCL [file dirname [info script]]/clu_top.macros.tcl
+set IO_CONSTRAINTS [file dirname [info script]]/clu_top.pins.tcl
+set PIN_WIDTH(M4) 0.024
+set PIN_WIDTH(M5) 0.024
+set PIN_MIN_PITCH(M4) 0.048
+set PIN_MIN_PITCH(M5) 0.048
+set PIN_LENGTH 0.192
+set MACRO_GRID 0.048
+
+# Partitions sit in a row against the north edge of the core, all R0, with 8 um channels.
+set PARTITION_MASTER clu_channel
+set PARTITION_INDEX_REGEXP {chan\D{0,3}(\d)}
+set PARTITION_X {7 113 219 325}
+
+# Each bank is way 0, a logic column holding the tag SRAM, and way 1, from west to east, on the south edge of
+# the core. Banks 0 and 1 lie west of the centre, banks 2 and 3 east of it. The 84 um SRAMs and their 2 um halo
+# end at 87.1 um, the partitions start at 122.64 um, so the middle band has 33.5 um of rows between halos.
+set DATA_SRAM_MASTER fakeram_256x128
+set TAG_SRAM_MASTER fakeram7_256x32
+set BANK_INDEX_REGEXP {bank\D{0,3}(\d)}
+set WAY_INDEX_REGEXP {u_data(\d)}
+set BANK_X {1.104 64.56 305.952 369.408}
+set BANK_COLUMN 26.0
+set TAG_OFFSET 8.8
+
+set KEEPOUT_REGIONS {}
+set TAP_CELL_NAME TAPCELL_ASAP7_75t_L
+set TAPCELL_DISTANCE 25
+set MACRO_ROWS_HALO_X 2
+set MACRO_ROWS_HALO_Y 2
+
+# ROUTING
+set MIN_ROUTING_LAYER M2
+set MAX_ROUTING_LAYER M7
+set ROUTING_LAYER_ADJUSTMENT 0.25
+
+# POWER
+set PDN_TCL [file dirname [info script]]/clu_top.pdn.tcl
+
+# SCAN
+# Chains 0 to 15 run inside the partitions. The top stitches its own flops into 16 to 19.
+set SCAN_ENABLE_PORT scan_en
+set SCAN_CHAINS {
+  {scan_in[16] scan_out[16] core_clk}
+  {scan_in[17] scan_out[17] core_clk}
+  {scan_in[18] scan_out[18] core_clk}
+  {scan_in[19] scan_out[19] fab_clk}
+}
+set SCAN_SYNC_FIRST_STAGE {*meta_q*}
+set SCAN_BAND_HEIGHT 8.64
+set SCAN_OUT_BUFFER BUFx2_ASAP7_75t_L
+
+# PLACEMENT
+set PLACE_DENSITY 0.60
+set GPL_ROUTABILITY_DRIVEN 1
+
+# REPORTS
+# The SRAMs have a typical view only: their delays get 10 % more, as in sign-off.
+set TIMING_DERATE 0.05
+set MACRO_DERATES {fakeram_256x128 0.10 fakeram7_256x32 0.10}
+set REPORT_PATHS 10
+set IMAGE_RESOLUTION 0.26
