@@ -1,0 +1,192 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through
+it. R1 to R14 are from the first review of the architecture, S1 to S5 from a second review of the plan, and N1 to
+N7 were found while writing the specification and running the protocol models. Test names are testbench runs
+(``test=NAME``); model runs are targets of ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * -
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run that covers it
+   * - R1
+     - The insert engine is gated with ``ins_cmd_ready`` frozen high. A command transfers at edge t, but the gate
+       first passes an edge at t+1 or t+2, so the command register never loads and no done comes
+     - high
+     - ``ins_cmd_ready`` is driven on the free branch and is high only after the gate has passed an edge since
+       opening
+     - ``test=gating``: a command in the first cycle after the engine gates, and at every offset around gate
+       close and open
+   * - R2
+     - A channel gated when a MOVE starts keeps the old ``mv_`` value. A lookup of the moved key wakes it, misses
+       both buckets, compares against the stale key and reports a miss
+     - high
+     - ``mv_`` inputs registered on the partition's free branch; ``mv_key`` unchanged for all of ``mv_active``
+     - ``test=gating``: a MOVE while the channel is gated, then a lookup of that key on wake
+   * - R3
+     - A lookup allocated after the MOVE starts hits the stale cached destination and misses the source, because
+       the host served its read after the later source clear. The miss is decided after ``mv_active`` fell
+     - high
+     - mark in any cycle of ``mv_active`` from allocation on, keep it, retry after the move's done
+     - ``test=insert`` with writes passing reads; ``messages_no_marking``
+   * - R4
+     - Both Gray pointers of a request FIFO are at 13. ``port_rst_n1`` sets the write pointer to 0, the core side
+       sees a non-empty FIFO and reads 19 old IDs, giving 19 results that no request asked for
+     - high
+     - every asynchronous FIFO takes both resets, clears both pointers and drops unread entries; the write side
+       stays not ready until the read side confirms
+     - ``test=reset_port`` and ``test=reset_all``: each reset alone mid-traffic and in each cycle of a crossing,
+       checking that no result lacks a request
+   * - R5
+     - Fetch {ch0, entry 0, A} for bucket X is outstanding at a core reset. After the tag clear entry 0 fetches Y
+       with the same ARID, and the late X beat installs as Y, giving a wrong handle
+     - high
+     - the fab side counts outstanding reads and writes, drops their beats after a core reset, and holds fetches,
+       insert writes and FIFO reads until the count is zero
+     - ``test=reset_core`` with the host answering late; ``messages_no_core_drain``
+   * - R6
+     - A DELETE is in flight at a fab reset. Ending it without an invalidate leaves the deleted key hitting in the
+       cache, and fill entries with dead ARIDs fill the table and keep the bank array from gating
+     - high
+     - the core frees every fill entry and invalidates the pending-write buckets, then ends lookups and commands
+       with errors
+     - ``test=reset_fab`` in each phase of a DELETE and of a fetch, then lookups, then ``test=idle``
+   * - R7
+     - Sinks at 480 and 540 ps nominal become 456 and 567 ps under the 5% derate, 108 ps of skew against 100
+     - high
+     - trunk of 170 ps to the partition pins and every sink at 390 to 430 ps nominal: 82 ps derated skew, 452 ps
+       insertion
+     - per-region clock table from the routed database, derated
+   * - R8
+     - The R beat carries only its ID, so a fill entry of ARID and set cannot write the tag, and duplicate checks
+       and kills can match only on the set
+     - medium
+     - fill entry holds ``{ARID, set, tag}``; duplicates and kills match on ``{set, tag}``
+     - ``test=miss``: two misses to different buckets of one set, and an insert write to one of them
+   * - R9
+     - 65 ps allowed for clock-to-output and setup, but SDFHx1 at SS takes about 109 ps and the data derate adds
+       about 35 ps
+     - medium
+     - about 700 ps of logic and wire within a region and 620 ps between regions
+     - placed timing at SS with scan flops, derate and uncertainty
+   * - R10
+     - Every SRAM input needs 50 ps of hold at every corner and a register beside the pins gives about 42 ps at FF
+     - medium
+     - one or two hold buffers on each of the 1,272 inputs, about 2,000 cells, counted in the top's 18,000 and
+       placed in the bank column
+     - sign-off hold at FF; cell count after synthesis and after routing
+   * - R11
+     - Two misses in one empty set both pick way 0 at miss time; the second install evicts the first while way 1
+       is empty
+     - low
+     - the way is chosen in the install's own read-modify-write
+     - ``test=miss``: back-to-back misses in one set, then hits on both
+   * - R12
+     - The gate-enable slack was given as 570 ps; the 230 ps offset, derate, uncertainty, clock-to-output and ICG
+       setup leave about 460 ps
+     - low
+     - figure corrected; bank-array and insert-engine gates at the same offset, enable registers beside the gates
+     - clock-gating checks in placed timing at SS
+   * - R13
+     - Hit latency was written as cycle 10 in the table and 11 cycles in the text
+     - low
+     - counted in edges from the FIFO read register to the result register: 10 against 12
+     - hit-latency check in ``test=workload``
+   * - R14
+     - An AHB access during a core reset can only be held with HREADYOUT low for the whole reset, stalling the host
+       bus
+     - low
+     - ERROR response while the core domain is in reset
+     - ``test=ahb`` and ``test=reset_core``: read and write during the reset and in the first cycle after it
+   * - S1
+     - A lookup misses during the fab-reset cleanup and records a fill entry, then is ended by the abort without a
+       fetch. After the cleanup its entry fetches another bucket with the same ARID, and that beat installs under
+       the old tag
+     - high
+     - already in the plan: ``fill_block`` from the start of the cleanup until the bank pipeline has drained, 32
+       cycles after the fab reset ends
+     - ``test=reset_fab``; ``messages_no_fill_block``, ``pipeline_no_fill_block``
+   * - S2
+     - After a core reset the seeds are zero. Lookups run before software rewrites them, hash every ID to bucket 0
+       and report live connections as missing
+     - high
+     - already in the plan: a core reset clears LOOKUP_EN, and ``reqN_ready`` stays low until software sets it
+       after writing the seeds
+     - ``test=reset_core``; ``messages_no_lookup_gate``
+   * - S3
+     - A MOVE's destination write gets BRESP SLVERR, the engine still clears the source, and the key is gone
+       from the table
+     - high
+     - already in the plan: a write error invalidates its bucket, skips the command's remaining writes and reports
+       done with error
+     - ``test=errors``; ``messages_no_skip_on_error``
+   * - S4
+     - A fab reset forgets the outstanding AXI transactions, but the host keeps them. A late beat then carries an
+       ARID that a new lookup uses, and answers it with another bucket
+     - high
+     - already in the plan: ``fab_rst_n`` also resets the host's AXI port (integration rule), and the bench's
+       host model is reset with it
+     - ``test=reset_fab``; ``messages_no_host_port_reset``
+   * - S5
+     - One side of a FIFO clears its pointer on its reset while the other side still reads or writes, so the
+       other side replays old entries
+     - high
+     - already in the plan: the clear handshake, each side holding its pointer until the other side confirms stop
+     - ``test=reset_port``, ``test=reset_all``, each cycle of a crossing
+   * - N1
+     - A host beat granted just before the fab-reset abort reaches the channel after the abort has ended its
+       bucket and the entry may have been freed, so it could give a second result or disturb a reused entry
+     - medium
+     - the channel drops a response for a bucket that waits for none, and holds an aborted entry until
+       ``host_abort`` falls
+     - ``test=reset_fab``: fab reset at each offset after the R handshake; ``messages_no_stray_drop``,
+       ``pipeline_no_stray_drop``
+   * - N2
+     - A lookup's first try misses during MOVE K A to B. While its retry's reads are in flight, MOVE K B to A
+       runs and the host lets its writes pass them. With one retry per entry the lookup reports a miss, though K
+       was always in the table
+     - high
+     - no retry counter: each mark gives one retry, and a retried entry is marked again by the next move of its
+       key
+     - ``test=insert``: two moves of one key back to back with delayed reads; ``messages_single_retry``
+   * - N3
+     - ``fill_block`` falls and a miss is recorded, but the channel still sees ``host_abort`` two cycles later,
+       ends that bucket with ERROR and fetches nothing. The live fill entry's ARID is reused for another bucket
+       and two entries share it
+     - medium
+     - ``fill_block`` and ``host_abort`` fall in the same cycle and the channels see ``host_abort`` at most one
+       register later
+     - ``test=reset_fab``: misses reaching the banks in each cycle around the end of the cleanup;
+       ``pipeline_late_abort``; an assertion that no two live fill entries share an ARID
+   * - N4
+     - A command offered during the fab-reset cleanup has no defined outcome
+     - low
+     - ``ins_cmd_ready`` is low during the cleanup; a command already taken ends with done error
+     - ``test=reset_fab`` with ``ins_cmd_valid`` held across the reset
+   * - N5
+     - An AHB access has crossed to the core when the core reset asserts; the reset clears the acknowledge and
+       the access waits for ever with HREADYOUT low
+     - medium
+     - an access in flight when the core reset is seen ends with ERROR, and the handshake takes both resets
+     - ``test=reset_core`` and ``test=ahb``: accesses at each offset before the reset, then one after it
+   * - N6
+     - A write answered with an error may or may not have reached memory, so after a failed MOVE the key may be in
+       both slots
+     - low
+     - none in hardware: the interface specification makes every slot of a failed command unknown until the
+       connection manager rewrites it; the cache is safe because the bucket is invalidated
+     - ``test=errors``: destination write failing with and without the write landing
+   * - N7
+     - Seed rows written while lookups hash give buckets from a mix of old and new rows, and present keys are
+       reported missing
+     - low
+     - none in hardware: seeds are changed only with LOOKUP_EN = 0 and no lookup in flight, as the interface
+       specification states
+     - ``test=ahb``: seed rewrite with LOOKUP_EN = 0, then lookups

@@ -1,0 +1,641 @@
+=============================
+CAMBRILS-CLU specification
+=============================
+
+CAMBRILS-CLU is the connection context locator of a 4x200G DPU. For every packet a port's parser sends a
+24-bit connection ID, and the locator returns the context handle, the bucket and slot where that ID lives in a
+cuckoo table in host memory. The table has 4M buckets of four 32-bit slots. A bucket is 16 bytes, one 128-bit
+AXI beat, and a handle is ``{bucket[21:0], slot[1:0]}``. The block is built in ASAP7 at 1.125 GHz as one top,
+``clu_top``, with four copies of one hardened channel partition, ``clu_channel``.
+
+What is seen at the ports and registers is specified in the CAMBRILS-CLU interface, and what the chip must
+provide around the block in the CAMBRILS-CLU integration notes.
+
+Design
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - level
+     - module
+     - cells
+     - holds
+   * - partition
+     - ``clu_channel`` (``u_chan0`` to ``u_chan3``)
+     - 23,000 each
+     - port request FIFO, seed registers and H3 hashes, miss table, slot compare, result register,
+       channel clock gate
+   * - top
+     - ``clu_top``
+     - 18,000 own
+     - allocator and crossbar (``clu_xbar``), four banks (``clu_bank``) with 12 SRAMs, AXI master
+       (``clu_axi``), insert engine (``clu_insert``), AHB-Lite slave and register file (``clu_regs``),
+       clock trunk and regional gates
+
+The whole is about 110,000 cells and 12 SRAM macros. Every SRAM, clock gate, synchronizer and reset
+synchronizer sits behind its wrapper (``clu_sram_data``, ``clu_sram_tag``, ``clu_clk_gate``, ``clu_sync``,
+``clu_reset_sync``), and every multi-bit crossing goes through ``clu_async_fifo`` or a request and
+acknowledge handshake.
+
+Each channel sustains one lookup every two core cycles when both buckets hit and no banks conflict. That is
+562.5 M lookups per second, against 297.6 M packets per second for a 200 Gb/s port at minimum size (84 bytes
+on the wire), or 1.89 times the line rate.
+
+Table and hashes
+================
+
+* A slot holds valid in bit 31 and the ID in bits 23:0. Bits 30:24 are written as zero and ignored on compare.
+  Slot s of a bucket sits at bits ``32*s+31 : 32*s`` and at byte offset ``4*s``.
+* The host address of bucket b is ``TABLE_BASE + 16*b``.
+* H3 hash h of ID k is the XOR of the seed rows ``Q_h[i]`` (22 bits) for every set bit ``k[i]``. The two
+  matrices of 24 rows are written through the register file and held in every channel. Bucket A comes from
+  ``SEED_A``, bucket B from ``SEED_B``. Seeds reset to zero, so both hashes of every ID are bucket 0 until
+  software writes them.
+* Bank is ``bucket[1:0]``, set ``bucket[9:2]`` and tag ``bucket[21:10]``. The cache holds 2,048 buckets
+  (32 KB) as 4 banks of 256 sets of 2 ways.
+
+The reference model ``model/clu_model.py`` computes the hashes, applies the commands to a table and gives the
+result of a lookup, or the set of results allowed for a lookup that overlaps commands.
+``python3 model/clu_model.py --self-test`` checks it against hand-computed cases in ``tests/cases/`` and fails
+on the bad case kept beside them.
+
+Lookup pipeline
+===============
+
+A channel reads its FIFO and allocates a miss-table entry in cycle 0, hashes in cycle 1, and issues bucket A
+in cycle 2 and bucket B in cycle 3. Every bank has the same fixed latency, so responses reach a channel in
+grant order. Each response carries ``{entry, sel}`` back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - cycle
+     - where
+     - step
+   * - 0
+     - channel
+     - FIFO read into the read register, entry allocated
+   * - 1
+     - channel
+     - H3 hashes into the bucket A and B registers
+   * - 2
+     - channel, allocator
+     - bucket A in the boundary request register ``bkq_``; the allocator grants within the cycle
+   * - 3
+     - allocator to bank
+     - granted request in the bank request register beside the SRAM pins
+   * - 4
+     - bank
+     - SRAM read of the tag word and both data ways
+   * - 5
+     - bank
+     - tag compare and way select into the bank response register; fill record on a miss; tag write of a
+       read-modify-write
+   * - 6
+     - crossbar
+     - response in the channel's slice register, placed below its partition (``bkr_``)
+   * - 7
+     - channel
+     - response input register
+   * - 8
+     - channel
+     - slot compare of A (B follows one cycle later)
+   * - 10
+     - channel
+     - result register ``res_``
+
+Hit latency is counted in clock edges, from the edge that loads the FIFO read register (end of cycle 0) to
+the edge that loads the result register (end of cycle 10): 10 edges against the limit of 12, without
+contention. A hit is reported as soon as one bucket's compare hits, with the lowest matching slot, and A
+before B when both hit in the same cycle.
+
+The allocator is central, in the middle band. Each cycle it sees one head request from each channel, the host
+beat and the insert engine's invalidate, and grants at most one operation per bank:
+
+1. The host beat comes first. It also takes its channel's response slot, so that channel gets no lookup
+   grant in that cycle and no two responses reach one channel in one cycle.
+2. Then the insert engine's invalidate.
+3. Then lookups, round robin per bank.
+
+An install or invalidate is a read-modify-write of two cycles (read in cycle 4, write in cycle 5), so its bank
+gets no grant in the next cycle. No grant of any kind is made before the tag clear has finished. Grant returns
+to the channel within the cycle, so back-to-back lookups do not bubble.
+
+Memories and tag word
+=====================
+
+Each bank has two data SRAMs (``fakeram_256x128``, one per way) and one tag SRAM (``fakeram7_256x32``), all
+with the set as address. One tag word holds both ways of a set, so a hit never writes the tag SRAM:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 11:0
+     - way 0 tag
+   * - 12
+     - way 0 valid
+   * - 24:13
+     - way 1 tag
+   * - 25
+     - way 1 valid
+   * - 26
+     - victim, the way replaced next when both are valid
+   * - 31:27
+     - written 0
+
+An install writes its way (the way that already holds the tag, else an invalid way, else the victim) and
+points the victim at the other way. Hits do not move the victim, so replacement is first-in, first-out within
+a set. An invalidate clears the valid bit of the way holding the tag, if any.
+
+The tag SRAMs hold random data at power-up. After a core reset each bank writes zero to its 256 tag words,
+which takes 256 cycles, and then raises ``init_done``. ``STATUS.INIT_DONE`` is the AND of the four banks, and
+no channel reads its FIFO before it.
+
+Every SRAM input has a 50 ps hold requirement at every corner and a register beside the pins gives about 42 ps
+at FF, so the 1,272 SRAM inputs need one or two hold buffers each. The typical-only SRAM view gives a read of
+218 ps, 240 ps with the 10% derate that sign-off applies, before the compare of cycle 5. Every figure that rests
+on this view is an estimate.
+
+Misses and fills
+================
+
+A bank that misses returns status MISS. The channel then issues the fetch on its own ``fch_`` port, and the
+top arbitrates the four channels onto AR. ARID is ``{0, channel[1:0], entry[5:0], sel}``, so every outstanding
+fetch has its own ID and returns may come in any order.
+
+At the same compare (cycle 5) the bank records the miss in its fill table of 8 entries, ``{ARID, set, tag}``,
+if all of these hold:
+
+* an entry is free,
+* no live entry holds the same ``{set, tag}``,
+* no pending-write entry names the bucket,
+* ``fill_block`` and ``fill_flush`` are low.
+
+When the R beat returns, the allocator routes it to the bank whose fill table holds a live entry with that
+ARID, and that entry is freed by the beat. The bank checks the entry again at the tag write and installs only
+if it is still live, with the way chosen inside the install's own read-modify-write, so two fills in one set
+never take the same way. A beat with no live entry goes to bank ``ARID[8:7]`` (its channel number) and passes
+through without install. Either way the channel gets status HOST with the data and compares it as it lands.
+An RRESP other than OKAY installs nothing and gives status ERROR.
+
+A fetch that finds no room in the fill table is still made, and its beat passes through. Four channels can
+have up to ``8 * MISS_DEPTH`` fetches outstanding, against 32 fill entries in all, so under heavy misses some
+buckets are fetched without being cached.
+
+A channel holds a miss-table entry from FIFO read until its result has left and both buckets' final responses
+(HIT, HOST or ERROR) have returned, so an entry index, and so an ARID, is never reused while a response for it
+can arrive. With a host round trip of R core cycles a channel sustains at most ``MISS_DEPTH / R`` misses per
+cycle. At the planned depth of 32 and a round trip of 450 cycles (400 ns) that is 80 M misses per second per
+channel.
+
+Inserts and coherence
+=====================
+
+The connection manager computes cuckoo paths and sends INSERT, MOVE and DELETE commands. The insert engine runs
+them one at a time, in order, and reports each as done. Every slot write is one AXI beat with a 4-byte strobe,
+so host memory needs no read-modify-write. One write is outstanding at a time.
+
+Each slot write to bucket X is one sequence:
+
+1. Enter X in the pending-write table (``pw_``). From the next cycle every bank kills, each cycle, any live
+   fill entry for X, and records none for X.
+2. Send the write and wait for BRESP.
+3. Invalidate X in the cache (a bank read-modify-write) and wait for ``inv_done``, which comes one cycle after
+   the tag write so that a lookup granted after it reads the new word.
+4. Remove X, then go on with the next write or report done.
+
+A fill whose read was served before the write can therefore never be installed after the invalidate, because
+its fill entry was killed when X entered the table, and no entry for X can be recorded until the write is
+complete. A beat that lands while X is pending may still be installed before the invalidate, which then clears
+it. A beat that passes through is still compared by its channel. Its read was served during the lookup's life,
+so the result is one of the allowed outcomes.
+
+INSERT writes the destination slot and DELETE clears the source slot. MOVE writes the destination and then
+clears the source, so the key is in the table at every instant. If a write gets BRESP other than OKAY, the
+engine still invalidates that bucket, skips the rest of the command and reports done with error. A MOVE whose
+destination write fails therefore keeps its source.
+
+Move mark and retry
+-------------------
+
+A MOVE raises ``mv_active`` with ``mv_key`` before its first write and holds both unchanged until done. Every
+channel registers them on its free branch, so a gated channel still holds the live move key.
+
+* An entry is marked when its key equals ``mv_key`` in any cycle of ``mv_active``, from its allocation on.
+  The mark is kept until the entry retries.
+* A marked entry that would report a miss waits for ``mv_active`` to fall, clears its mark and is retried from
+  its hashes, both buckets again. Its reads are then issued after the move's done.
+* A retried entry is marked again by a later move of its key, like a new one, and each mark gives one more
+  retry. There is no retry counter: the number of retries is bounded by the moves of that key during the
+  lookup.
+
+A key being relocated therefore never reports a miss, even when the host lets a later write pass an earlier
+read. The decision reads a mark that lags ``mv_active`` by two cycles. That is safe because the move's first
+host write leaves only after ``mv_active`` has risen, and crossing to the host takes longer than two cycles.
+
+Fab-reset cleanup
+-----------------
+
+A fab reset loses every transaction in the host port, so the core side cleans up in this order, sequenced by
+the insert engine because it owns the pending-write table:
+
+1. When ``fab_in_reset`` rises, raise ``fill_block`` and pulse ``fill_flush`` in the same cycle, which frees
+   every fill entry.
+2. Invalidate every bucket in the pending-write table, because the host may have taken the write before the
+   reset. The command in hand ends with done error and no further write.
+3. Raise ``host_abort``. Every entry that waits for a host beat, or has a fetch not yet taken, counts that
+   bucket as ERROR. A MISS that arrives while ``host_abort`` is high counts as ERROR too and is not fetched.
+   An entry ended this way is not freed until ``host_abort`` falls, and a HOST or ERROR response for a bucket
+   that no longer waits for one is dropped.
+4. Keep ``fill_block`` and ``host_abort`` high until ``fab_in_reset`` has fallen and 32 more cycles have
+   passed. The bank pipeline and slice registers are then empty. Both fall in the same cycle.
+
+The channels may see ``host_abort`` at most one register later than the banks see ``fill_block``. A bank
+records a miss in cycle 5 and the channel decides on the fetch in cycle 7 or later, so a miss recorded after
+``fill_block`` fell always reaches a channel that has seen ``host_abort`` fall, and is fetched. If the channel
+saw the abort two cycles later, that miss would end with ERROR and leave a live fill entry whose ARID the entry
+reuses later, installing another bucket's data under its tag.
+
+While the cleanup runs, ``STATUS.CLEANUP`` is set, ``RUN`` is low (no FIFO reads) and ``ins_cmd_ready`` is
+low. A command already taken is ended with done error.
+
+Core reset with host transactions outstanding
+---------------------------------------------
+
+The fab side keeps running counts of reads and writes handed to the host. After a core reset it drops every R
+and B beat until both counts are zero, and issues nothing new. Until then ``HOST_QUIET`` is low, the fetch and
+insert write paths stay not ready and no channel reads its FIFO, so no ARID or AWID is reused while an old beat
+can still arrive.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 40
+
+   * - clock
+     - period
+     - pin
+     - domain
+   * - ``core_clk``
+     - 888.8 ps
+     - south edge, centre
+     - channels' core side, crossbar, banks and SRAMs, insert engine, register file
+   * - ``port_clk0``..``3``
+     - 1.28 ns
+     - north edge, over each channel
+     - request FIFO write side of that channel
+   * - ``fab_clk``
+     - 1.0 ns
+     - south edge, west of centre
+     - AXI master, AHB front end
+
+The clocks are asynchronous to each other. ``core_clk`` is synchronous with the transport engine and the
+connection manager. The crossings are the four request FIFOs (Gray pointers), the AXI FIFOs between core and
+fab, the AHB request and acknowledge handshake, and the resets.
+
+Resets are ``core_rst_n``, ``port_rst_n0``..``3`` and ``fab_rst_n``, active low, asserted asynchronously and
+released through ``clu_reset_sync`` in their own domain. Each resets its own domain alone. Registers use
+synchronous reset from the synchronized reset, except the reset synchronizers. Every asynchronous FIFO and the
+AHB handshake take both resets: either side's reset clears both pointers and drops unread entries, and the
+write side keeps ready low until the read side has confirmed the clear. What each reset does at the ports is
+given in the interface specification, section Resets.
+
+The minimum assertion is 8 cycles of the reset's own clock. That is enough because:
+
+* each synchronizer that carries a reset into another domain asserts asynchronously, so the other domain sees
+  even a short pulse and holds it for two of its own edges after release;
+* the domain's own registers see at least two edges of the synchronized reset, and one clears them;
+* what must finish after release (the FIFO clear handshake, the tag clear, the host drain and the fab-reset
+  cleanup) is held by state that the reset sets, not by the length of the reset.
+
+Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock pin runs at
+10 ns. ``test_mode`` opens every clock gate and bypasses the reset synchronizers. ASAP7 has no scan flop with
+an asynchronous reset, which is why registers use synchronous reset, and the reset synchronizers stay out of
+the chains. Chains stay inside one clock domain, so no lockup latch is needed: a partition has four (three
+core, one port) and the top four of its own (three core, one fab), giving ``scan_in[19:0]`` and
+``scan_out[19:0]``.
+
+Clock trunk and gating
+======================
+
+The core clock runs as a planned trunk from the south pin to six regional gates: one in each partition right
+behind its ``core_clk`` pin, one for the bank array (banks, SRAMs, allocator and crossbar) and one for the
+insert engine. A free-running branch serves the register file, idle counters, gate-enable registers, FIFO core
+ends and reset synchronizers. In a partition the free branch holds the FIFO read side and its synchronizers,
+the ``mv_`` registers, the wake logic and the seed and config registers, which sit behind their own
+write-enable clock gates.
+
+The trunk goes north from the pin on M7 to the middle band, then east and west on M6 as a balanced tree to the
+four partition pins, with non-default width and spacing and buffers at scripted positions. Branches to the
+nearer regions are padded to the same delay.
+
+Trunk budget at SS
+------------------
+
+* Length: from the pin (x = 215, y = 0) north to the middle band at y = 104 is 104 um. From there to the pin
+  of an outer partition (centre x = 56 or 374) is 159 um, and up to the partition's south edge 18 um more,
+  281 um in all. Inner partitions (x = 162 and 268) are 53 um off the centre and are padded.
+* Delay: 285 um in five segments of about 57 um, each a clock buffer (about 30 ps at SS) and 57 um of
+  double-width M6 or M7 (a few ps Elmore), gives about 170 ps from the pin to a partition pin.
+* A partition spends about 230 ps from its pin through its gate and tree to its leaves (96 by 70 um), so its
+  sinks sit at about 400 ps.
+* Every core sink, in every region, is placed at 390 to 430 ps nominal. With the 5% derate that is 370 to
+  452 ps, so 82 ps of skew against the limit of 100 and 452 ps of insertion against 595.
+
+Gate enables
+------------
+
+Each gate's enable is launched by a register placed beside the gate, on the free branch. A partition gate's
+clock pin sits at about 170 ps and the enable register at about 400 ps. The enable must arrive before the
+gate's next edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - term
+     - ps
+   * - period
+     - 888.8
+   * - gate clock, early, 170 ps less 5%
+     - + 161.5
+   * - launch clock, late, 400 ps plus 5%
+     - - 420.0
+   * - setup uncertainty
+     - - 25.0
+   * - clock to output, SDFHx1 at SS
+     - - 84.0
+   * - ICG enable setup
+     - - 52.0
+   * - left for the path
+     - about 469, 447 after the 5% data derate
+
+This holds only while nothing but wire lies between that register and the gate, so the enable register is
+placed beside it. The bank-array and insert-engine gates sit at the same offset below the pin.
+
+A gate opens on ``test_mode``, on its ``FORCE_ON`` bit, or while its region is busy or its idle counter is
+below ``IDLE_LIMIT`` (16 cycles after reset).
+
+* A channel is busy with a non-empty FIFO (seen on the free branch), a live miss-table entry or a config
+  access in flight.
+* The bank array is busy with any open channel, a pending host beat or fill, insert work or the tag clear.
+* The insert engine is busy with ``ins_cmd_valid``, a command in hand or the fab-reset cleanup.
+
+Every input that must be seen while a region is gated is taken on the free branch. ``ins_cmd_ready`` is
+driven there and is high only when the engine's gate has passed an edge since it opened, so no command is
+accepted on an edge that the gate blocks.
+
+Other trees
+-----------
+
+* The port clock trees lie inside the partitions: at most 595 ps insertion and 80 ps skew.
+* The ``fab_clk`` tree is the top's alone, at most 350 ps and 80 ps. Its pin is at x = 172.5 on the south edge
+  and its farthest sinks are the AHB front end on the west edge at middle-band height, about 260 um away,
+  which five buffered segments cover in about 170 ps before the local tree.
+
+Idle power
+----------
+
+With all four channels and the insert engine gated, the bank array closes too after its idle count, and only
+the trunk, the free branches and leakage remain. The free branches hold about 200 flops per channel and about
+700 in the top, some 1,500 of about 24,000 flops. We expect standard-cell idle power near 10 to 13% of full load,
+against the limit of 18%. This is an estimate until ``test=idle`` and ``test=workload`` give the activity on
+the routed netlist.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - figure
+   * - partition
+     - 98 x 72 um, core 96 x 70 um (1.08 um inset, whole rows and sites), 58% starting utilization
+   * - top die
+     - 430 x 196 um (2.19:1), core 1.08 um inside, 53% starting utilization counting SRAMs and partitions as
+       macros
+   * - partitions
+     - in a row against the north edge of the core at x = 7, 113, 219, 325 um, all R0, 8 um channels
+   * - middle band
+     - between the SRAM halos (y = 87.1 um) and the partitions (y = 122.6 um): slices under each partition,
+       allocator at the centre, trunk east and west
+   * - south band
+     - banks 0 and 1 west (x = 1.1 and 64.6 um), banks 2 and 3 east (x = 306.0 and 369.4 um); AXI master,
+       FIFOs and insert engine at the centre by the clock pin
+   * - bank
+     - way 0 (MY), a 26 um logic column holding the tag SRAM, way 1 (R0), pins toward the column
+
+Utilization is the area of standard cells (taps and fill aside) and macros over the core, after global
+placement.
+
+Partition size
+--------------
+
+The cell mix sets the area. About 4,600 flops (seeds 1,056, miss table about 2,750 at 32 entries, FIFO,
+pipeline and counters) are scan flops of 0.36 um² (SDFHx1, 1.35 x 0.27 um), and the other 18,400 cells average
+about 0.12 um², with the XOR trees of the hashes among the larger ones. That is about 3,900 um², which at 58%
+needs 6,700 um² of core. The width is fixed by the top (below), so the core is 96 um wide and about 70 um
+(258 rows of 0.27 um) tall. The 1.08 um inset on every side keeps the rows clear of the boundary pins, giving 98 x 72 um.
+
+Pins fit with room to spare. The south edge carries about 330 signals (``bkr_`` alone is 138) and needs about
+64 um of its 96 at four M5 tracks per pin. The north edge carries 71. ``core_clk`` is at the centre of the
+south edge.
+
+Top size
+--------
+
+* Width: four partitions of 98 um, three channels of 8 um and 7 um at each end give 392 + 24 + 14 = 430 um.
+  The channels are below the 12 um limit and carry the top's power straps and the few top wires that pass.
+* Height: a data SRAM is 16.72 x 84 um. The south band holds it and its 2 um halo from the core edge to
+  y = 87.1 um. The partitions take the north 72 um, starting at y = 122.6 um. The middle band between them
+  is 35.5 um tall, 33.5 um of rows between halos. It carries the four 140-bit response buses to the slices,
+  about 560 horizontal wires, on M4 and M6, which offer about 740 and 550 tracks over its height.
+* Bank width: 16.72 + 26 + 16.72 = 59.4 um. Banks 0 and 1 end at x = 124 um and bank 2 starts at 306 um,
+  leaving 182 um at the centre for the AXI master, FIFOs, insert engine and register file. Bank 3 ends at the
+  east core edge.
+* Utilization: the core is 427.8 x 193.8 um, 82,900 um². The macros take 28,224 um² (partitions) plus
+  11,236 um² (data SRAMs) plus 1,404 um² (tag SRAMs), 40,864 um² or 49%. The top's 18,000 cells at
+  0.17 um² add about 3,100 um², giving about 53%.
+
+Power grid and IR drop
+======================
+
+The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: 1% inside a
+partition and 2% at the top. At the nominal 0.7 V that is 7 mV and 14 mV.
+
+* A partition keeps its supply on M5 and below: M1 and M2 rails at 0.54 um pitch and M5 straps of 0.12 um at
+  5.4 um pitch, which are its supply pins. The top lands on them from its M6 straps, every 5.4 um, so no rail
+  segment is longer than 2.7 um from a strap. At about 4 mW per partition (6 mA) the rail drop is well under
+  1 mV, and the 1% is spent in the vias and straps.
+* The top carries the supply across the die on M8 and M9 (1.6 um at 21.6 um pitch) down through M7, M6 and M5
+  straps to the rails. Its load is the four partitions, the top's own logic and the 12 SRAMs at 4 mW each
+  (48 mW, about 70 mA at 0.7 V), about 100 mA in all.
+
+Each level is signed off against its own limit with the SRAMs counted at 4 mW. Figures here are estimates until
+the sign-off IR run.
+
+Cell budget
+===========
+
+The size plan is about 23,000 cells per partition and 18,000 in the top's own logic, 110,000 in all. The top's
+figure includes about 2,000 hold buffers on the SRAM inputs, placed in the bank columns.
+
+The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An entry costs about 250 cells (its
+key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers), so the range
+moves a partition by about 4,000 cells either way. It is set once, after the first synthesis, to bring
+``clu_channel`` nearest 23,000 cells, and the sustained miss bandwidth follows it.
+
+SLVT cells are at most 32% of the cells at each level, so also of the whole. LVT is the base flavour (flops,
+clock buffers, ties and fill), and SLVT goes only where a path needs it.
+
+Timing budgets
+==============
+
+* Core stage: 888.8 ps less 25 ps uncertainty and about 110 ps of scan-flop clock-to-output and setup, with the
+  5% derate on data and unshared clock, leaves about 700 ps of logic and wire within a region and about 620 ps
+  between regions, where the 40 ps sink window and its derate also count.
+* The grant round trip, from a channel's request register through the allocator back to that register's
+  enable, is the longest top path, about 350 um of wire. It is placed first and timed flat.
+* ``bkq_grant`` and ``fch_ready`` are the only partition inputs that do not go straight into a register. Each
+  drives only the enable of the register it controls.
+* Port budgets: ``req_`` 510 ps, ``res_`` 400 ps out, AXI 550 ps, insert commands 355 ps, AHB 500 ps.
+
+Protocol models
+===============
+
+Cache coherence and the replay rules of the host protocol are the block's main hazards, so they were
+model-checked with Rumur before the bank and miss-table RTL. ``make model`` builds and runs both models, and
+for each rule a variant with that rule turned off, which must fail. It takes about nine minutes on four
+threads: 95 s for the message model, 273 s for the pipeline model and 90 s for the variants.
+
+* The message model (``model/murphi/clu_messages.m``) has two channels, one bank with one set of two ways,
+  host memory whose reads and writes are not ordered against each other, and the insert engine on two buckets
+  and two keys. A message that its receiver does not expect is an error.
+* The pipeline model (``model/murphi/clu_bank_pipeline.m``) steps one bank cycle by cycle with its tag SRAM,
+  read-modify-write, fill table, pending-write table, allocator priorities and the fab-reset cleanup with
+  ``fill_block``, and only the stalls and bypasses stated here.
+
+Both check ownership and data (a cached bucket equals host memory unless a write to it is pending, a hit names
+a bucket that held the key during the lookup, no two fill entries share a bucket or an ARID), order (a
+relocated key is never reported missing, no stale fill is installed) and progress (from every state every
+lookup and command can finish).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 16 10 14
+
+   * - run
+     - settings
+     - states
+     - time
+     - result
+   * - messages_resets
+     - one fab or core reset, one command, progress checked
+     - 2,526,424
+     - 59 s
+     - no error
+   * - messages_commands
+     - no reset, two commands
+     - 7,088,004
+     - 36 s
+     - no error
+   * - pipeline_writes
+     - one fab reset, two slot writes
+     - 15,974,215
+     - 162 s
+     - no error
+   * - pipeline_progress
+     - one fab reset, one slot write, progress checked
+     - 2,696,831
+     - 111 s
+     - no error
+
+Each rule below was turned off in turn, and the model fails as it must. Each failing run stops on its first
+counterexample, in under 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - rule turned off
+     - run
+     - failure
+   * - fab reset also resets the host port
+     - messages_no_host_port_reset
+     - a B response reaches an engine with no write
+   * - drain after core reset
+     - messages_no_core_drain
+     - a B response from before the reset reaches the new engine
+   * - lookups wait for ``LOOKUP_EN``
+     - messages_no_lookup_gate
+     - a live key is reported missing after a core reset
+   * - failed write skips the rest of its command
+     - messages_no_skip_on_error
+     - a MOVE whose destination write failed loses its key
+   * - ``fill_block`` during cleanup
+     - messages_no_fill_block, pipeline_no_fill_block
+     - a stale fill entry installs another bucket's data
+   * - stray beat dropped after the abort
+     - messages_no_stray_drop, pipeline_no_stray_drop
+     - a host beat reaches a channel part that expects none
+   * - move mark
+     - messages_no_marking
+     - a lookup overlapping a MOVE reports a miss
+   * - retry without limit
+     - messages_single_retry
+     - with one retry per entry, two moves of one key give a miss
+   * - no grant after a read-modify-write
+     - pipeline_no_rmw_block
+     - an SRAM read in the cycle of the tag write
+   * - pending write kills fill entries
+     - pipeline_no_fill_kill
+     - a beat read before a write installs old data after the invalidate
+   * - ``host_abort`` seen with at most one register of lag
+     - pipeline_late_abort
+     - with two cycles of lag, two live fill entries share an ARID
+
+What had to be decided
+----------------------
+
+* The retry has no counter. Read as one retry per entry, the rule fails when a key is moved twice in a row
+  while the retry's reads are in flight. Each mark now gives one retry.
+* A host beat already in the bank pipeline when ``host_abort`` ends its bucket reaches the channel after the
+  abort. The channel drops it, and the entry is held until ``host_abort`` falls, so it cannot be reused while
+  such a beat can still arrive.
+* ``fill_block`` and ``host_abort`` fall in the same cycle, and the channels see ``host_abort`` at most one
+  register later.
+* ``ins_cmd_ready`` is low during the fab-reset cleanup.
+* The liveness of a fill entry is checked when the allocator routes the beat. Checking it again at the tag
+  write, as the bank does, is not needed for coherence, because the invalidate that follows BRESP comes after
+  the install in the same bank, but it is harmless.
+
+What the models leave out
+-------------------------
+
+The models were cut down until each model's runs take under five minutes together.
+
+* Message model: one slot per bucket, both buckets in one set, the two keys with their A and B buckets swapped,
+  one miss-table entry per channel, at most two commands and at most one reset per run, no read errors, the
+  cache kept per bucket (the way choice is the pipeline model's), and the pending-write entry, fill kill and
+  write send taken as one step. The connection manager issues a command only when no write of an earlier
+  command can still land.
+* Pipeline model: one bank, one set, three buckets, two channels with one entry each and one bucket per lookup
+  (the A and B pair is the message model's), at most two slot writes and one fab reset, no core reset (the tag
+  clear from a random word is covered once at start), no retries, and one host, fab or engine event per cycle.
+  With one bank the response-slot rule across banks is not covered, and the testbench checks it with an
+  assertion.
+  The 32-cycle tail of the cleanup is modelled as "no host beat left in the pipeline". The channel decides at
+  the slice register with ``host_abort`` unregistered, which keeps the same two-cycle lead of the fill record
+  over the fetch decision as the design's input register and compare stage.
+
+Every counterexample is a bench case, listed with its run in the design review.
