@@ -150,3 +150,44 @@ model:
 	@echo "model/Makefile.model is missing" >&2
 	@exit 1
 endif
+
+# PLACEMENT GATE
+# After global placement: every endpoint constrained, every SDC name matched, macros legal, supplies connected.
+# SDC warnings of names that match nothing, or of exceptions that do nothing, fail the gate.
+sdc_unmatched = grep -E 'STA-(0351|0366|0363|0364|0365|0367|0471|0473)|not found\.' $(1)
+
+define placement_gate
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	$(call layout_env,$(1)) $(PNR_RUN) flow/check_placed.tcl > build/$(1)/logs/check_placed.log 2>&1 \
+	  || { grep -E 'unconstrained|illegal|overlapping|unconnected|CHECK' build/$(1)/logs/check_placed.log; exit 1; }
+	@if $(call sdc_unmatched,build/$(1)/logs/check_placed.log); then echo "CHECK FAIL: SDC names that match nothing"; exit 1; fi
+	@grep -E '^(unconstrained_endpoints|illegal_macros|unconnected_supply_pins|CHECK)' build/$(1)/logs/check_placed.log
+endef
+
+.PHONY: place-gate-channel place-gate-top place-gate-test
+place-gate-channel: build/clu_channel/06_global_place.odb
+	$(call placement_gate,clu_channel)
+
+place-gate-top: build/clu_top/06_global_place.odb
+	$(call placement_gate,clu_top)
+
+# The gate must refuse a bad SDC (a clock missing, a port that does not exist) and a bad layout (overlapping
+# macros, a cut supply pin), both kept in tests/cases/ci_gate.
+place-gate-test: build/clu_channel/06_global_place.odb build/clu_top/06_global_place.odb
+	@mkdir -p build/place_gate_test/bad
+	! $(call layout_env,clu_channel) SDC_FILE=$(CURDIR)/tests/cases/ci_gate/clu_channel_bad.sdc \
+	  REPORTS_DIR=$(CURDIR)/build/place_gate_test $(PNR_RUN) flow/check_placed.tcl > build/place_gate_test/sdc.log 2>&1
+	grep -q 'unconstrained_endpoints [1-9]' build/place_gate_test/sdc.log
+	$(call sdc_unmatched,build/place_gate_test/sdc.log) > /dev/null
+	$(call layout_env,clu_top) RESULTS_DIR=$(CURDIR)/build/place_gate_test/bad GOOD_DB=$(CURDIR)/build/clu_top/06_global_place.odb \
+	  $(PNR_RUN) tests/cases/ci_gate/break_layout.tcl > build/place_gate_test/break.log 2>&1
+	! $(call layout_env,clu_top) RESULTS_DIR=$(CURDIR)/build/place_gate_test/bad REPORTS_DIR=$(CURDIR)/build/place_gate_test \
+	  $(PNR_RUN) flow/check_placed.tcl > build/place_gate_test/layout.log 2>&1
+	grep -q 'illegal_macros [1-9]' build/place_gate_test/layout.log
+	grep -q 'unconnected_supply_pins [1-9]' build/place_gate_test/layout.log
+	@echo "placement gate refuses both bad cases"
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -51,3 +51,23 @@ set TIMING_DERATE 0.05
 set MACRO_DERATES {}
 set REPORT_PATHS 10
 set IMAGE_RESOLUTION 0.25
+
+# CLOCK TREE
+set MIN_CLOCK_ROUTING_LAYER M4
+set CLOCK_WIRE_LAYER M5
+set CLOCK_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set CLOCK_ROOT_BUFFER BUFx16f_ASAP7_75t_L
+set CLOCK_MAX_SKEW 30
+set CLOCK_MAX_SLEW 55
+set CLOCK_CLUSTER_SIZE 24
+
+# REPAIR
+set SETUP_MARGIN 10
+set HOLD_MARGIN 10
+# Sign-off reads each corner alone and takes a port budget's reference register about 6 ps later in the tree
+# than the flow, which times all scenes together. Input paths then lose about 6 ps of setup there, and the
+# grant input (690 ps, answered in the same cycle) has no more to give: hold padding keeps 7 ps of setup.
+set HOLD_SETUP_MARGIN 7
+
+# FILL
+set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

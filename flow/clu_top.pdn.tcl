@@ -1,3 +1,18 @@
+# CLOCK GATES
+# They are fixed once the taps stand, because the tap placer takes fixed cells for the ends of rows.
+# The bank-array gate stands at the centre of the middle band, where the trunk splits, and the insert-engine
+# gate beside the trunk's vertical run in the south band, among the engine's logic. Each gate's enable register
+# and the inverter behind its QN are fixed beside the gate, so that nothing but wire lies between them.
+source [file dirname [info script]]/clu_top.gates.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x [list [expr {[$core xMin] / 1000.0}] [expr {[$core xMax] / 1000.0}]]
+set core_y [list [expr {[$core yMin] / 1000.0}] [expr {[$core yMax] / 1000.0}]]
+set centre_x [expr {([lindex $core_x 0] + [lindex $core_x 1]) / 2.0}]
+fix_gate [array_gate] [expr {$centre_x + [lindex $ARRAY_GATE_PLACE 0]}] [lindex $ARRAY_GATE_PLACE 1]
+fix_gate [insert_gate] [expr {$centre_x + [lindex $INSERT_GATE_PLACE 0]}] [lindex $INSERT_GATE_PLACE 1]
+
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

@@ -20,6 +20,8 @@ NETLIST_clu_channel ?= $(BUILD_DIR)/clu_channel/synth/clu_channel.v
 NETLIST_clu_top ?= $(BUILD_DIR)/clu_top/synth/clu_top.v
 SDC_clu_channel ?= $(REPO_DIR)/constraints/clu_channel.func.sdc
 SDC_clu_top ?= $(REPO_DIR)/constraints/clu_top.func.sdc
+SHIFT_SDC_clu_channel ?= $(REPO_DIR)/constraints/clu_channel.shift.sdc
+SHIFT_SDC_clu_top ?= $(REPO_DIR)/constraints/clu_top.shift.sdc
 
 # STAGES
 script_01_floorplan := floorplan
@@ -49,7 +51,7 @@ stage_env_06_global_place := GPL_TIMING_DRIVEN=1
 # level
 layout_env = DESIGN_NAME=$(1) DESIGN_CONFIG=$(FLOW_DIR)/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
   RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports NUM_CORES=$(NUM_CORES) \
-  SYNTH_NETLIST_FILES="$(NETLIST_$(1))" SDC_FILE=$(SDC_$(1)) BUILD_DIR=$(BUILD_DIR)
+  SYNTH_NETLIST_FILES="$(NETLIST_$(1))" SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) BUILD_DIR=$(BUILD_DIR)
 level_settings = $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(1).*.tcl) $(SDC_$(1))
 
 # level, stage, inputs
@@ -107,6 +109,93 @@ $(BUILD_DIR)/clu_channel/clu_channel.lib: $(BUILD_DIR)/clu_channel/clu_channel.l
 CHANNEL_PLACED_NETLIST := $(BUILD_DIR)/clu_channel/08_detail_place.v
 $(eval $(call layout_step,clu_channel,08_detail_place.v,netlist,$(BUILD_DIR)/clu_channel/08_detail_place.odb,))
 
+# CLOCK TREE TO GDS
+# Stages after placement time both modes at SS and FF, so they also depend on the shift constraints and the
+# scene setup. Each view of the partition is written in a session of its own.
+ROUTE_STAGES := 09_cts 10_cts_repair 11_global_route 12_detail_route 13_fill
+VIEW_CORNERS := ss tt ff
+KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+script_09_cts := cts
+script_10_cts_repair := cts_repair
+script_11_global_route := global_route
+script_12_detail_route := detail_route
+script_13_fill := fill
+previous_09_cts := 08_detail_place
+previous_10_cts_repair := 09_cts
+previous_11_global_route := 10_cts_repair
+previous_12_detail_route := 11_global_route
+previous_13_fill := 12_detail_route
+route_inputs = $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1))
+extra_input_12_detail_route = $(BUILD_DIR)/$(1)/11_global_route.guide
+
+# level
+define route_level
+$(foreach stage,$(ROUTE_STAGES),
+$(call layout_stage,$(1),$(stage),$(BUILD_DIR)/$(1)/$(previous_$(stage)).odb $(call extra_input_$(stage),$(1)) $(call route_inputs,$(1))))
+
+$(BUILD_DIR)/$(1)/11_global_route.guide: $(BUILD_DIR)/$(1)/11_global_route.odb
+
+# FINAL DATABASE
+$(BUILD_DIR)/$(1)/final.sha: FORCE | $(BUILD_DIR)/$(1)/13_fill.odb $(call route_inputs,$(1))
+	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/13_fill.odb $(call route_inputs,$(1)) $(FLOW_DIR)/final.tcl $(call level_settings,$(1)),)
+
+$(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.sha
+	$(call layout_env,$(1)) $(PNR_RUN) $(FLOW_DIR)/final.tcl > $(BUILD_DIR)/$(1)/logs/final.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/logs/final.log; exit 1; }
+
+$(BUILD_DIR)/$(1)/final.def: $(BUILD_DIR)/$(1)/final.odb
+
+# GDS
+# The kit's cells stay instances; their layouts come from the kit's GDS, the layer map from its technology file.
+$(BUILD_DIR)/$(1)/final.gds: $(BUILD_DIR)/$(1)/final.odb $(BUILD_DIR)/$(1)/final.def $(FLOW_DIR)/merge_gds.py
+	$(GDS_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(BUILD_DIR)/$(1)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) --top $(1) --out $$@.new \
+	  > $(BUILD_DIR)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/gds.log; exit 1; }
+	mv $$@.new $$@
+
+# PARASITICS AND VIEWS
+$(foreach corner,$(VIEW_CORNERS),
+$(BUILD_DIR)/$(1)/views/$(1)_$(corner).spef: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/extract.tcl
+	@mkdir -p $$(@D)
+	$(call layout_env,$(1)) VIEW_CORNER=$(call uppercase,$(corner)) $(PNR_RUN) $(FLOW_DIR)/extract.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/extract_$(corner).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/extract_$(corner).log; exit 1; }
+
+$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib: $(BUILD_DIR)/$(1)/views/$(1)_$(corner).spef $(FLOW_DIR)/views.tcl \
+    $(FLOW_DIR)/scenes.tcl $(SDC_$(1))
+	$(call layout_env,$(1)) VIEW_CORNER=$(call uppercase,$(corner)) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/views_$(corner).log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/views_$(corner).log; exit 1; }
+)
+
+$(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1).v $(BUILD_DIR)/$(1)/views/$(1).sdc: \
+    $(BUILD_DIR)/$(1)/views/$(1)_ss.lib
+
+.PHONY: route-$(1) final-$(1) views-$(1)
+route-$(1): $(BUILD_DIR)/$(1)/12_detail_route.odb
+final-$(1): $(BUILD_DIR)/$(1)/final.def $(BUILD_DIR)/$(1)/final.gds
+views-$(1): $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(1)/views/$(1)_$(corner).lib $(BUILD_DIR)/$(1)/views/$(1)_$(corner).spef) \
+  $(BUILD_DIR)/$(1)/views/$(1).lef $(BUILD_DIR)/$(1)/views/$(1).v $(BUILD_DIR)/$(1)/views/$(1).sdc
+endef
+
+uppercase = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
+
+$(eval $(call route_level,clu_channel))
+
+CHANNEL_VIEWS_DIR := $(BUILD_DIR)/clu_channel/views
+CHANNEL_FINAL_DEF := $(BUILD_DIR)/clu_channel/final.def
+CHANNEL_FINAL_GDS := $(BUILD_DIR)/clu_channel/final.gds
+CHANNEL_FINAL_LEF := $(CHANNEL_VIEWS_DIR)/clu_channel.lef
+CHANNEL_FINAL_NETLIST := $(CHANNEL_VIEWS_DIR)/clu_channel.v
+CHANNEL_FINAL_LIB_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.lib
+CHANNEL_FINAL_LIB_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.lib
+CHANNEL_FINAL_LIB_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.lib
+CHANNEL_FINAL_SPEF_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.spef
+CHANNEL_FINAL_SPEF_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.spef
+CHANNEL_FINAL_SPEF_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.spef
+
 # FLOORPLAN CHECK TEST
 # The check must refuse the bad floorplan kept in tests/cases.
 .PHONY: floorplan-check-test
@@ -121,5 +210,87 @@ floorplan-check-test:
 .PHONY: place floorplan-check FORCE
 place: place-clu_channel place-clu_top
 floorplan-check: floorplan-check-clu_channel floorplan-check-clu_top
-FLOW_TARGETS := place floorplan-check
+FLOW_TARGETS := place floorplan-check final-clu_channel views-clu_channel
 FORCE:
+
+# TOP LEVEL (clu_top owner)
+# Rules for the top alone go below this line.
+
+# The top's clock tree stage builds its planned trunk, and every stage from there on times the SRAMs and the
+# partitions by their views at each corner. The partition's routed views and GDS come from the rules above.
+TOP_DIR := $(BUILD_DIR)/clu_top
+TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CHANNEL_FINAL_LEF)
+top_settings := $(call level_settings,clu_top) $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_clu_top) $(CHANNEL_FINAL_LIB_SS) \
+  $(CHANNEL_FINAL_LIB_FF)
+
+# stage, script, inputs
+define top_stage
+$(TOP_DIR)/$(1).sha: FORCE | $(3)
+	@$$(call content_stamp,$$@,$(3) $(FLOW_DIR)/$(2).tcl $(top_settings),)
+
+$(TOP_DIR)/$(1).odb: $(TOP_DIR)/$(1).sha
+	@mkdir -p $(TOP_DIR)/logs
+	$(call layout_env,clu_top) $(PNR_RUN) $(FLOW_DIR)/$(2).tcl > $(TOP_DIR)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/$(1).log; exit 1; }
+
+$(TOP_DIR)/$(1).def: $(TOP_DIR)/$(1).odb
+endef
+
+$(eval $(call top_stage,09_cts,trunk,$(TOP_DIR)/08_detail_place.odb))
+$(eval $(call top_stage,10_cts_repair,trunk_repair,$(TOP_DIR)/09_cts.odb))
+$(eval $(call top_stage,11_global_route,trunk_route,$(TOP_DIR)/10_cts_repair.odb))
+$(TOP_DIR)/11_global_route.guide: $(TOP_DIR)/11_global_route.odb
+$(eval $(call top_stage,12_detail_route,detail_route,$(TOP_DIR)/11_global_route.odb $(TOP_DIR)/11_global_route.guide))
+$(eval $(call top_stage,13_fill,fill,$(TOP_DIR)/12_detail_route.odb))
+$(eval $(call top_stage,final,final,$(TOP_DIR)/13_fill.odb))
+
+# GDS
+# The partition's GDS goes in after the kit's. The SRAMs are abstracts in this kit and stay empty cells.
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_FINAL_GDS) $(FLOW_DIR)/merge_gds.py
+	$(GDS_PYTHON) $(FLOW_DIR)/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(CHANNEL_FINAL_GDS),--gds $(gds)) \
+	  --allow-empty 'fakeram.*' --top clu_top --out $@.new > $(TOP_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }
+	mv $@.new $@
+
+# NETLIST AND PARASITICS
+# For flat timing with the partitions and for the clock report.
+TOP_FINAL_NETLIST := $(TOP_DIR)/views/clu_top.v
+TOP_FINAL_SPEF_SS := $(TOP_DIR)/views/clu_top_ss.spef
+TOP_FINAL_SPEF_FF := $(TOP_DIR)/views/clu_top_ff.spef
+
+$(TOP_FINAL_NETLIST): $(TOP_DIR)/final.odb $(FLOW_DIR)/clu_top.views.tcl
+	$(call layout_env,clu_top) $(PNR_RUN) $(FLOW_DIR)/clu_top.views.tcl > $(TOP_DIR)/logs/views.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views.log; exit 1; }
+
+$(TOP_DIR)/views/clu_top_%.spef: $(TOP_DIR)/final.odb $(FLOW_DIR)/extract.tcl
+	$(call layout_env,clu_top) VIEW_CORNER=$(call uppercase,$*) $(PNR_RUN) $(FLOW_DIR)/extract.tcl \
+	  > $(TOP_DIR)/logs/extract_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/extract_$*.log; exit 1; }
+
+# CLOCK REPORT
+# Insertion delay and skew by region of core_clk, and of the port and fab trees, in flat timing of the routed
+# top and partitions at SS. It fails where a limit of the specification is passed.
+clock_report_inputs := $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF_SS) $(CHANNEL_FINAL_NETLIST) $(CHANNEL_FINAL_SPEF_SS) \
+  $(REPO_DIR)/scripts/clock_report.tcl
+clock_report_env := CLOCK_TOP_NETLIST=$(TOP_FINAL_NETLIST) CLOCK_TOP_SPEF=$(TOP_FINAL_SPEF_SS) \
+  CLOCK_BLOCK_NETLIST=$(CHANNEL_FINAL_NETLIST) CLOCK_BLOCK_SPEF=$(CHANNEL_FINAL_SPEF_SS)
+
+$(TOP_DIR)/reports/clock_report.txt: $(clock_report_inputs)
+	$(call layout_env,clu_top) $(clock_report_env) CLOCK_REPORT=$@.new $(PNR_RUN) $(REPO_DIR)/scripts/clock_report.tcl \
+	  > $(TOP_DIR)/logs/clock_report.log 2>&1 || { cat $@.new; grep '^Error' $(TOP_DIR)/logs/clock_report.log; exit 1; }
+	mv $@.new $@
+	@cat $@
+
+# The report must refuse the routed design with the west half of the trunk 150 ps slower than the east.
+clock-report-test: $(clock_report_inputs)
+	@mkdir -p $(BUILD_DIR)/clock_report_test
+	! $(call layout_env,clu_top) $(clock_report_env) CLOCK_REPORT=$(BUILD_DIR)/clock_report_test/report.txt \
+	  CLOCK_EXTRA=$(REPO_DIR)/tests/cases/clock_report_slow_branch.tcl $(PNR_RUN) $(REPO_DIR)/scripts/clock_report.tcl \
+	  > $(BUILD_DIR)/clock_report_test/check.log 2>&1
+	grep -q 'whole domain.*FAIL' $(BUILD_DIR)/clock_report_test/report.txt
+	@echo "clock report refuses the slow trunk branch"
+
+.PHONY: route-clu_top final-clu_top clock-report clock-report-test
+route-clu_top: $(TOP_DIR)/12_detail_route.odb
+final-clu_top: $(TOP_DIR)/final.def $(TOP_DIR)/final.gds
+clock-report: $(TOP_DIR)/reports/clock_report.txt

@@ -92,7 +92,7 @@ var
   resets     : 0..1;
   written    : 0..2;                     -- slot writes left to try
 
--- HELPERS
+-- FUNCTIONS
 procedure clear_op(var op : Op);
 begin
   op.kind := NONE;
