@@ -69,6 +69,8 @@ Host port rule
 ``fab_rst_n`` must also reset the host's AXI4 port that the locator talks to, and the AHB master. After a fab
 reset no beat of a transaction accepted before it may arrive: no R beat, no B response. The locator's fab-reset
 cleanup ends every lookup and command that waited on such a transaction, and reuses their IDs afterwards.
+The AHB master, reset with ``fab_rst_n`` through its own two-flop synchronizer, starts no address phase before the
+third ``fab_clk`` edge after the pin rises, when the locator's AHB front end has left reset.
 
 The locator also relies on one ordering property of the host memory: a read accepted after the BRESP of a write
 to the same bytes returns the written data or newer. Reads and writes in flight together may be served in any

@@ -425,6 +425,10 @@ request read from the FIFO gets exactly one result pulse on ``resN_``, unless a 
 
 * A hit from the cache returns 10 core cycles after the FIFO read, counted in edges from the FIFO read register
   to the result register, without contention.
+* Seen from the ports, a request taken at a ``port_clkN`` edge reaches the FIFO read register after the input
+  stage and the FIFO write (one more ``port_clkN`` edge), the two-flop pointer synchronizer and the read
+  decision, at most six ``core_clk`` edges at the specified clock ratio. A cache hit therefore returns at most 16
+  ``core_clk`` edges after the request handshake, and the bench checks that bound.
 * Results of one channel are not in request order: a hit can overtake an earlier miss. ``resN_tag`` names the
   request.
 * The handle names the bucket that held the ID when it was read, from the cache or from the host. Slot fields
@@ -613,6 +617,13 @@ No port accepts a transfer while the logic behind it is in reset:
        their values
      - lookups and commands resume by themselves 32 core cycles after the core side sees the release, with
        LOOKUP_EN still set
+
+A reset ends for the logic behind a port when that domain's synchronizer releases it on the second edge of the
+domain's clock after the reset pin rises, so the logic acts from the third edge on. The request ports and
+``ins_cmd_ready`` show this through their ready. The AHB slave cannot, because AHB has no way to hold off an
+address phase: the host's AHB master is reset with ``fab_rst_n`` through a synchronizer of its own, so its first
+address phase is sampled on the third ``fab_clk`` edge after the pin rises or later. The integration notes repeat
+this rule.
 
 In the first cycle after any reset ends, a transfer offered on any port is either taken and served normally or
 held off by its ready (or, for AHB during a core reset, answered with ERROR). No transfer is lost once taken,

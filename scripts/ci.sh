@@ -1,0 +1,57 @@
+#!/usr/bin/env bash
+# Runs every continuous-integration step, even after a failure, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${CI_JOBS:-8}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start
+    start=$(date +%s)
+    mkdir -p build/ci
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log:"
+        tail -15 "$log" | sed 's/^/        /'
+    fi
+    grep -E '^(SIGNOFF|PASS|FAIL|OPEN|PART|unconstrained|illegal|unconnected|CHECK|cells |.*EQUIVALENT)' "$log" \
+        | grep -v '^PASS  ' | head -40 | sed 's/^/        /' || true
+}
+
+# SIGN-OFF: SPECIFICATION, BENCH AND MUTANTS
+step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j "$jobs" \
+    --out build/signoff/ci/clu_top
+step signoff-channel-function signoff run signoff/clu_channel.toml --only lock,design,bench -j "$jobs" \
+    --out build/signoff/ci/clu_channel
+
+# PARTITION THROUGH PLACEMENT
+step synthesis make synth-channel synth-top
+step equivalence-synthesis make eq-channel
+step placement make place-clu_channel
+step placement-gate make place-gate-channel
+step floorplan-check make floorplan-check-clu_channel
+step equivalence-placed make eq-channel-placed
+
+# OWN CHECKS REFUSE THEIR BAD CASES
+step gate-refuses-bad make place-gate-test
+step floorplan-refuses-bad make floorplan-check-test
+
+# EARLY SIGN-OFF OF BOTH LEVELS
+step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
+    --out build/signoff/ci/clu_channel.early
+step early-top signoff run signoff/clu_top.toml --early build/clu_top/synth/clu_top.v -j "$jobs" \
+    --out build/signoff/ci/clu_top.early
+
+echo "failed steps: ${failures[*]:-none}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
