@@ -19,7 +19,22 @@ always @(posedge clk or negedge rst_in_n) begin
     end
 end
 
-// scan takes the pin straight through
-assign rst_out_n = test_mode ? rst_in_n : sync_q;
+// TEST BYPASS
+// Built from kit cells so that synthesis adds no consensus term: with test_mode at 0 the raw reset must reach
+// nothing but the two flops above, in timing and in the crossing search alike.
+wire test_mode_n;
+
+INVx1_ASAP7_75t_L u_test_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+);
+
+AO22x1_ASAP7_75t_L u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (test_mode_n),
+    .B2 (sync_q),
+    .Y  (rst_out_n)
+);
 
 endmodule
