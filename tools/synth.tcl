@@ -40,6 +40,12 @@ if {[llength $gates]} {
     set_dont_touch $gates
 }
 
+# The reset synchronizers' test bypass cells stay as instantiated
+set bypass [get_cells -hierarchical {*u_bypass *u_test_inv}]
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+
 # BUILD
 synthesize -effort high -stages $folder/stages
 write_netlist $folder/$level.v
