@@ -11,6 +11,9 @@ NUM_CORES ?= 4
 PNR_FLAGS = -exit -no_init -no_splash -threads $(NUM_CORES)
 PNR_RUN = $(PNR) $(PNR_FLAGS)
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+# LAYOUT_HOOKS holds the few options and checks that the flow's scripts reach through procs.
+LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # SYNTHESIS
 # $(call synthesize,LEVEL,FOLDER) reads LEVEL_RTL, LEVEL_SDC_FUNC, LEVEL_BLACKBOXES, LEVEL_PARAMETERS and
