@@ -23,6 +23,20 @@ SDC_clu_top ?= $(REPO_DIR)/constraints/clu_top.func.sdc
 SHIFT_SDC_clu_channel ?= $(REPO_DIR)/constraints/clu_channel.shift.sdc
 SHIFT_SDC_clu_top ?= $(REPO_DIR)/constraints/clu_top.shift.sdc
 
+# PARTITION HAND-OFF VIEWS
+# Written by the partition's route stages below; the top places and times against them.
+CHANNEL_VIEWS_DIR := $(BUILD_DIR)/clu_channel/views
+CHANNEL_FINAL_DEF := $(BUILD_DIR)/clu_channel/final.def
+CHANNEL_FINAL_GDS := $(BUILD_DIR)/clu_channel/final.gds
+CHANNEL_FINAL_LEF := $(CHANNEL_VIEWS_DIR)/clu_channel.lef
+CHANNEL_FINAL_NETLIST := $(CHANNEL_VIEWS_DIR)/clu_channel.v
+CHANNEL_FINAL_LIB_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.lib
+CHANNEL_FINAL_LIB_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.lib
+CHANNEL_FINAL_LIB_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.lib
+CHANNEL_FINAL_SPEF_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.spef
+CHANNEL_FINAL_SPEF_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.spef
+CHANNEL_FINAL_SPEF_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.spef
+
 # STAGES
 script_01_floorplan := floorplan
 script_02_pdn := pdn
@@ -34,9 +48,9 @@ script_07_resize := resize
 script_08_detail_place := detail_place
 
 # The floorplan starts from the netlist, every later stage from the one before it. The top's floorplan also
-# reads the partition's abstract.
+# reads the routed partition's abstract and SS timing view.
 first_input_clu_channel = $(NETLIST_clu_channel)
-first_input_clu_top = $(NETLIST_clu_top) $(BUILD_DIR)/clu_channel/clu_channel.lef $(BUILD_DIR)/clu_channel/clu_channel.lib
+first_input_clu_top = $(NETLIST_clu_top) $(CHANNEL_FINAL_LEF) $(CHANNEL_FINAL_LIB_SS)
 previous_02_pdn := 01_floorplan
 previous_03_scan_swap := 02_pdn
 previous_04_global_place_initial := 03_scan_swap
@@ -129,7 +143,7 @@ previous_10_cts_repair := 09_cts
 previous_11_global_route := 10_cts_repair
 previous_12_detail_route := 11_global_route
 previous_13_fill := 12_detail_route
-route_inputs = $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1))
+route_inputs = $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) $(LAYOUT_HOOKS)
 extra_input_12_detail_route = $(BUILD_DIR)/$(1)/11_global_route.guide
 
 # level
@@ -184,18 +198,6 @@ uppercase = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 
 $(eval $(call route_level,clu_channel))
 
-CHANNEL_VIEWS_DIR := $(BUILD_DIR)/clu_channel/views
-CHANNEL_FINAL_DEF := $(BUILD_DIR)/clu_channel/final.def
-CHANNEL_FINAL_GDS := $(BUILD_DIR)/clu_channel/final.gds
-CHANNEL_FINAL_LEF := $(CHANNEL_VIEWS_DIR)/clu_channel.lef
-CHANNEL_FINAL_NETLIST := $(CHANNEL_VIEWS_DIR)/clu_channel.v
-CHANNEL_FINAL_LIB_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.lib
-CHANNEL_FINAL_LIB_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.lib
-CHANNEL_FINAL_LIB_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.lib
-CHANNEL_FINAL_SPEF_SS := $(CHANNEL_VIEWS_DIR)/clu_channel_ss.spef
-CHANNEL_FINAL_SPEF_TT := $(CHANNEL_VIEWS_DIR)/clu_channel_tt.spef
-CHANNEL_FINAL_SPEF_FF := $(CHANNEL_VIEWS_DIR)/clu_channel_ff.spef
-
 # FLOORPLAN CHECK TEST
 # The check must refuse the bad floorplan kept in tests/cases.
 .PHONY: floorplan-check-test
@@ -220,7 +222,7 @@ FORCE:
 # partitions by their views at each corner. The partition's routed views and GDS come from the rules above.
 TOP_DIR := $(BUILD_DIR)/clu_top
 TOP_MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(CHANNEL_FINAL_LEF)
-top_settings := $(call level_settings,clu_top) $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_clu_top) $(CHANNEL_FINAL_LIB_SS) \
+top_settings := $(call level_settings,clu_top) $(FLOW_DIR)/scenes.tcl $(LAYOUT_HOOKS) $(SHIFT_SDC_clu_top) $(CHANNEL_FINAL_LIB_SS) \
   $(CHANNEL_FINAL_LIB_FF)
 
 # stage, script, inputs
@@ -238,7 +240,7 @@ endef
 
 $(eval $(call top_stage,09_cts,trunk,$(TOP_DIR)/08_detail_place.odb))
 $(eval $(call top_stage,10_cts_repair,trunk_repair,$(TOP_DIR)/09_cts.odb))
-$(eval $(call top_stage,11_global_route,trunk_route,$(TOP_DIR)/10_cts_repair.odb))
+$(eval $(call top_stage,11_global_route,global_route,$(TOP_DIR)/10_cts_repair.odb))
 $(TOP_DIR)/11_global_route.guide: $(TOP_DIR)/11_global_route.odb
 $(eval $(call top_stage,12_detail_route,detail_route,$(TOP_DIR)/11_global_route.odb $(TOP_DIR)/11_global_route.guide))
 $(eval $(call top_stage,13_fill,fill,$(TOP_DIR)/12_detail_route.odb))
@@ -246,8 +248,8 @@ $(eval $(call top_stage,final,final,$(TOP_DIR)/13_fill.odb))
 
 # GDS
 # The partition's GDS goes in after the kit's. The SRAMs are abstracts in this kit and stay empty cells.
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(CHANNEL_FINAL_GDS) $(FLOW_DIR)/merge_gds.py
-	$(GDS_PYTHON) $(FLOW_DIR)/merge_gds.py --def $< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb $(TOP_DIR)/final.def $(CHANNEL_FINAL_GDS) $(FLOW_DIR)/merge_gds.py
+	$(GDS_PYTHON) $(FLOW_DIR)/merge_gds.py --def $(TOP_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  $(foreach lef,$(KIT_LEFS) $(TOP_MACRO_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS) $(CHANNEL_FINAL_GDS),--gds $(gds)) \
 	  --allow-empty 'fakeram.*' --top clu_top --out $@.new > $(TOP_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/logs/gds.log; exit 1; }

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/scenes.tcl
+
+load_stage 08_detail_place
+set_dont_use $DONT_USE_CELLS
+set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLOCK_ROUTING_LAYER-$MAX_ROUTING_LAYER
+
+# PORT BUFFERS
+# Every input that switches gets a buffer of its own at its pin. Ports under case analysis (scan_en, test_mode)
+# are left out, since they hold one value in each mode.
+buffer_ports -inputs
+detailed_placement
+
+# CLOCK WIRES
+# The platform's clock estimate is about 51 ohm/um; the tree is routed on M4 and M5, and M5 has 19.
+set_wire_rc -clock -layer $CLOCK_WIRE_LAYER
+
+# CLOCK TREE
+# Skew is bounded, or the builder spends it on data paths. One bound covers the gated and the free branch of
+# core_clk, and port_clk.
+clock_tree_synthesis \
+  -buf_list $CLOCK_BUFFERS \
+  -root_buf $CLOCK_ROOT_BUFFER \
+  -sink_clustering_size $CLOCK_CLUSTER_SIZE \
+  {*}[tree_limit_options $CLOCK_MAX_SKEW $CLOCK_MAX_SLEW]
+
+# LEGALIZATION
+estimate_parasitics -placement
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency > $reports/cts_latency.rpt
+report_checks -path_delay min_max -format full_clock_expanded -group_path_count 3 > $reports/cts_paths.rpt
+puts [read [open $reports/cts_skew.rpt]]
+
+save_stage 09_cts
