@@ -66,3 +66,39 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; in function mode scan_en is 0"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["bkr_data[24]", "bkr_data[25]", "bkr_data[26]", "bkr_data[27]", "bkr_data[28]", "bkr_data[29]", "bkr_data[30]", "bkr_data[56]", "bkr_data[57]", "bkr_data[58]", "bkr_data[59]", "bkr_data[60]", "bkr_data[61]", "bkr_data[62]", "bkr_data[88]", "bkr_data[89]", "bkr_data[90]", "bkr_data[91]", "bkr_data[92]", "bkr_data[93]", "bkr_data[94]", "bkr_data[120]", "bkr_data[121]", "bkr_data[122]", "bkr_data[123]", "bkr_data[124]", "bkr_data[125]", "bkr_data[126]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "slot bits 30:24 are written as zero and ignored on compare, and seed rows are 22 bits of a 32-bit word"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["run_q", "u_fifo.rd_done_q", "u_fifo.rd_gray_q", "u_fifo.rd_stop_q", "u_fifo.wr_done_q", "u_fifo.wr_gray_q", "u_fifo.wr_stop_q"]
+reason = "the request FIFO's Gray pointers and clear-handshake flags, and the run enable, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.storage"]
+reason = "request FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "port_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through their synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.sync_q"]
+modes = ["func"]
+reason = "the synchronized core reset, seen in port_clk through a two-flop synchronizer to clear the port side"

@@ -1,0 +1,20 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_or_state,note
+channel_cts_1,clu_channel,09_cts,2.9,0.0,-63.7,,,3963.3,6ee3662 + clock tree stage,tree before repair; core_clk 224.6 to 238.7 ps and 14.1 ps skew at SS; port_clk 129.2 to 130.7 ps
+channel_cts_repair_1,clu_channel,10_cts_repair,10.0,0.0,-10.9,,,4101,6ee3662 + post-tree repair,hold repair held to the 10 ps setup margin; 23 grant endpoints miss hold at FF; 1559 hold buffers
+channel_cts_repair_2,clu_channel,10_cts_repair,2.1,0.0,-3.3,,,4101,6ee3662 + post-tree repair,hold repair may spend setup slack down to 0; 29 grant endpoints miss hold at FF by up to 3.3 ps
+channel_route_1,clu_channel,final,3.9,0.0,-2.4,0,0,4142,6ee3662 + route stages,extracted; no overflow at global route; router and antenna clean; 29 grant endpoints miss hold at FF
+top_place_1,clu_top,08_detail_place,-8.4,-170.1,,,,5536.6,6ee3662 + die 430 x 196 (plan),trial; utilization 56.0 %; core_rst_n bound -44.4 ps
+top_place_2,clu_top,08_detail_place,-83.5,-23598.9,,,,5552.8,6ee3662 + die 442 x 201,utilization 53.1 %; bank 3 fill compare behind load_slew chains
+top_place_3,clu_top,08_detail_place,35.1,0.0,,,,5531.2,6ee3662 + die 442 x 201 + gates fixed,utilization 53.1 %; core_rst_n bound +15.0 ps
+top_place_4,clu_top,08_detail_place,2.3,0.0,,,,5527.6,6ee3662 + die 442 x 201 + gates fixed + routed partition views,utilization 53.1 %; core_rst_n bound +73.1 ps
+top_route_1,clu_top,final,11.5,0.0,10.0,0,0,6669,6ee3662 + trunk (partition latency 210 ps; tree skew 30 ps),global-route timing; flat core_clk skew 105.2 ps derated: FAIL
+top_route_2,clu_top,final,13.4,0.0,10.0,0,0,,6ee3662 + trunk (partition latency 232 ps; tree skew 20 ps),global-route timing; flat core_clk skew 88.0 ps; trunk rule written as taper
+top_route_3,clu_top,final,33.3,0.0,10.0,0,0,6669,6ee3662 + trunk rule 160 nm on M6 and M7,global-route timing; flat core_clk 404.5 ps insertion and 83.0 ps skew derated
+top_route_4,clu_top,final,,,,0,0,,6ee3662 + trunk balanced on global routes,flat core_clk 403.6 ps insertion and 80.3 ps skew derated
+top_route_5,clu_top,final,27.9,0.0,8.4,0,0,6624,6ee3662 + pad cell chosen per step,flat SS/FF; core_clk 412.3 ps and 74.4 ps derated; core_rst_n bound -29.0 ps (8 endpoints in u_chan3)
+channel_signoff_1,clu_channel,signoff,-2.6,-15.2,5.4,0,0,4115.5,6ee3662 + route stages,sign-off FAIL; layout items: port_buffers (28 inputs) and setup func SS on bkq_grant; DRC LVS routing clocks pass
+channel_route_2,clu_channel,final,12.7,0.0,-2.4,0,0,4117,6ee3662 + route stages + port buffers,input port buffers before the tree; hold repair keeps 7 ps of setup; flow figures on extracted wires
+channel_signoff_2_quick,clu_channel,signoff,21.8,0.0,1.4,,,4117,6ee3662 + route stages + port buffers,slack electrical and clocks pass (--only); worst hold is the grant input
+channel_signoff_2,clu_channel,signoff,21.8,0.0,1.4,0,0,4090.2,9ee809a + port buffers + layout hooks,sign-off FAIL on bench coverage mutants gatesim (reset_fab test) equiv rtl structure crossings; every layout check passes; core_clk mean arrival 214.8 ps SS
+channel_route_3,clu_channel,final,8.2,0.0,2.7,0,0,4153,287b946 + zero-margin hold pass,netlist with the kit-cell reset bypass; second hold pass to 0 ps after the 10 ps pass; 1812 hold buffers
+channel_signoff_3,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,287b946 + zero-margin hold pass,sign-off FAIL only on bench coverage mutants gatesim (reset_fab test); 22 checks pass; core_clk mean arrival 207.5 ps SS

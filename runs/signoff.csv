@@ -1,0 +1,21 @@
+name,figure,value
+clu_channel,bench_cycles,7751
+clu_channel,bench_hit_latency_edges,14
+clu_channel,bench_idle_end_ns,4146.6
+clu_channel,bench_idle_start_ns,1482.7
+clu_channel,bench_lookups_per_kcycle,500
+clu_channel,bench_workload_end_ns,6600.1
+clu_channel,bench_workload_start_ns,3936.1
+clu_channel,cell_area_um2,4126.5
+clu_channel,core_area_um2,6673.15
+clu_channel,die_area_um2,7056
+clu_channel,excepted_endpoints,11174
+clu_channel,exceptions,20
+clu_channel,hold_slack_ns,0.005812
+clu_channel,max_delays_ns,10.8888
+clu_channel,period_ns,0.8888
+clu_channel,power_mw,7.9817
+clu_channel,setup_slack_ns,0.005912
+clu_channel,synth_cells,22798
+clu_channel,timed_endpoints,22096
+clu_channel,wire_length_um,167839
