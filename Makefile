@@ -78,6 +78,8 @@ NETLIST_clu_top := $(CURDIR)/$(TOP_NETLIST)
 SDC_clu_channel := $(CURDIR)/$(CHANNEL_SDC_FUNC)
 SDC_clu_top := $(CURDIR)/$(TOP_SDC_FUNC)
 -include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/power.mk
 
 all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed)
 

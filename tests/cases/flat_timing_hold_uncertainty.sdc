@@ -1,0 +1,1 @@
+set_clock_uncertainty -hold 600 [all_clocks]
