@@ -193,3 +193,9 @@ place-gate-test: build/clu_channel/06_global_place.odb build/clu_top/06_global_p
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# SIGN-OFF
+# Rebuilds every level to GDS, then runs the sign-off command on both levels and the project's own checks.
+.PHONY: signoff
+signoff: all
+	bash scripts/signoff.sh

@@ -41,3 +41,50 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; in function mode scan_en is 0"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every transfer is one 16-byte bucket, so address bits 3:0 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "axi_bid"]
+reason = "SEQ and NONSEQ transfers are served alike; one write is outstanding at a time, so its response needs no ID"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.fab_quiet_q", "u_axi.u_ar_fifo.rd_done_q", "u_axi.u_ar_fifo.rd_gray_q", "u_axi.u_ar_fifo.rd_stop_q", "u_axi.u_ar_fifo.wr_done_q", "u_axi.u_ar_fifo.wr_gray_q", "u_axi.u_ar_fifo.wr_stop_q", "u_axi.u_b_fifo.rd_done_q", "u_axi.u_b_fifo.rd_gray_q", "u_axi.u_b_fifo.rd_stop_q", "u_axi.u_b_fifo.wr_done_q", "u_axi.u_b_fifo.wr_gray_q", "u_axi.u_b_fifo.wr_stop_q", "u_axi.u_r_fifo.rd_done_q", "u_axi.u_r_fifo.rd_gray_q", "u_axi.u_r_fifo.rd_stop_q", "u_axi.u_r_fifo.wr_done_q", "u_axi.u_r_fifo.wr_gray_q", "u_axi.u_r_fifo.wr_stop_q", "u_axi.u_w_fifo.rd_done_q", "u_axi.u_w_fifo.rd_gray_q", "u_axi.u_w_fifo.rd_stop_q", "u_axi.u_w_fifo.wr_done_q", "u_axi.u_w_fifo.wr_gray_q", "u_axi.u_w_fifo.wr_stop_q", "u_regs.ack_q", "u_regs.req_q"]
+reason = "Gray pointers and clear-handshake flags of the AXI FIFOs, the drain flag, and the register request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_ar_fifo.storage", "u_axi.u_w_fifo.storage", "u_axi.u_r_fifo.storage", "u_axi.u_b_fifo.storage"]
+reason = "AXI FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q", "u_regs.rdata_q"]
+reason = "register access fields held stable from the request toggle until its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_chan*.core_rst_n", "u_chan*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets of the partitions, synchronized inside each partition, whose own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through their synchronizers in each domain"

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Signs off both levels on what make has built, then runs the project's own checks, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs="${SIGNOFF_JOBS:-4}"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name="$1"
+    shift
+    local log="build/signoff_logs/$name.log"
+    mkdir -p build/signoff_logs
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name"
+    fi
+    grep -E '^(SIGNOFF|FAIL|OPEN|PASS|CHECK|.*(PASS|FAIL)$)' "$log" | head -40 | sed 's/^/        /' || true
+}
+
+# SIGN-OFF COMMAND, PARTITION FIRST
+step signoff-clu_channel signoff run signoff/clu_channel.toml -j "$jobs" --out build/signoff/clu_channel
+step signoff-clu_top signoff run signoff/clu_top.toml -j "$jobs" --out build/signoff/clu_top
+
+# OWN CHECKS
+step clock-report make clock-report
+step scan-shift make scan-check
+step four-state make xcheck
+step flat-timing make flat-timing
+step hit-latency make hit-latency
+step slvt-share make slvt-check
+step idle-power make idle-power
+step floorplan make floorplan-check
+
+echo "failed steps: ${failures[*]:-none}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
