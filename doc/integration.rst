@@ -2,7 +2,7 @@
 CAMBRILS-CLU integration notes
 ==================================
 
-The locator is one hard block, ``clu_top``, 430 x 196 um, that sits between the four port parsers and the
+The locator is one hard block, ``clu_top``, 442 x 201 um, that sits between the four port parsers and the
 transport engine on its north edge and the host fabric and connection manager on its south edge, with the
 AHB-Lite register port on its west edge. Its ports and registers are specified in the interface specification.
 These notes give what the chip must provide around it.

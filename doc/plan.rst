@@ -422,15 +422,15 @@ Floorplan
    * - partition
      - 98 x 72 um, core 96 x 70 um (1.08 um inset, whole rows and sites), 58% starting utilization
    * - top die
-     - 430 x 196 um (2.19:1), core 1.08 um inside, 53% starting utilization counting SRAMs and partitions as
-       macros
+     - 442 x 201 um (2.2:1), core 1.08 um inside, 53% starting utilization counting SRAMs and partitions as
+       macros (first plan 430 x 196 um, see Top size)
    * - partitions
-     - in a row against the north edge of the core at x = 7, 113, 219, 325 um, all R0, 8 um channels
+     - in a row against the north edge of the core at x = 13, 119, 225, 331 um, all R0, 8 um channels
    * - middle band
-     - between the SRAM halos (y = 87.1 um) and the partitions (y = 122.6 um): slices under each partition,
+     - between the SRAM halos (y = 87.1 um) and the partitions (y = 127.8 um): slices under each partition,
        allocator at the centre, trunk east and west
    * - south band
-     - banks 0 and 1 west (x = 1.1 and 64.6 um), banks 2 and 3 east (x = 306.0 and 369.4 um); AXI master,
+     - banks 0 and 1 west (x = 1.1 and 64.6 um), banks 2 and 3 east (x = 318.0 and 381.4 um); AXI master,
        FIFOs and insert engine at the centre by the clock pin
    * - bank
      - way 0 (MY), a 26 um logic column holding the tag SRAM, way 1 (R0), pins toward the column
@@ -454,7 +454,8 @@ south edge.
 Top size
 --------
 
-* Width: four partitions of 98 um, three channels of 8 um and 7 um at each end give 392 + 24 + 14 = 430 um.
+* Width: four partitions of 98 um, three channels of 8 um and 7 um at each end gave 392 + 24 + 14 = 430 um in
+  the first plan; the die grown for the top's logic leaves 13 um at each end (442 um).
   The channels are below the 12 um limit and carry the top's power straps and the few top wires that pass.
 * Height: a data SRAM is 16.72 x 84 um. The south band holds it and its 2 um halo from the core edge to
   y = 87.1 um. The partitions take the north 72 um, starting at y = 122.6 um. The middle band between them
@@ -466,6 +467,11 @@ Top size
 * Utilization: the core is 427.8 x 193.8 um, 82,900 um². The macros take 28,224 um² (partitions) plus
   11,236 um² (data SRAMs) plus 1,404 um² (tag SRAMs), 40,864 um² or 49%. The top's 18,000 cells at
   0.17 um² add about 3,100 um², giving about 53%.
+* The first synthesis gave the top 26,100 cells of its own, not 18,000 (see Cell budget), and global placement
+  on 430 x 196 um came to 56.0%, at the edge of the 53% plan. We kept the aspect ratio and grew the die to
+  442 x 201 um, which places at 53.1%. The partitions stay in one row with 8 um channels, now centred
+  (x = 13, 119, 225, 331 um), the east banks move 12 um east to stay on the core edge, and the middle band grows
+  to 38.7 um of rows. The trunk's two halves stay mirror images.
 
 Power grid and IR drop
 ======================
@@ -490,10 +496,16 @@ Cell budget
 The size plan is about 23,000 cells per partition and 18,000 in the top's own logic, 110,000 in all. The top's
 figure includes about 2,000 hold buffers on the SRAM inputs, placed in the bank columns.
 
-The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An entry costs about 250 cells (its
-key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers), so the range
-moves a partition by about 4,000 cells either way. It is set once, after the first synthesis, to bring
-``clu_channel`` nearest 23,000 cells, and the sustained miss bandwidth follows it.
+The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An entry costs about 390 cells after
+synthesis (its key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers).
+The first synthesis, with registers kept as sign-off needs them, gave 20,978 cells at 32, 22,734 at 37, 23,302
+at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it.
+
+The top's own logic came out at about 26,100 cells, 45% over the plan's 18,000, before the SRAM hold buffers.
+Most of it is the host data path, which the plan undercounted: the bank array holds four 128-bit bank response
+registers, four slice registers and four SRAM write-data registers (1,664 flops), and the AXI master's R FIFO
+is 8 deep because the pointer round trip between the clocks is about 7 fab cycles (at 4 deep the host beat rate
+falls to 0.57 a cycle). We kept the function and grew the top's die instead (see Top size).
 
 SLVT cells are at most 32% of the cells at each level, so also of the whole. LVT is the base flavour (flops,
 clock buffers, ties and fill), and SLVT goes only where a path needs it.

@@ -20,7 +20,7 @@ set targets(clu_channel) {
   sync_first_stage {*meta_q*}
 }
 set targets(clu_top) {
-  die {430 196}
+  die {442 201}
   utilization {53.0 3.0}
   routing_layers {M1 M7}
   supply_top_layer M9
