@@ -85,13 +85,15 @@ set CLOCK_CLUSTER_SIZE 24
 set PAD_BUFFERS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
 # Mean core_clk latency inside a partition at SS with the 5% late derate, from its pin to its registers, as flat
-# timing of the routed partition gives it (221 ps nominal). The top's registers are balanced to the partition
+# timing of the routed partition gives it (211 ps nominal). The top's registers are balanced to the partition
 # pins' arrival plus this.
-set CHANNEL_CLOCK_LATENCY 232
+set CHANNEL_CLOCK_LATENCY 222
 
 # REPAIR
+set PORT_BUFFER BUFx4_ASAP7_75t_L
 set SETUP_MARGIN 10
 set HOLD_MARGIN 10
+set HOLD_SETUP_MARGIN 5
 
 # FILL
 set FILL_CELLS {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -18,3 +18,7 @@ channel_signoff_2_quick,clu_channel,signoff,21.8,0.0,1.4,,,4117,6ee3662 + route 
 channel_signoff_2,clu_channel,signoff,21.8,0.0,1.4,0,0,4090.2,9ee809a + port buffers + layout hooks,sign-off FAIL on bench coverage mutants gatesim (reset_fab test) equiv rtl structure crossings; every layout check passes; core_clk mean arrival 214.8 ps SS
 channel_route_3,clu_channel,final,8.2,0.0,2.7,0,0,4153,287b946 + zero-margin hold pass,netlist with the kit-cell reset bypass; second hold pass to 0 ps after the 10 ps pass; 1812 hold buffers
 channel_signoff_3,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,287b946 + zero-margin hold pass,sign-off FAIL only on bench coverage mutants gatesim (reset_fab test); 22 checks pass; core_clk mean arrival 207.5 ps SS
+top_place_5,clu_top,08_detail_place,39.3,0.0,,,,5526.5,6ee3662 + rebuilt reset bypass netlist + top flow of this round,utilization 53.1 %
+top_route_6,clu_top,final,71.0,0.0,9.3,0,1,,6ee3662 + rebuilt netlists + port buffers,top alone extracted; req hold +11.6 ps at FF; Rect Only marker on trunk stub to u_chan0; core_clk skew 86.0 ps derated
+top_route_7,clu_top,final,50.2,0.0,8.8,0,0,6716,6ee3662 + rebuilt netlists + port buffers + plain trunk stubs,flat SS/FF both modes pass; core_clk 407.9 ps insertion and 83.4 ps skew derated; fab 181.1/32.2; port 130.9/24.2
+top_signoff_1,clu_top,signoff,60.4,0.0,9.1,0,0,6508.2,6ee3662 + rebuilt netlists + port buffers + plain trunk stubs,sign-off slack/clocks/placement/macros/grid/routing pass; electrical fails on 20 ports meeting unbuffered partition pins
