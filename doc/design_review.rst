@@ -190,3 +190,22 @@ N7 were found while writing the specification and running the protocol models. T
      - none in hardware: seeds are changed only with LOOKUP_EN = 0 and no lookup in flight, as the interface
        specification states
      - ``test=ahb``: seed rewrite with LOOKUP_EN = 0, then lookups
+   * - N8
+     - The host's AHB master starts an address phase on the first ``fab_clk`` edge after ``fab_rst_n`` rises.
+       The AHB front end is still held by its reset synchronizer for two edges, answers OKAY and drops the
+       transfer: a write is lost and a read returns old data
+     - high
+     - none in hardware, since AHB gives a slave no way to hold off an address phase and a slave in reset keeps
+       HREADYOUT high. The interface specification and the integration notes require the host's AHB master to
+       leave a fab reset through its own two-flop synchronizer, so that its first address phase is sampled on
+       the third edge. A master without one would still lose that transfer
+     - ``test=reset_fab`` and ``test=reset_all``: a read or a write at the earliest edge the rule allows, after
+       every fab reset
+   * - N9
+     - A request offered at the first ``port_clkN`` edge after ``port_rst_nN`` falls is taken, because
+       ``reqN_ready`` comes from a register and falls only at that edge, and it is then dropped with the port's
+       other unread requests
+     - low
+     - none: the partition's outputs come from registers, and the port's sender is reset by the same pin. The
+       interface specification lists the request as dropped with no result
+     - ``test=reset_port``: ready low from the second edge, and no result without a request
