@@ -167,15 +167,15 @@ define placement_gate
 endef
 
 .PHONY: place-gate-channel place-gate-top place-gate-test
-place-gate-channel: build/clu_channel/06_global_place.odb
+place-gate-channel: $(BUILD_DIR)/clu_channel/06_global_place.odb
 	$(call placement_gate,clu_channel)
 
-place-gate-top: build/clu_top/06_global_place.odb
+place-gate-top: $(BUILD_DIR)/clu_top/06_global_place.odb
 	$(call placement_gate,clu_top)
 
 # The gate must refuse a bad SDC (a clock missing, a port that does not exist) and a bad layout (overlapping
 # macros, a cut supply pin), both kept in tests/cases/ci_gate.
-place-gate-test: build/clu_channel/06_global_place.odb build/clu_top/06_global_place.odb
+place-gate-test: $(BUILD_DIR)/clu_channel/06_global_place.odb $(BUILD_DIR)/clu_top/06_global_place.odb
 	@mkdir -p build/place_gate_test/bad
 	! $(call layout_env,clu_channel) SDC_FILE=$(CURDIR)/tests/cases/ci_gate/clu_channel_bad.sdc \
 	  REPORTS_DIR=$(CURDIR)/build/place_gate_test $(PNR_RUN) flow/check_placed.tcl > build/place_gate_test/sdc.log 2>&1

@@ -29,7 +29,7 @@ step() {
 }
 
 # SIGN-OFF: SPECIFICATION, BENCH AND MUTANTS
-step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants -j "$jobs" \
+step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
     --out build/signoff/ci/clu_top
 step signoff-channel-function signoff run signoff/clu_channel.toml --only lock,design,bench -j "$jobs" \
     --out build/signoff/ci/clu_channel
@@ -42,6 +42,10 @@ step placement-gate make place-gate-channel
 step floorplan-check make floorplan-check-clu_channel
 step equivalence-placed make eq-channel-placed
 
+# TOP THROUGH PLACEMENT, ON THE ROUTED PARTITION'S VIEWS
+step placement-top make place-clu_top
+step floorplan-check-top make floorplan-check-clu_top
+
 # OWN CHECKS REFUSE THEIR BAD CASES
 step gate-refuses-bad make place-gate-test
 step floorplan-refuses-bad make floorplan-check-test
@@ -49,7 +53,7 @@ step floorplan-refuses-bad make floorplan-check-test
 # EARLY SIGN-OFF OF BOTH LEVELS
 step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_channel.early
-step early-top signoff run signoff/clu_top.toml --early build/clu_top/synth/clu_top.v -j "$jobs" \
+step early-top signoff run signoff/clu_top.toml --early build/clu_top/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_top.early
 
 echo "failed steps: ${failures[*]:-none}"
