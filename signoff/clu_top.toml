@@ -88,3 +88,10 @@ scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["func"]
 reason = "raw resets, asserted asynchronously and released through their synchronizers in each domain"
+
+# POWER
+# Static IR drop is fed at the chip's bumps: a 40 um fine-pitch copper-pillar array over the die, VDD and VSS in a
+# checkerboard, each bump feeding the M9 straps of its net under its 20 um pad at three points.
+[power]
+sources.VDD = [["M9", 31.280, 13.833], ["M9", 31.280, 20.500], ["M9", 31.280, 27.167], ["M9", 31.280, 93.833], ["M9", 31.280, 100.500], ["M9", 31.280, 107.167], ["M9", 31.280, 173.833], ["M9", 31.280, 180.500], ["M9", 31.280, 187.167], ["M9", 52.880, 53.833], ["M9", 52.880, 60.500], ["M9", 52.880, 67.167], ["M9", 52.880, 133.833], ["M9", 52.880, 140.500], ["M9", 52.880, 147.167], ["M9", 96.080, 13.833], ["M9", 96.080, 20.500], ["M9", 96.080, 27.167], ["M9", 96.080, 93.833], ["M9", 96.080, 100.500], ["M9", 96.080, 107.167], ["M9", 96.080, 173.833], ["M9", 96.080, 180.500], ["M9", 96.080, 187.167], ["M9", 139.280, 53.833], ["M9", 139.280, 60.500], ["M9", 139.280, 67.167], ["M9", 139.280, 133.833], ["M9", 139.280, 140.500], ["M9", 139.280, 147.167], ["M9", 182.480, 13.833], ["M9", 182.480, 20.500], ["M9", 182.480, 27.167], ["M9", 182.480, 93.833], ["M9", 182.480, 100.500], ["M9", 182.480, 107.167], ["M9", 182.480, 173.833], ["M9", 182.480, 180.500], ["M9", 182.480, 187.167], ["M9", 225.680, 53.833], ["M9", 225.680, 60.500], ["M9", 225.680, 67.167], ["M9", 225.680, 133.833], ["M9", 225.680, 140.500], ["M9", 225.680, 147.167], ["M9", 268.880, 13.833], ["M9", 268.880, 20.500], ["M9", 268.880, 27.167], ["M9", 268.880, 93.833], ["M9", 268.880, 100.500], ["M9", 268.880, 107.167], ["M9", 268.880, 173.833], ["M9", 268.880, 180.500], ["M9", 268.880, 187.167], ["M9", 290.480, 53.833], ["M9", 290.480, 60.500], ["M9", 290.480, 67.167], ["M9", 290.480, 133.833], ["M9", 290.480, 140.500], ["M9", 290.480, 147.167], ["M9", 333.680, 13.833], ["M9", 333.680, 20.500], ["M9", 333.680, 27.167], ["M9", 333.680, 93.833], ["M9", 333.680, 100.500], ["M9", 333.680, 107.167], ["M9", 333.680, 173.833], ["M9", 333.680, 180.500], ["M9", 333.680, 187.167], ["M9", 376.880, 53.833], ["M9", 376.880, 60.500], ["M9", 376.880, 67.167], ["M9", 376.880, 133.833], ["M9", 376.880, 140.500], ["M9", 376.880, 147.167], ["M9", 420.080, 13.833], ["M9", 420.080, 20.500], ["M9", 420.080, 27.167], ["M9", 420.080, 93.833], ["M9", 420.080, 100.500], ["M9", 420.080, 107.167], ["M9", 420.080, 173.833], ["M9", 420.080, 180.500], ["M9", 420.080, 187.167]]
+sources.VSS = [["M9", 28.680, 53.833], ["M9", 28.680, 60.500], ["M9", 28.680, 67.167], ["M9", 28.680, 133.833], ["M9", 28.680, 140.500], ["M9", 28.680, 147.167], ["M9", 50.280, 13.833], ["M9", 50.280, 20.500], ["M9", 50.280, 27.167], ["M9", 50.280, 93.833], ["M9", 50.280, 100.500], ["M9", 50.280, 107.167], ["M9", 50.280, 173.833], ["M9", 50.280, 180.500], ["M9", 50.280, 187.167], ["M9", 93.480, 53.833], ["M9", 93.480, 60.500], ["M9", 93.480, 67.167], ["M9", 93.480, 133.833], ["M9", 93.480, 140.500], ["M9", 93.480, 147.167], ["M9", 136.680, 13.833], ["M9", 136.680, 20.500], ["M9", 136.680, 27.167], ["M9", 136.680, 93.833], ["M9", 136.680, 100.500], ["M9", 136.680, 107.167], ["M9", 136.680, 173.833], ["M9", 136.680, 180.500], ["M9", 136.680, 187.167], ["M9", 179.880, 53.833], ["M9", 179.880, 60.500], ["M9", 179.880, 67.167], ["M9", 179.880, 133.833], ["M9", 179.880, 140.500], ["M9", 179.880, 147.167], ["M9", 223.080, 13.833], ["M9", 223.080, 20.500], ["M9", 223.080, 27.167], ["M9", 223.080, 93.833], ["M9", 223.080, 100.500], ["M9", 223.080, 107.167], ["M9", 223.080, 173.833], ["M9", 223.080, 180.500], ["M9", 223.080, 187.167], ["M9", 266.280, 53.833], ["M9", 266.280, 60.500], ["M9", 266.280, 67.167], ["M9", 266.280, 133.833], ["M9", 266.280, 140.500], ["M9", 266.280, 147.167], ["M9", 309.480, 13.833], ["M9", 309.480, 20.500], ["M9", 309.480, 27.167], ["M9", 309.480, 93.833], ["M9", 309.480, 100.500], ["M9", 309.480, 107.167], ["M9", 309.480, 173.833], ["M9", 309.480, 180.500], ["M9", 309.480, 187.167], ["M9", 331.080, 53.833], ["M9", 331.080, 60.500], ["M9", 331.080, 67.167], ["M9", 331.080, 133.833], ["M9", 331.080, 140.500], ["M9", 331.080, 147.167], ["M9", 374.280, 13.833], ["M9", 374.280, 20.500], ["M9", 374.280, 27.167], ["M9", 374.280, 93.833], ["M9", 374.280, 100.500], ["M9", 374.280, 107.167], ["M9", 374.280, 173.833], ["M9", 374.280, 180.500], ["M9", 374.280, 187.167], ["M9", 417.480, 53.833], ["M9", 417.480, 60.500], ["M9", 417.480, 67.167], ["M9", 417.480, 133.833], ["M9", 417.480, 140.500], ["M9", 417.480, 147.167]]
