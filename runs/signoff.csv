@@ -1,11 +1,11 @@
 name,figure,value
-clu_channel,bench_cycles,7751
+clu_channel,bench_cycles,7885
 clu_channel,bench_hit_latency_edges,14
-clu_channel,bench_idle_end_ns,4146.6
-clu_channel,bench_idle_start_ns,1482.7
+clu_channel,bench_idle_end_ns,4143.9
+clu_channel,bench_idle_start_ns,1480.7
 clu_channel,bench_lookups_per_kcycle,500
-clu_channel,bench_workload_end_ns,6600.1
-clu_channel,bench_workload_start_ns,3936.1
+clu_channel,bench_workload_end_ns,6720.9
+clu_channel,bench_workload_start_ns,4057.8
 clu_channel,cell_area_um2,4126.5
 clu_channel,core_area_um2,6673.15
 clu_channel,die_area_um2,7056
