@@ -22,3 +22,5 @@ top_place_5,clu_top,08_detail_place,39.3,0.0,,,,5526.5,6ee3662 + rebuilt reset b
 top_route_6,clu_top,final,71.0,0.0,9.3,0,1,,6ee3662 + rebuilt netlists + port buffers,top alone extracted; req hold +11.6 ps at FF; Rect Only marker on trunk stub to u_chan0; core_clk skew 86.0 ps derated
 top_route_7,clu_top,final,50.2,0.0,8.8,0,0,6716,6ee3662 + rebuilt netlists + port buffers + plain trunk stubs,flat SS/FF both modes pass; core_clk 407.9 ps insertion and 83.4 ps skew derated; fab 181.1/32.2; port 130.9/24.2
 top_signoff_1,clu_top,signoff,60.4,0.0,9.1,0,0,6508.2,6ee3662 + rebuilt netlists + port buffers + plain trunk stubs,sign-off slack/clocks/placement/macros/grid/routing pass; electrical fails on 20 ports meeting unbuffered partition pins
+top_route_8,clu_top,final,58.0,0.0,8.2,0,0,6770,a9cff7a + port band,flat SS/FF both modes pass; 280 north ports buffered in 4 rows above the partitions (y 124.704); core_clk 392.0 ps insertion and 79.3 ps skew derated; floorplan check passes
+channel_signoff_4,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,287b946 + bench reset rule + bump-fed IR,SIGNOFF PASS: 27 checks pass; power 7.85 mW; IR fed at the top's vias
