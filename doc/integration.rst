@@ -131,7 +131,9 @@ Floorplan and supply
 The block is a 2.19:1 rectangle. The north edge carries each port's request and result pins right above the
 partition that serves it. The south edge carries, from west to east, scan, the AXI read channels, ``fab_clk``
 and ``fab_rst_n``, the AXI write channels, ``core_clk`` at the centre, ``core_rst_n`` and the insert commands.
-The AHB pins are on the west edge at the height of the middle band (y = 89 to 119 um).
+The AHB pins are on the west edge at the height of the middle band (y = 89 to 119 um). Every signal pin except
+the clocks and the unread inputs is driven, or received, by a buffer of the top placed next to the pin. At the
+north edge these buffers stand in four rows between the partitions and the core's edge.
 
 The top routes on M1 to M7, and M8 and M9 carry the supply, with the supply pins on M9. The chip's grid lands on
 them. The static IR-drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, with each

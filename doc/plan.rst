@@ -425,9 +425,13 @@ Floorplan
      - 442 x 201 um (2.2:1), core 1.08 um inside, 53% starting utilization counting SRAMs and partitions as
        macros (first plan 430 x 196 um, see Top size)
    * - partitions
-     - in a row against the north edge of the core at x = 13, 119, 225, 331 um, all R0, 8 um channels
+     - in a row along the north edge of the core at x = 13, 119, 225, 331 um and y = 124.7 um, all R0, 8 um
+       channels
+   * - port band
+     - four rows (y = 198.72 to 199.80 um) between the partitions' 2 um halo and the core's north edge, holding
+       the buffer of each north port right at its pin, and the hold buffers of those ports
    * - middle band
-     - between the SRAM halos (y = 87.1 um) and the partitions (y = 127.8 um): slices under each partition,
+     - between the SRAM halos (y = 87.1 um) and the partitions (y = 124.7 um): slices under each partition,
        allocator at the centre, trunk east and west
    * - south band
      - banks 0 and 1 west (x = 1.1 and 64.6 um), banks 2 and 3 east (x = 318.0 and 381.4 um); AXI master,
@@ -472,6 +476,10 @@ Top size
   442 x 201 um, which places at 53.1%. The partitions stay in one row with 8 um channels, now centred
   (x = 13, 119, 225, 331 um), the east banks move 12 um east to stay on the core edge, and the middle band grows
   to 38.7 um of rows. The trunk's two halves stay mirror images.
+* Port band: the 280 north signal ports meet only partition pins, and each needs a buffer of the top's own at
+  its pin. The partitions therefore sit 3.07 um below the core's north edge (y = 124.7 um), which leaves their
+  2 um halo and four rows for the buffers. The middle band keeps 35.6 um of rows, and utilization stays at
+  53.1%.
 
 Power grid and IR drop
 ======================

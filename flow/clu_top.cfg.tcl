@@ -34,15 +34,17 @@ set PIN_MIN_PITCH(M5) 0.048
 set PIN_LENGTH 0.192
 set MACRO_GRID 0.048
 
-# Partitions sit in a row against the north edge of the core, all R0, with 8 um channels, centred on the
-# die so that the trunk's two halves are mirror images.
+# Partitions sit in a row along the north edge of the core, all R0, with 8 um channels, centred on the
+# die so that the trunk's two halves are mirror images. Between their halo and the core's north edge run a
+# few rows that hold the buffers of the north ports, each right at its pin.
 set PARTITION_MASTER clu_channel
 set PARTITION_INDEX_REGEXP {chan\D{0,3}(\d)}
 set PARTITION_X {13 119 225 331}
+set PORT_BAND_ROWS 4
 
 # Each bank is way 0, a logic column holding the tag SRAM, and way 1, from west to east, on the south edge of
 # the core. Banks 0 and 1 lie west of the centre, banks 2 and 3 east of it. The 84 um SRAMs and their 2 um halo
-# end at 87.1 um, the partitions start at 127.78 um, so the middle band has 38.7 um of rows between halos.
+# end at 87.1 um, the partitions start at 124.70 um, so the middle band has 35.6 um of rows between halos.
 set DATA_SRAM_MASTER fakeram_256x128
 set TAG_SRAM_MASTER fakeram7_256x32
 set BANK_INDEX_REGEXP {bank\D{0,3}(\d)}

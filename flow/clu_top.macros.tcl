@@ -67,7 +67,10 @@ if {[llength $partitions] != [llength $PARTITION_X]} {
   error "[llength $partitions] partitions for [llength $PARTITION_X] places"
 }
 lassign [size_of [lindex $partitions 0]] partition_width partition_height
-set partition_y [snap [expr {[lindex $core_y 1] - $partition_height}] down]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set port_band [expr {$PORT_BAND_ROWS * $row_height}]
+set partition_y [snap [expr {[lindex $core_y 1] - $port_band - $MACRO_ROWS_HALO_Y - $partition_height}] down]
+set partition_top [expr {$partition_y + $partition_height}]
 foreach inst $partitions {
   set x [snap [lindex $PARTITION_X [index_of $inst $PARTITION_INDEX_REGEXP]] near]
   place_at $inst $x $partition_y R0
@@ -75,6 +78,15 @@ foreach inst $partitions {
 
 # The partitions' band carries wires only: its channels and side strips get no cells and no short rows.
 lappend KEEPOUT_REGIONS [list [lindex $core_x 0] [expr {$partition_y - $MACRO_ROWS_HALO_Y}] {*}[lrange $core_x 1 1] \
+  [expr {$partition_top + $MACRO_ROWS_HALO_Y}]]
+
+# PORT BAND
+# The rows north of the partitions' halo are kept for the north ports' buffers and their hold buffers. A soft
+# blockage keeps global placement from spreading other logic there, while repair and legalization may use it.
+set band_low [expr {round(($partition_top + $MACRO_ROWS_HALO_Y) * $dbu)}]
+set band [odb::dbBlockage_create $block [$core xMin] $band_low [$core xMax] [$core yMax]]
+$band setSoft
+puts [format "port band: %d rows from %.3f to %.3f um" $PORT_BAND_ROWS [expr {$band_low / double($dbu)}] \
   [lindex $core_y 1]]
 
 # BANKS

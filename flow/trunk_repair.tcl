@@ -9,32 +9,54 @@ estimate_parasitics -placement
 report_scene_timing $reports/cts_before_repair.txt
 
 # PORT BUFFERS
-# Every port that meets the top's own logic gets a buffer of its own, unless a lone buffer already stands on it.
-# Clock ports feed the trees, and the ports at the north edge meet only partition pins, which have their
-# buffers inside; the partitions' band has no rows for a buffer anyway.
+# Every signal port gets a buffer of its own on the row nearest its pin, unless a lone buffer already stands
+# on it. Clock ports feed the trees. The north ports meet only partition pins, and their buffers stand in
+# the port band between the partitions' halo and the core's north edge.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
+set rows [lmap row [$block getRows] {$row getBBox}]
+set buffer_width [[[ord::get_db] findMaster $PORT_BUFFER] getWidth]
+
+proc row_point {x y} {
+  set best ""
+  set best_distance ""
+  foreach box $::rows {
+    set along [expr {min(max($x, [$box xMin]), [$box xMax] - $::buffer_width)}]
+    set across [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set distance [expr {abs($along - $x) + abs($across - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list [expr {$along / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}]]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set buffered 0
+set north_buffered 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} { continue }
   set cells {}
+  set partition_pins 0
   foreach iterm [$net getITerms] {
-    if {![[[$iterm getInst] getMaster] isBlock]} { lappend cells [[$iterm getInst] getMaster] }
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      incr partition_pins
+    } else {
+      lappend cells [[$iterm getInst] getMaster]
+    }
   }
-  if {[llength $cells] == 0} { continue }
-  if {[llength $cells] == 1 && [string match BUF* [[lindex $cells 0] getName]]} { continue }
+  if {[llength $cells] + $partition_pins == 0} { continue }
+  if {[llength $cells] == 1 && $partition_pins == 0 && [string match BUF* [[lindex $cells 0] getName]]} { continue }
   set box [$bterm getBBox]
-  set x [expr {min(max([$box xCenter], [$core xMin] + $dbu), [$core xMax] - 2 * $dbu) / double($dbu)}]
-  set y [expr {min(max([$box yCenter], [$core yMin] + $dbu), [$core yMax] - 2 * $dbu) / double($dbu)}]
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net]
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $PORT_BUFFER \
+    -location [row_point [$box xCenter] [$box yCenter]] -buffer_name port_buffer -net_name port_net]
   set_dont_touch [list [get_name $buffer]]
   incr buffered
+  if {[llength $cells] == 0} { incr north_buffered }
 }
-puts "port buffers: $buffered"
+puts "port buffers: $buffered, $north_buffered of them on ports that meet only partition pins"
 
 # REPAIR
 # Both modes at SS and FF are timed together. Every SRAM input needs 50 ps of hold at each corner, so its

@@ -42,7 +42,13 @@ Results
 -------
 
 ``make final-clu_top``, ``floorplan-check-clu_top``, ``clock-report`` and ``flat-timing``, then
-``signoff run signoff/clu_top.toml --only placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions -j 4``.
+``signoff run signoff/clu_top.toml --only placement,macros,grid,routing,slack,clocks,electrical,sdc,constrained,exceptions -j 4``,
+which passed all ten checks (SIGNOFF PARTIAL, 10 passed)::
+
+    PASS  electrical   13 of 13 items passed, 556 s
+    PASS  slack        42 of 42 items passed, 559 s
+    PASS  routing      6 of 6 items passed, 1142 s
+
 Before is the build of 00:03 and its full sign-off, which failed on the same 20 ports and passed drc, lvs,
 ir and every other layout check. The change was first built and signed off in a separate build folder, and
 the rebuilt top is identical to that trial.

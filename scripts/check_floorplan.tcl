@@ -34,6 +34,7 @@ set targets(clu_top) {
   orientations {*u_chan* R0 *u_data0* MY *u_data1* R0 *u_tag* R0}
   halo 2.0
   max_channel 12.0
+  north_gap 4.5
   chains {core_clk 3 fab_clk 1}
   sync_first_stage {*meta_q*}
 }
@@ -227,13 +228,16 @@ if {$max_channel > 0} {
     set widest [expr {max($widest, [um [expr {[$east xMin] - [$west xMax]}]])}]
     if {[$east yMin] != [$west yMin]} { set aligned 0 }
   }
-  set north 0
+  # The north gap holds the port buffers' rows and the partitions' halo below them.
+  set north_gap [dict get $target north_gap]
+  set gap 0.0
   if {[llength $row_macros]} {
-    set north [expr {[um [expr {[$die yMax] - [[[lindex $row_macros 0] getBBox] yMax]}]] < 2.0}]
+    set gap [um [expr {[$die yMax] - [[[lindex $row_macros 0] getBBox] yMax]}]]
   }
+  set north [expr {[llength $row_macros] && $gap <= $north_gap}]
   verdict [expr {[llength $row_macros] == 4 && $aligned && $north && $widest <= $max_channel}] partitions \
-    [format "%d in a row at the north: %s, widest channel %.2f um, at most %.0f" [llength $row_macros] \
-      [expr {$aligned && $north ? "yes" : "no"}] $widest $max_channel]
+    [format "%d in a row at the north: %s, %.2f um below the die edge (at most %.1f), widest channel %.2f um,\
+      at most %.0f" [llength $row_macros] [expr {$aligned && $north ? "yes" : "no"}] $gap $north_gap $widest $max_channel]
 }
 
 # PINS

@@ -106,5 +106,5 @@ reason = "the synchronized core reset, seen in port_clk through a two-flop synch
 # POWER
 # The partition is fed where the top joins it: the top's M5-to-M6 vias on the partition's M5 straps.
 [power]
-sources.VDD = [["M5", 1.572, 3.801], ["M5", 1.572, 9.201], ["M5", 1.572, 14.601], ["M5", 1.572, 20.001], ["M5", 1.572, 25.401], ["M5", 1.572, 30.801], ["M5", 1.572, 36.201], ["M5", 1.572, 41.601], ["M5", 1.572, 47.001], ["M5", 1.572, 52.401], ["M5", 1.572, 57.801], ["M5", 1.572, 63.201], ["M5", 1.572, 68.601], ["M5", 6.972, 3.801], ["M5", 6.972, 9.201], ["M5", 6.972, 14.601], ["M5", 6.972, 20.001], ["M5", 6.972, 25.401], ["M5", 6.972, 30.801], ["M5", 6.972, 36.201], ["M5", 6.972, 41.601], ["M5", 6.972, 47.001], ["M5", 6.972, 52.401], ["M5", 6.972, 57.801], ["M5", 6.972, 63.201], ["M5", 6.972, 68.601], ["M5", 12.372, 3.801], ["M5", 12.372, 9.201], ["M5", 12.372, 14.601], ["M5", 12.372, 20.001], ["M5", 12.372, 25.401], ["M5", 12.372, 30.801], ["M5", 12.372, 36.201], ["M5", 12.372, 41.601], ["M5", 12.372, 47.001], ["M5", 12.372, 52.401], ["M5", 12.372, 57.801], ["M5", 12.372, 63.201], ["M5", 12.372, 68.601], ["M5", 17.772, 3.801], ["M5", 17.772, 9.201], ["M5", 17.772, 14.601], ["M5", 17.772, 20.001], ["M5", 17.772, 25.401], ["M5", 17.772, 30.801], ["M5", 17.772, 36.201], ["M5", 17.772, 41.601], ["M5", 17.772, 47.001], ["M5", 17.772, 52.401], ["M5", 17.772, 57.801], ["M5", 17.772, 63.201], ["M5", 17.772, 68.601], ["M5", 23.172, 3.801], ["M5", 23.172, 9.201], ["M5", 23.172, 14.601], ["M5", 23.172, 20.001], ["M5", 23.172, 25.401], ["M5", 23.172, 30.801], ["M5", 23.172, 36.201], ["M5", 23.172, 41.601], ["M5", 23.172, 47.001], ["M5", 23.172, 52.401], ["M5", 23.172, 57.801], ["M5", 23.172, 63.201], ["M5", 23.172, 68.601], ["M5", 28.572, 3.801], ["M5", 28.572, 9.201], ["M5", 28.572, 14.601], ["M5", 28.572, 20.001], ["M5", 28.572, 25.401], ["M5", 28.572, 30.801], ["M5", 28.572, 36.201], ["M5", 28.572, 41.601], ["M5", 28.572, 47.001], ["M5", 28.572, 52.401], ["M5", 28.572, 57.801], ["M5", 28.572, 63.201], ["M5", 28.572, 68.601], ["M5", 33.972, 3.801], ["M5", 33.972, 9.201], ["M5", 33.972, 14.601], ["M5", 33.972, 20.001], ["M5", 33.972, 25.401], ["M5", 33.972, 30.801], ["M5", 33.972, 36.201], ["M5", 33.972, 41.601], ["M5", 33.972, 47.001], ["M5", 33.972, 52.401], ["M5", 33.972, 57.801], ["M5", 33.972, 63.201], ["M5", 33.972, 68.601], ["M5", 39.372, 3.801], ["M5", 39.372, 9.201], ["M5", 39.372, 14.601], ["M5", 39.372, 20.001], ["M5", 39.372, 25.401], ["M5", 39.372, 30.801], ["M5", 39.372, 36.201], ["M5", 39.372, 41.601], ["M5", 39.372, 47.001], ["M5", 39.372, 52.401], ["M5", 39.372, 57.801], ["M5", 39.372, 63.201], ["M5", 39.372, 68.601], ["M5", 44.772, 3.801], ["M5", 44.772, 9.201], ["M5", 44.772, 14.601], ["M5", 44.772, 20.001], ["M5", 44.772, 25.401], ["M5", 44.772, 30.801], ["M5", 44.772, 36.201], ["M5", 44.772, 41.601], ["M5", 44.772, 47.001], ["M5", 44.772, 52.401], ["M5", 44.772, 57.801], ["M5", 44.772, 63.201], ["M5", 44.772, 68.601], ["M5", 50.172, 3.801], ["M5", 50.172, 9.201], ["M5", 50.172, 14.601], ["M5", 50.172, 20.001], ["M5", 50.172, 25.401], ["M5", 50.172, 30.801], ["M5", 50.172, 36.201], ["M5", 50.172, 41.601], ["M5", 50.172, 47.001], ["M5", 50.172, 52.401], ["M5", 50.172, 57.801], ["M5", 50.172, 63.201], ["M5", 50.172, 68.601], ["M5", 55.572, 3.801], ["M5", 55.572, 9.201], ["M5", 55.572, 14.601], ["M5", 55.572, 20.001], ["M5", 55.572, 25.401], ["M5", 55.572, 30.801], ["M5", 55.572, 36.201], ["M5", 55.572, 41.601], ["M5", 55.572, 47.001], ["M5", 55.572, 52.401], ["M5", 55.572, 57.801], ["M5", 55.572, 63.201], ["M5", 55.572, 68.601], ["M5", 60.972, 3.801], ["M5", 60.972, 9.201], ["M5", 60.972, 14.601], ["M5", 60.972, 20.001], ["M5", 60.972, 25.401], ["M5", 60.972, 30.801], ["M5", 60.972, 36.201], ["M5", 60.972, 41.601], ["M5", 60.972, 47.001], ["M5", 60.972, 52.401], ["M5", 60.972, 57.801], ["M5", 60.972, 63.201], ["M5", 60.972, 68.601], ["M5", 66.372, 3.801], ["M5", 66.372, 9.201], ["M5", 66.372, 14.601], ["M5", 66.372, 20.001], ["M5", 66.372, 25.401], ["M5", 66.372, 30.801], ["M5", 66.372, 36.201], ["M5", 66.372, 41.601], ["M5", 66.372, 47.001], ["M5", 66.372, 52.401], ["M5", 66.372, 57.801], ["M5", 66.372, 63.201], ["M5", 66.372, 68.601], ["M5", 71.772, 3.801], ["M5", 71.772, 9.201], ["M5", 71.772, 14.601], ["M5", 71.772, 20.001], ["M5", 71.772, 25.401], ["M5", 71.772, 30.801], ["M5", 71.772, 36.201], ["M5", 71.772, 41.601], ["M5", 71.772, 47.001], ["M5", 71.772, 52.401], ["M5", 71.772, 57.801], ["M5", 71.772, 63.201], ["M5", 71.772, 68.601], ["M5", 77.172, 3.801], ["M5", 77.172, 9.201], ["M5", 77.172, 14.601], ["M5", 77.172, 20.001], ["M5", 77.172, 25.401], ["M5", 77.172, 30.801], ["M5", 77.172, 36.201], ["M5", 77.172, 41.601], ["M5", 77.172, 47.001], ["M5", 77.172, 52.401], ["M5", 77.172, 57.801], ["M5", 77.172, 63.201], ["M5", 77.172, 68.601], ["M5", 82.572, 3.801], ["M5", 82.572, 9.201], ["M5", 82.572, 14.601], ["M5", 82.572, 20.001], ["M5", 82.572, 25.401], ["M5", 82.572, 30.801], ["M5", 82.572, 36.201], ["M5", 82.572, 41.601], ["M5", 82.572, 47.001], ["M5", 82.572, 52.401], ["M5", 82.572, 57.801], ["M5", 82.572, 63.201], ["M5", 82.572, 68.601], ["M5", 87.972, 3.801], ["M5", 87.972, 9.201], ["M5", 87.972, 14.601], ["M5", 87.972, 20.001], ["M5", 87.972, 25.401], ["M5", 87.972, 30.801], ["M5", 87.972, 36.201], ["M5", 87.972, 41.601], ["M5", 87.972, 47.001], ["M5", 87.972, 52.401], ["M5", 87.972, 57.801], ["M5", 87.972, 63.201], ["M5", 87.972, 68.601], ["M5", 93.372, 3.801], ["M5", 93.372, 9.201], ["M5", 93.372, 14.601], ["M5", 93.372, 20.001], ["M5", 93.372, 25.401], ["M5", 93.372, 30.801], ["M5", 93.372, 36.201], ["M5", 93.372, 41.601], ["M5", 93.372, 47.001], ["M5", 93.372, 52.401], ["M5", 93.372, 57.801], ["M5", 93.372, 63.201], ["M5", 93.372, 68.601]]
-sources.VSS = [["M5", 1.380, 3.417], ["M5", 1.380, 8.817], ["M5", 1.380, 14.217], ["M5", 1.380, 19.617], ["M5", 1.380, 25.017], ["M5", 1.380, 30.417], ["M5", 1.380, 35.817], ["M5", 1.380, 41.217], ["M5", 1.380, 46.617], ["M5", 1.380, 52.017], ["M5", 1.380, 57.417], ["M5", 1.380, 62.817], ["M5", 1.380, 68.217], ["M5", 6.780, 3.417], ["M5", 6.780, 8.817], ["M5", 6.780, 14.217], ["M5", 6.780, 19.617], ["M5", 6.780, 25.017], ["M5", 6.780, 30.417], ["M5", 6.780, 35.817], ["M5", 6.780, 41.217], ["M5", 6.780, 46.617], ["M5", 6.780, 52.017], ["M5", 6.780, 57.417], ["M5", 6.780, 62.817], ["M5", 6.780, 68.217], ["M5", 12.180, 3.417], ["M5", 12.180, 8.817], ["M5", 12.180, 14.217], ["M5", 12.180, 19.617], ["M5", 12.180, 25.017], ["M5", 12.180, 30.417], ["M5", 12.180, 35.817], ["M5", 12.180, 41.217], ["M5", 12.180, 46.617], ["M5", 12.180, 52.017], ["M5", 12.180, 57.417], ["M5", 12.180, 62.817], ["M5", 12.180, 68.217], ["M5", 17.580, 3.417], ["M5", 17.580, 8.817], ["M5", 17.580, 14.217], ["M5", 17.580, 19.617], ["M5", 17.580, 25.017], ["M5", 17.580, 30.417], ["M5", 17.580, 35.817], ["M5", 17.580, 41.217], ["M5", 17.580, 46.617], ["M5", 17.580, 52.017], ["M5", 17.580, 57.417], ["M5", 17.580, 62.817], ["M5", 17.580, 68.217], ["M5", 22.980, 3.417], ["M5", 22.980, 8.817], ["M5", 22.980, 14.217], ["M5", 22.980, 19.617], ["M5", 22.980, 25.017], ["M5", 22.980, 30.417], ["M5", 22.980, 35.817], ["M5", 22.980, 41.217], ["M5", 22.980, 46.617], ["M5", 22.980, 52.017], ["M5", 22.980, 57.417], ["M5", 22.980, 62.817], ["M5", 22.980, 68.217], ["M5", 28.380, 3.417], ["M5", 28.380, 8.817], ["M5", 28.380, 14.217], ["M5", 28.380, 19.617], ["M5", 28.380, 25.017], ["M5", 28.380, 30.417], ["M5", 28.380, 35.817], ["M5", 28.380, 41.217], ["M5", 28.380, 46.617], ["M5", 28.380, 52.017], ["M5", 28.380, 57.417], ["M5", 28.380, 62.817], ["M5", 28.380, 68.217], ["M5", 33.780, 3.417], ["M5", 33.780, 8.817], ["M5", 33.780, 14.217], ["M5", 33.780, 19.617], ["M5", 33.780, 25.017], ["M5", 33.780, 30.417], ["M5", 33.780, 35.817], ["M5", 33.780, 41.217], ["M5", 33.780, 46.617], ["M5", 33.780, 52.017], ["M5", 33.780, 57.417], ["M5", 33.780, 62.817], ["M5", 33.780, 68.217], ["M5", 39.180, 3.417], ["M5", 39.180, 8.817], ["M5", 39.180, 14.217], ["M5", 39.180, 19.617], ["M5", 39.180, 25.017], ["M5", 39.180, 30.417], ["M5", 39.180, 35.817], ["M5", 39.180, 41.217], ["M5", 39.180, 46.617], ["M5", 39.180, 52.017], ["M5", 39.180, 57.417], ["M5", 39.180, 62.817], ["M5", 39.180, 68.217], ["M5", 44.580, 3.417], ["M5", 44.580, 8.817], ["M5", 44.580, 14.217], ["M5", 44.580, 19.617], ["M5", 44.580, 25.017], ["M5", 44.580, 30.417], ["M5", 44.580, 35.817], ["M5", 44.580, 41.217], ["M5", 44.580, 46.617], ["M5", 44.580, 52.017], ["M5", 44.580, 57.417], ["M5", 44.580, 62.817], ["M5", 44.580, 68.217], ["M5", 49.980, 3.417], ["M5", 49.980, 8.817], ["M5", 49.980, 14.217], ["M5", 49.980, 19.617], ["M5", 49.980, 25.017], ["M5", 49.980, 30.417], ["M5", 49.980, 35.817], ["M5", 49.980, 41.217], ["M5", 49.980, 46.617], ["M5", 49.980, 52.017], ["M5", 49.980, 57.417], ["M5", 49.980, 62.817], ["M5", 49.980, 68.217], ["M5", 55.380, 3.417], ["M5", 55.380, 8.817], ["M5", 55.380, 14.217], ["M5", 55.380, 19.617], ["M5", 55.380, 25.017], ["M5", 55.380, 30.417], ["M5", 55.380, 35.817], ["M5", 55.380, 41.217], ["M5", 55.380, 46.617], ["M5", 55.380, 52.017], ["M5", 55.380, 57.417], ["M5", 55.380, 62.817], ["M5", 55.380, 68.217], ["M5", 60.780, 3.417], ["M5", 60.780, 8.817], ["M5", 60.780, 14.217], ["M5", 60.780, 19.617], ["M5", 60.780, 25.017], ["M5", 60.780, 30.417], ["M5", 60.780, 35.817], ["M5", 60.780, 41.217], ["M5", 60.780, 46.617], ["M5", 60.780, 52.017], ["M5", 60.780, 57.417], ["M5", 60.780, 62.817], ["M5", 60.780, 68.217], ["M5", 66.180, 3.417], ["M5", 66.180, 8.817], ["M5", 66.180, 14.217], ["M5", 66.180, 19.617], ["M5", 66.180, 25.017], ["M5", 66.180, 30.417], ["M5", 66.180, 35.817], ["M5", 66.180, 41.217], ["M5", 66.180, 46.617], ["M5", 66.180, 52.017], ["M5", 66.180, 57.417], ["M5", 66.180, 62.817], ["M5", 66.180, 68.217], ["M5", 71.580, 3.417], ["M5", 71.580, 8.817], ["M5", 71.580, 14.217], ["M5", 71.580, 19.617], ["M5", 71.580, 25.017], ["M5", 71.580, 30.417], ["M5", 71.580, 35.817], ["M5", 71.580, 41.217], ["M5", 71.580, 46.617], ["M5", 71.580, 52.017], ["M5", 71.580, 57.417], ["M5", 71.580, 62.817], ["M5", 71.580, 68.217], ["M5", 76.980, 3.417], ["M5", 76.980, 8.817], ["M5", 76.980, 14.217], ["M5", 76.980, 19.617], ["M5", 76.980, 25.017], ["M5", 76.980, 30.417], ["M5", 76.980, 35.817], ["M5", 76.980, 41.217], ["M5", 76.980, 46.617], ["M5", 76.980, 52.017], ["M5", 76.980, 57.417], ["M5", 76.980, 62.817], ["M5", 76.980, 68.217], ["M5", 82.380, 3.417], ["M5", 82.380, 8.817], ["M5", 82.380, 14.217], ["M5", 82.380, 19.617], ["M5", 82.380, 25.017], ["M5", 82.380, 30.417], ["M5", 82.380, 35.817], ["M5", 82.380, 41.217], ["M5", 82.380, 46.617], ["M5", 82.380, 52.017], ["M5", 82.380, 57.417], ["M5", 82.380, 62.817], ["M5", 82.380, 68.217], ["M5", 87.780, 3.417], ["M5", 87.780, 8.817], ["M5", 87.780, 14.217], ["M5", 87.780, 19.617], ["M5", 87.780, 25.017], ["M5", 87.780, 30.417], ["M5", 87.780, 35.817], ["M5", 87.780, 41.217], ["M5", 87.780, 46.617], ["M5", 87.780, 52.017], ["M5", 87.780, 57.417], ["M5", 87.780, 62.817], ["M5", 87.780, 68.217], ["M5", 93.180, 3.417], ["M5", 93.180, 8.817], ["M5", 93.180, 14.217], ["M5", 93.180, 19.617], ["M5", 93.180, 25.017], ["M5", 93.180, 30.417], ["M5", 93.180, 35.817], ["M5", 93.180, 41.217], ["M5", 93.180, 46.617], ["M5", 93.180, 52.017], ["M5", 93.180, 57.417], ["M5", 93.180, 62.817], ["M5", 93.180, 68.217]]
+sources.VDD = [["M5", 1.572, 1.473], ["M5", 1.572, 6.873], ["M5", 1.572, 12.273], ["M5", 1.572, 17.673], ["M5", 1.572, 23.073], ["M5", 1.572, 28.473], ["M5", 1.572, 33.873], ["M5", 1.572, 39.273], ["M5", 1.572, 44.673], ["M5", 1.572, 50.073], ["M5", 1.572, 55.473], ["M5", 1.572, 60.873], ["M5", 1.572, 66.273], ["M5", 6.972, 1.473], ["M5", 6.972, 6.873], ["M5", 6.972, 12.273], ["M5", 6.972, 17.673], ["M5", 6.972, 23.073], ["M5", 6.972, 28.473], ["M5", 6.972, 33.873], ["M5", 6.972, 39.273], ["M5", 6.972, 44.673], ["M5", 6.972, 50.073], ["M5", 6.972, 55.473], ["M5", 6.972, 60.873], ["M5", 6.972, 66.273], ["M5", 12.372, 1.473], ["M5", 12.372, 6.873], ["M5", 12.372, 12.273], ["M5", 12.372, 17.673], ["M5", 12.372, 23.073], ["M5", 12.372, 28.473], ["M5", 12.372, 33.873], ["M5", 12.372, 39.273], ["M5", 12.372, 44.673], ["M5", 12.372, 50.073], ["M5", 12.372, 55.473], ["M5", 12.372, 60.873], ["M5", 12.372, 66.273], ["M5", 17.772, 1.473], ["M5", 17.772, 6.873], ["M5", 17.772, 12.273], ["M5", 17.772, 17.673], ["M5", 17.772, 23.073], ["M5", 17.772, 28.473], ["M5", 17.772, 33.873], ["M5", 17.772, 39.273], ["M5", 17.772, 44.673], ["M5", 17.772, 50.073], ["M5", 17.772, 55.473], ["M5", 17.772, 60.873], ["M5", 17.772, 66.273], ["M5", 23.172, 1.473], ["M5", 23.172, 6.873], ["M5", 23.172, 12.273], ["M5", 23.172, 17.673], ["M5", 23.172, 23.073], ["M5", 23.172, 28.473], ["M5", 23.172, 33.873], ["M5", 23.172, 39.273], ["M5", 23.172, 44.673], ["M5", 23.172, 50.073], ["M5", 23.172, 55.473], ["M5", 23.172, 60.873], ["M5", 23.172, 66.273], ["M5", 28.572, 1.473], ["M5", 28.572, 6.873], ["M5", 28.572, 12.273], ["M5", 28.572, 17.673], ["M5", 28.572, 23.073], ["M5", 28.572, 28.473], ["M5", 28.572, 33.873], ["M5", 28.572, 39.273], ["M5", 28.572, 44.673], ["M5", 28.572, 50.073], ["M5", 28.572, 55.473], ["M5", 28.572, 60.873], ["M5", 28.572, 66.273], ["M5", 33.972, 1.473], ["M5", 33.972, 6.873], ["M5", 33.972, 12.273], ["M5", 33.972, 17.673], ["M5", 33.972, 23.073], ["M5", 33.972, 28.473], ["M5", 33.972, 33.873], ["M5", 33.972, 39.273], ["M5", 33.972, 44.673], ["M5", 33.972, 50.073], ["M5", 33.972, 55.473], ["M5", 33.972, 60.873], ["M5", 33.972, 66.273], ["M5", 39.372, 1.473], ["M5", 39.372, 6.873], ["M5", 39.372, 12.273], ["M5", 39.372, 17.673], ["M5", 39.372, 23.073], ["M5", 39.372, 28.473], ["M5", 39.372, 33.873], ["M5", 39.372, 39.273], ["M5", 39.372, 44.673], ["M5", 39.372, 50.073], ["M5", 39.372, 55.473], ["M5", 39.372, 60.873], ["M5", 39.372, 66.273], ["M5", 44.772, 1.473], ["M5", 44.772, 6.873], ["M5", 44.772, 12.273], ["M5", 44.772, 17.673], ["M5", 44.772, 23.073], ["M5", 44.772, 28.473], ["M5", 44.772, 33.873], ["M5", 44.772, 39.273], ["M5", 44.772, 44.673], ["M5", 44.772, 50.073], ["M5", 44.772, 55.473], ["M5", 44.772, 60.873], ["M5", 44.772, 66.273], ["M5", 50.172, 1.473], ["M5", 50.172, 6.873], ["M5", 50.172, 12.273], ["M5", 50.172, 17.673], ["M5", 50.172, 23.073], ["M5", 50.172, 28.473], ["M5", 50.172, 33.873], ["M5", 50.172, 39.273], ["M5", 50.172, 44.673], ["M5", 50.172, 50.073], ["M5", 50.172, 55.473], ["M5", 50.172, 60.873], ["M5", 50.172, 66.273], ["M5", 55.572, 1.473], ["M5", 55.572, 6.873], ["M5", 55.572, 12.273], ["M5", 55.572, 17.673], ["M5", 55.572, 23.073], ["M5", 55.572, 28.473], ["M5", 55.572, 33.873], ["M5", 55.572, 39.273], ["M5", 55.572, 44.673], ["M5", 55.572, 50.073], ["M5", 55.572, 55.473], ["M5", 55.572, 60.873], ["M5", 55.572, 66.273], ["M5", 60.972, 1.473], ["M5", 60.972, 6.873], ["M5", 60.972, 12.273], ["M5", 60.972, 17.673], ["M5", 60.972, 23.073], ["M5", 60.972, 28.473], ["M5", 60.972, 33.873], ["M5", 60.972, 39.273], ["M5", 60.972, 44.673], ["M5", 60.972, 50.073], ["M5", 60.972, 55.473], ["M5", 60.972, 60.873], ["M5", 60.972, 66.273], ["M5", 66.372, 1.473], ["M5", 66.372, 6.873], ["M5", 66.372, 12.273], ["M5", 66.372, 17.673], ["M5", 66.372, 23.073], ["M5", 66.372, 28.473], ["M5", 66.372, 33.873], ["M5", 66.372, 39.273], ["M5", 66.372, 44.673], ["M5", 66.372, 50.073], ["M5", 66.372, 55.473], ["M5", 66.372, 60.873], ["M5", 66.372, 66.273], ["M5", 71.772, 1.473], ["M5", 71.772, 6.873], ["M5", 71.772, 12.273], ["M5", 71.772, 17.673], ["M5", 71.772, 23.073], ["M5", 71.772, 28.473], ["M5", 71.772, 33.873], ["M5", 71.772, 39.273], ["M5", 71.772, 44.673], ["M5", 71.772, 50.073], ["M5", 71.772, 55.473], ["M5", 71.772, 60.873], ["M5", 71.772, 66.273], ["M5", 77.172, 1.473], ["M5", 77.172, 6.873], ["M5", 77.172, 12.273], ["M5", 77.172, 17.673], ["M5", 77.172, 23.073], ["M5", 77.172, 28.473], ["M5", 77.172, 33.873], ["M5", 77.172, 39.273], ["M5", 77.172, 44.673], ["M5", 77.172, 50.073], ["M5", 77.172, 55.473], ["M5", 77.172, 60.873], ["M5", 77.172, 66.273], ["M5", 82.572, 1.473], ["M5", 82.572, 6.873], ["M5", 82.572, 12.273], ["M5", 82.572, 17.673], ["M5", 82.572, 23.073], ["M5", 82.572, 28.473], ["M5", 82.572, 33.873], ["M5", 82.572, 39.273], ["M5", 82.572, 44.673], ["M5", 82.572, 50.073], ["M5", 82.572, 55.473], ["M5", 82.572, 60.873], ["M5", 82.572, 66.273], ["M5", 87.972, 1.473], ["M5", 87.972, 6.873], ["M5", 87.972, 12.273], ["M5", 87.972, 17.673], ["M5", 87.972, 23.073], ["M5", 87.972, 28.473], ["M5", 87.972, 33.873], ["M5", 87.972, 39.273], ["M5", 87.972, 44.673], ["M5", 87.972, 50.073], ["M5", 87.972, 55.473], ["M5", 87.972, 60.873], ["M5", 87.972, 66.273], ["M5", 93.372, 1.473], ["M5", 93.372, 6.873], ["M5", 93.372, 12.273], ["M5", 93.372, 17.673], ["M5", 93.372, 23.073], ["M5", 93.372, 28.473], ["M5", 93.372, 33.873], ["M5", 93.372, 39.273], ["M5", 93.372, 44.673], ["M5", 93.372, 50.073], ["M5", 93.372, 55.473], ["M5", 93.372, 60.873], ["M5", 93.372, 66.273]]
+sources.VSS = [["M5", 1.380, 1.145], ["M5", 1.380, 6.489], ["M5", 1.380, 11.889], ["M5", 1.380, 17.289], ["M5", 1.380, 22.689], ["M5", 1.380, 28.089], ["M5", 1.380, 33.489], ["M5", 1.380, 38.889], ["M5", 1.380, 44.289], ["M5", 1.380, 49.689], ["M5", 1.380, 55.089], ["M5", 1.380, 60.489], ["M5", 1.380, 65.889], ["M5", 6.780, 1.145], ["M5", 6.780, 6.489], ["M5", 6.780, 11.889], ["M5", 6.780, 17.289], ["M5", 6.780, 22.689], ["M5", 6.780, 28.089], ["M5", 6.780, 33.489], ["M5", 6.780, 38.889], ["M5", 6.780, 44.289], ["M5", 6.780, 49.689], ["M5", 6.780, 55.089], ["M5", 6.780, 60.489], ["M5", 6.780, 65.889], ["M5", 12.180, 1.145], ["M5", 12.180, 6.489], ["M5", 12.180, 11.889], ["M5", 12.180, 17.289], ["M5", 12.180, 22.689], ["M5", 12.180, 28.089], ["M5", 12.180, 33.489], ["M5", 12.180, 38.889], ["M5", 12.180, 44.289], ["M5", 12.180, 49.689], ["M5", 12.180, 55.089], ["M5", 12.180, 60.489], ["M5", 12.180, 65.889], ["M5", 17.580, 1.145], ["M5", 17.580, 6.489], ["M5", 17.580, 11.889], ["M5", 17.580, 17.289], ["M5", 17.580, 22.689], ["M5", 17.580, 28.089], ["M5", 17.580, 33.489], ["M5", 17.580, 38.889], ["M5", 17.580, 44.289], ["M5", 17.580, 49.689], ["M5", 17.580, 55.089], ["M5", 17.580, 60.489], ["M5", 17.580, 65.889], ["M5", 22.980, 1.145], ["M5", 22.980, 6.489], ["M5", 22.980, 11.889], ["M5", 22.980, 17.289], ["M5", 22.980, 22.689], ["M5", 22.980, 28.089], ["M5", 22.980, 33.489], ["M5", 22.980, 38.889], ["M5", 22.980, 44.289], ["M5", 22.980, 49.689], ["M5", 22.980, 55.089], ["M5", 22.980, 60.489], ["M5", 22.980, 65.889], ["M5", 28.380, 1.145], ["M5", 28.380, 6.489], ["M5", 28.380, 11.889], ["M5", 28.380, 17.289], ["M5", 28.380, 22.689], ["M5", 28.380, 28.089], ["M5", 28.380, 33.489], ["M5", 28.380, 38.889], ["M5", 28.380, 44.289], ["M5", 28.380, 49.689], ["M5", 28.380, 55.089], ["M5", 28.380, 60.489], ["M5", 28.380, 65.889], ["M5", 33.780, 1.145], ["M5", 33.780, 6.489], ["M5", 33.780, 11.889], ["M5", 33.780, 17.289], ["M5", 33.780, 22.689], ["M5", 33.780, 28.089], ["M5", 33.780, 33.489], ["M5", 33.780, 38.889], ["M5", 33.780, 44.289], ["M5", 33.780, 49.689], ["M5", 33.780, 55.089], ["M5", 33.780, 60.489], ["M5", 33.780, 65.889], ["M5", 39.180, 1.145], ["M5", 39.180, 6.489], ["M5", 39.180, 11.889], ["M5", 39.180, 17.289], ["M5", 39.180, 22.689], ["M5", 39.180, 28.089], ["M5", 39.180, 33.489], ["M5", 39.180, 38.889], ["M5", 39.180, 44.289], ["M5", 39.180, 49.689], ["M5", 39.180, 55.089], ["M5", 39.180, 60.489], ["M5", 39.180, 65.889], ["M5", 44.580, 1.145], ["M5", 44.580, 6.489], ["M5", 44.580, 11.889], ["M5", 44.580, 17.289], ["M5", 44.580, 22.689], ["M5", 44.580, 28.089], ["M5", 44.580, 33.489], ["M5", 44.580, 38.889], ["M5", 44.580, 44.289], ["M5", 44.580, 49.689], ["M5", 44.580, 55.089], ["M5", 44.580, 60.489], ["M5", 44.580, 65.889], ["M5", 49.980, 1.145], ["M5", 49.980, 6.489], ["M5", 49.980, 11.889], ["M5", 49.980, 17.289], ["M5", 49.980, 22.689], ["M5", 49.980, 28.089], ["M5", 49.980, 33.489], ["M5", 49.980, 38.889], ["M5", 49.980, 44.289], ["M5", 49.980, 49.689], ["M5", 49.980, 55.089], ["M5", 49.980, 60.489], ["M5", 49.980, 65.889], ["M5", 55.380, 1.145], ["M5", 55.380, 6.489], ["M5", 55.380, 11.889], ["M5", 55.380, 17.289], ["M5", 55.380, 22.689], ["M5", 55.380, 28.089], ["M5", 55.380, 33.489], ["M5", 55.380, 38.889], ["M5", 55.380, 44.289], ["M5", 55.380, 49.689], ["M5", 55.380, 55.089], ["M5", 55.380, 60.489], ["M5", 55.380, 65.889], ["M5", 60.780, 1.145], ["M5", 60.780, 6.489], ["M5", 60.780, 11.889], ["M5", 60.780, 17.289], ["M5", 60.780, 22.689], ["M5", 60.780, 28.089], ["M5", 60.780, 33.489], ["M5", 60.780, 38.889], ["M5", 60.780, 44.289], ["M5", 60.780, 49.689], ["M5", 60.780, 55.089], ["M5", 60.780, 60.489], ["M5", 60.780, 65.889], ["M5", 66.180, 1.145], ["M5", 66.180, 6.489], ["M5", 66.180, 11.889], ["M5", 66.180, 17.289], ["M5", 66.180, 22.689], ["M5", 66.180, 28.089], ["M5", 66.180, 33.489], ["M5", 66.180, 38.889], ["M5", 66.180, 44.289], ["M5", 66.180, 49.689], ["M5", 66.180, 55.089], ["M5", 66.180, 60.489], ["M5", 66.180, 65.889], ["M5", 71.580, 1.145], ["M5", 71.580, 6.489], ["M5", 71.580, 11.889], ["M5", 71.580, 17.289], ["M5", 71.580, 22.689], ["M5", 71.580, 28.089], ["M5", 71.580, 33.489], ["M5", 71.580, 38.889], ["M5", 71.580, 44.289], ["M5", 71.580, 49.689], ["M5", 71.580, 55.089], ["M5", 71.580, 60.489], ["M5", 71.580, 65.889], ["M5", 76.980, 1.145], ["M5", 76.980, 6.489], ["M5", 76.980, 11.889], ["M5", 76.980, 17.289], ["M5", 76.980, 22.689], ["M5", 76.980, 28.089], ["M5", 76.980, 33.489], ["M5", 76.980, 38.889], ["M5", 76.980, 44.289], ["M5", 76.980, 49.689], ["M5", 76.980, 55.089], ["M5", 76.980, 60.489], ["M5", 76.980, 65.889], ["M5", 82.380, 1.145], ["M5", 82.380, 6.489], ["M5", 82.380, 11.889], ["M5", 82.380, 17.289], ["M5", 82.380, 22.689], ["M5", 82.380, 28.089], ["M5", 82.380, 33.489], ["M5", 82.380, 38.889], ["M5", 82.380, 44.289], ["M5", 82.380, 49.689], ["M5", 82.380, 55.089], ["M5", 82.380, 60.489], ["M5", 82.380, 65.889], ["M5", 87.780, 1.145], ["M5", 87.780, 6.489], ["M5", 87.780, 11.889], ["M5", 87.780, 17.289], ["M5", 87.780, 22.689], ["M5", 87.780, 28.089], ["M5", 87.780, 33.489], ["M5", 87.780, 38.889], ["M5", 87.780, 44.289], ["M5", 87.780, 49.689], ["M5", 87.780, 55.089], ["M5", 87.780, 60.489], ["M5", 87.780, 65.889], ["M5", 93.180, 1.145], ["M5", 93.180, 6.489], ["M5", 93.180, 11.889], ["M5", 93.180, 17.289], ["M5", 93.180, 22.689], ["M5", 93.180, 28.089], ["M5", 93.180, 33.489], ["M5", 93.180, 38.889], ["M5", 93.180, 44.289], ["M5", 93.180, 49.689], ["M5", 93.180, 55.089], ["M5", 93.180, 60.489], ["M5", 93.180, 65.889]]
