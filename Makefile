@@ -207,5 +207,5 @@ pictures: doc/images/clu_top.png doc/images/clu_channel.png
 
 doc/images/%.png: $(BUILD_DIR)/%/final.def flow/image_routed.tcl
 	@mkdir -p doc/images build/$*/logs
-	$(call layout_env,$*) LAYOUT_DEF=$< IMAGE_FILE=$(CURDIR)/$@ IMAGE_SCALE=$(if $(filter clu_top,$*),0.5,0.12) \
+	$(call layout_env,$*) LAYOUT_DEF=$< IMAGE_FILE=$(CURDIR)/$@ IMAGE_SCALE=$(if $(filter clu_top,$*),0.6,0.2) \
 	  $(VIEW_RUN) flow/image_routed.tcl > build/$*/logs/image_routed.log 2>&1 || { tail -20 build/$*/logs/image_routed.log; exit 1; }
