@@ -1,5 +1,5 @@
 Top to the routed database, trunk balanced on global routes
-==========================================================
+===========================================================
 
 After the first builds (see the trunk's first record) the whole core domain passed at 83.0 ps of derated
 skew, but the balance was judged on placement estimates. Once routed, the padded branches were 8 to 14 ps later

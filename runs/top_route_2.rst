@@ -1,5 +1,5 @@
 Top rebuilt on the new netlists, with port buffers
-=================================================
+==================================================
 
 The reset synchronizer's test bypass became two instantiated cells, so both levels were synthesized again
 (top 26,108 cells) and the partition was routed again. The top was rebuilt from its floorplan on the new
