@@ -58,7 +58,7 @@ stage            core setup  fab setup  core hold fab hold   overflow   DRC   ce
 08 placement     +2.3        +150.1     n/a       n/a        routable         36,996, 5,528        25 s
 10 after repair  +10.8       +49.2      +10.0     +10.0                                            34 s
 11 global route  +22.0       +66.9      +10.0     +10.0      0                6,624                40 s
-final, flat      +27.9       +90.5      +8.4      +9.8              0     49,112, 6,624        10 s
+final, flat      +27.9       +90.5      +8.4      +9.8                  0     49,112, 6,624        10 s
 ================ =========== ========== ========= ========== ========== ===== ==================== ========
 
 The tree stage took 38 s, detailed routing 16 s (0 violations, 0 antenna violations), fill 2 s, and each
