@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 
-# One session a corner. The kit has one set of extraction rules, so the corners share their wire values and
+# One run a corner. The kit has one set of extraction rules, so the corners share their wire values and
 # differ only in name; each still gets its own file for the top's flat timing.
 set corner $::env(VIEW_CORNER)
 read_kit_lefs

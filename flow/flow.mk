@@ -125,7 +125,7 @@ $(eval $(call layout_step,clu_channel,08_detail_place.v,netlist,$(BUILD_DIR)/clu
 
 # CLOCK TREE TO GDS
 # Stages after placement time both modes at SS and FF, so they also depend on the shift constraints and the
-# scene setup. Each view of the partition is written in a session of its own.
+# scene setup. Each view of the partition is written in a run of its own.
 ROUTE_STAGES := 09_cts 10_cts_repair 11_global_route 12_detail_route 13_fill
 VIEW_CORNERS := ss tt ff
 KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/scenes.tcl
 
-# One session a corner, with that corner's libraries alone: with several loaded, every view would get the slow
+# One run a corner, with that corner's libraries alone: with several loaded, every view would get the slow
 # clock-to-output. The constraints are read without the driving cell, which would otherwise be counted into
 # every arc of the view.
 set corner $::env(VIEW_CORNER)
@@ -23,7 +23,7 @@ write_timing_model -library_name ${name}_[string tolower $corner] -cell_name $na
   $views/${name}_[string tolower $corner].lib
 
 # ABSTRACT, NETLIST AND CONSTRAINTS
-# Written once, from the slow corner's session. Every layer that the block uses is blocked whole, so the top
+# Written once, from the slow corner's run. Every layer that the block uses is blocked whole, so the top
 # routes over it only above M5.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/$name.lef

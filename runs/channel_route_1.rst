@@ -29,7 +29,7 @@ Diagnosis
 
 * Port buffers. Inputs that fan out straight into logic had no buffer of their own. Those that passed had one
   only because hold repair happened to put it there.
-* Grant setup. Sign-off reads each corner in a session of its own, so the register that a port budget counts
+* Grant setup. Sign-off reads each corner in a run of its own, so the register that a port budget counts
   from is the one nearest that corner's mean arrival. The flow times all four scenes together and takes one
   register for all of them. On this layout sign-off's reference sat about 6 ps later in the tree at SS
   (``u_config.g_seed[22].row_a_q[6]``, 234.2 ps) than the flow's (``u_config.rdata_q[11]``, 228.3 ps), and

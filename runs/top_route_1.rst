@@ -49,7 +49,7 @@ The specification's limits are 595 / 100 ps for core_clk, 595 / 80 for the port 
 nominal, 452 ps insertion and 82 ps skew derated. We are about 20 ps earlier than the plan's window on every
 sink, which costs nothing, and within its skew.
 
-Stage results of this run (SS and FF in one session, 5 % derates; estimates up to global route, extraction at
+Stage results of this run (SS and FF in one run, 5 % derates; estimates up to global route, extraction at
 the end; hold in ps at FF, where it is tightest):
 
 ================ =========== ========== ========= ========== ========== ===== ==================== ========

@@ -63,7 +63,7 @@ so the bank array holds the domain's earliest sinks (355.7 ps nominal) and the p
 Not fixed: the core_rst_n bound is the front end's (see the first route record), and the margin to the plan's
 82 ps is gone on this netlist, while the specification's 100 ps holds with 16 ps to spare.
 
-Stage results of the final run (SS and FF in one session, 5 % derates; estimates up to global route, then
+Stage results of the final run (SS and FF in one run, 5 % derates; estimates up to global route, then
 extraction; hold at FF, where it is tightest; the last row is flat timing of top and partitions):
 
 ================ =========== ========== ========= ========= ======== ===== ==================== ======

@@ -39,7 +39,7 @@ function automatic void clear_seeds();
     end
 endfunction
 
-// SLOT HELPERS
+// SLOT FUNCTIONS
 function automatic int slot_of(bit [127:0] data, bit [23:0] key);
     for (int s = 0; s < 4; s++)
         if (data[32*s+31] && data[32*s +: 24] == key)

@@ -55,7 +55,7 @@ estimates and are marked so.
   on every channel; mutants and coverage pass at the partition's sign-off.
 - Both levels routed to GDS with no router violation, with the planned core clock trunk; the trunk plan's
   measured latency and skew per region is `make clock-report` (doc/plan.rst gives the table's layout).
-- Hand-off views of the partition: LEF, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC.
+- Hand-off views of the partition: LEF, Liberty at SS, TT and FF (one run a corner), netlist, SPEF, SDC.
 - The project's own checks: scan shift through all 20 chains, the four-state reset check, flat timing, hit
   latency, SLVT share, clock report and floorplan check pass.
 
