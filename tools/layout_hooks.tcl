@@ -1,7 +1,7 @@
 # Options and checks of the router that OpenROAD spells differently. Flow scripts call these procs by name.
 
 # CLOCK TREE
-# The tree builder bounds skew and the slew at register pins itself, in the session's time unit.
+# The tree builder bounds skew and the slew at register pins itself, in the tool's time unit.
 proc tree_limit_options {skew slew} {
   return [list -max_skew $skew -max_slew $slew]
 }
