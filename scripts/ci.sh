@@ -45,6 +45,7 @@ step equivalence-placed make eq-channel-placed
 # TOP THROUGH PLACEMENT, ON THE ROUTED PARTITION'S VIEWS
 step placement-top make place-clu_top
 step floorplan-check-top make floorplan-check-clu_top
+step partition-views make views-clu_channel
 
 # OWN CHECKS REFUSE THEIR BAD CASES
 step gate-refuses-bad make place-gate-test
