@@ -26,3 +26,4 @@ top_route_8,clu_top,final,58.0,0.0,8.2,0,0,6770,a9cff7a + port band,flat SS/FF b
 channel_signoff_4,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,287b946 + bench reset rule + bump-fed IR,SIGNOFF PASS: 27 checks pass; power 7.85 mW; IR fed at the top's vias
 top_signoff_2,clu_top,signoff,70.7,0.0,8.0,0,,6563.8,a9cff7a + port band,layout sign-off (placement macros grid routing slack clocks electrical sdc constrained exceptions) all pass; port_buffers passes; drc lvs ir not run
 top_signoff_full_1,clu_top,signoff,60.4,0.0,9.1,0,0,6508.2,649a39b,whole run FAIL: bench coverage mutants gatesim (AHB first access after fab reset) electrical (20 port buffers) levels record; drc lvs slack clocks routing pass
+channel_signoff_5,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,ea8190f,SIGNOFF PASS: 27 checks pass; IR fed at the final top's vias
