@@ -269,6 +269,20 @@ $(TOP_DIR)/views/clu_top_%.spef: $(TOP_DIR)/final.odb $(FLOW_DIR)/extract.tcl
 	$(call layout_env,clu_top) VIEW_CORNER=$(call uppercase,$*) $(PNR_RUN) $(FLOW_DIR)/extract.tcl \
 	  > $(TOP_DIR)/logs/extract_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/extract_$*.log; exit 1; }
 
+# HAND-OFF VIEWS
+# Liberty at each corner, each in a run of its own, and at SS the LEF abstract, netlist and constraints.
+$(TOP_DIR)/views/clu_top_%.lib: $(TOP_DIR)/views/clu_top_%.spef $(FLOW_DIR)/views.tcl $(FLOW_DIR)/scenes.tcl $(SDC_clu_top)
+	$(call layout_env,clu_top) VIEW_CORNER=$(call uppercase,$*) $(PNR_RUN) $(FLOW_DIR)/views.tcl \
+	  > $(TOP_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+
+$(TOP_DIR)/views/clu_top.lef $(TOP_DIR)/views/clu_top.sdc: $(TOP_DIR)/views/clu_top_ss.lib
+
+FLOW_TARGETS += final-clu_top views-clu_top
+
+.PHONY: views-clu_top
+views-clu_top: $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/views/clu_top_$(corner).lib $(TOP_DIR)/views/clu_top_$(corner).spef) \
+  $(TOP_DIR)/views/clu_top.lef $(TOP_FINAL_NETLIST) $(TOP_DIR)/views/clu_top.sdc
+
 # CLOCK REPORT
 # Insertion delay and skew by region of core_clk, and of the port and fab trees, in flat timing of the routed
 # top and partitions at SS. It fails where a limit of the specification is passed.
