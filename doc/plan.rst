@@ -393,6 +393,91 @@ Every input that must be seen while a region is gated is taken on the free branc
 driven there and is high only when the engine's gate has passed an edge since it opened, so no command is
 accepted on an edge that the gate blocks.
 
+Measured latency and skew
+-------------------------
+
+The trunk as built (``flow/trunk.tcl``) puts a BUFx16f beside the pin, runs 104 um of M7 north to a second
+BUFx16f at the split in the middle band, and 212 um of M6 east and west through one BUFx12f between each pair of
+partitions to a BUFx12f below each partition pin, on a 160 nm rule with 72 nm of space. A third branch of the
+split serves the two top gates and the free branch. ``make clock-report`` reads the routed top and the four
+routed partitions flat at SS; the table below is its output for commit ``ea8190f`` (run ``top_route_8``).
+Derated figures take the early arrival with the 5% derate for the least and the late arrival for the most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 14 14 14
+
+   * - region
+     - sinks
+     - nominal, ps
+     - nominal skew
+     - derated, ps
+     - derated skew
+   * - partition ``core_clk`` pins
+     - 4
+     - 146.8-149.1
+     -
+     - 135.6-156.5
+     -
+   * - bank-array and insert-engine gates
+     - 2
+     - 156.5-159.1
+     -
+     - 143.8-167.1
+     -
+   * - each channel
+     - 5,085
+     - 344.8-369.3
+     - 22.3
+     - 312.7-387.7
+     - 72.7-73.0
+   * - bank array registers
+     - 3,423
+     - 347.3-367.2
+     - 19.9
+     - 315.7-385.6
+     - 69.9
+   * - bank array SRAM clock pins
+     - 12
+     - 359.8-373.3
+     - 13.6
+     - 328.0-392.0
+     - 64.0
+   * - insert engine
+     - 32
+     - 372.4-373.0
+     - 0.6
+     - 342.8-391.7
+     - 48.8
+   * - free branch
+     - 1,415
+     - 353.6-370.3
+     - 16.6
+     - 323.8-388.8
+     - 64.9
+   * - whole core domain (limits 595 and 100)
+     - 25,222
+     - 344.8-373.3
+     - 28.5
+     - 312.7-392.0
+     - 79.3
+   * - ``fab_clk`` (limits 350 and 80)
+     - 1,659
+     - 161.4-178.0
+     - 16.6
+     - 146.5-186.9
+     - 40.4
+   * - ``port_clk0`` to ``port_clk3`` (limits 595 and 80)
+     - 353 each
+     - 121.6-125.9
+     - 3.9
+     - 107.5-132.2
+     - 24.3
+
+The partition pins came at about 148 ps against the budget's 170, and every core sink lies between 345 and
+373 ps nominal, below the planned 390 to 430 ps, so the domain's skew (79.3 ps derated) and insertion (392.0 ps)
+keep 20.7 ps and 203 ps of margin.
+
 Other trees
 -----------
 

@@ -32,17 +32,18 @@ estimates and are marked so.
 | flat timing, top with four partitions, both modes, SS and FF | no violation | pass; core_clk setup +58.0 ps, hold +8.2 ps | top_route_8 (`make flat-timing`) |
 | core_clk insertion, pin to every flop and SRAM clock pin | <= 595 ps | 392.0 ps derated (flat, SS) | top_route_8 (`make clock-report`) |
 | core_clk skew, whole domain | <= 100 ps | 79.3 ps derated | top_route_8 |
-| port_clk trees | <= 595 ps, <= 80 ps skew | 130.9 ps, 24.2 ps derated | top_route_7 |
-| fab_clk tree | <= 350 ps, <= 80 ps skew | 181.1 ps, 32.2 ps derated | top_route_7 |
+| port_clk trees | <= 595 ps, <= 80 ps skew | 132.2 ps, 24.3 ps derated | top_route_8 |
+| fab_clk tree | <= 350 ps, <= 80 ps skew | 186.9 ps, 40.4 ps derated | top_route_8 |
 | SLVT share | <= 32% of cells | partition 1.4%, top 11.2% | `make slvt-check` on final.def |
 | idle power, standard cells, gated | <= 18% of full load | **21.3%** (miss) | idle_power_1 |
-| static IR drop, partition / top | <= 1% / <= 2% | 0.40-0.43% / **2.90-3.69%** (miss, estimate) | ir_drop_1 |
+| static IR drop, partition / top | <= 1% / <= 2% | 0.26% / **4.09% VDD, 4.75% VSS** (miss, estimate: SRAMs at 4 mW), sign-off at TT fed at the bumps | channel_signoff_5, top_signoff_3 |
 | cache-hit latency, FIFO read to result | <= 12 core cycles | 10 edges (14 from the FIFO write, crossing included) | bench test=miss |
 | sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | bench test=workload |
 | starting utilization, partition / top | 58% / 53% | 58.6% / 53.1% | floorplan check |
 | plain channels between partitions | <= 12 um | 8 um | floorplan check |
 | cells, partition / top's own logic | about 23,000 / 18,000 | 22,798 / **26,108** (top over plan) | synthesis |
 | DRC and LVS | clean | pass at both levels | channel_signoff_5, top_signoff_full_1 |
+| clock-pin slew at TT, partition | <= 60 ps | 39.1 ps | channel_signoff_5 |
 
 ### Closed
 
@@ -64,8 +65,8 @@ estimates and are marked so.
 - The top is not signed off (@TOP_OPEN@).
 - Idle power is 21.3% of full load against 18%: the AXI FIFOs' storage is clocked every cycle. The fix is
   write-enable clock gates on that storage, an RTL change, so RTL freeze is not declared yet.
-- The top's static IR drop, fed at a 40 um bump array, is 2.90% (VDD) and 3.69% (VSS) against its 2% share. The
-  M8 and M9 mesh needs wider straps or half the pitch.
+- The top's static IR drop, fed at a 40 um bump array, is 4.09% (VDD) and 4.75% (VSS) in sign-off against its 2%
+  share, worst over bank 3 in the south-east corner. The M8 and M9 mesh needs wider straps or half the pitch.
 - The top's own logic is 26,108 cells against the plan's 18,000; the die grew to 442 x 201 um to keep 53%
   starting utilization (doc/plan.rst, Top size). The locked limits give 46,000 and 36,000 cells, twice the
   specification's figures, so the sign-off command's size check does not show this.
