@@ -27,3 +27,4 @@ channel_signoff_4,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,287b946 + bench res
 top_signoff_2,clu_top,signoff,70.7,0.0,8.0,0,,6563.8,a9cff7a + port band,layout sign-off (placement macros grid routing slack clocks electrical sdc constrained exceptions) all pass; port_buffers passes; drc lvs ir not run
 top_signoff_full_1,clu_top,signoff,60.4,0.0,9.1,0,0,6508.2,649a39b,whole run FAIL: bench coverage mutants gatesim (AHB first access after fab reset) electrical (20 port buffers) levels record; drc lvs slack clocks routing pass
 channel_signoff_5,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,ea8190f,SIGNOFF PASS: 27 checks pass; IR fed at the final top's vias
+top_signoff_3,clu_top,signoff,70.7,0.0,8.0,0,0,6563.8,ea8190f,whole run: 27 pass; ir fails (4.09% VDD 4.75% VSS bump-fed; pending); levels failed on run order and passes alone; figures recorded
