@@ -1,7 +1,8 @@
 // Asynchronous FIFO with Gray pointers and a clear handshake between its two resets.
 module clu_async_fifo #(
     parameter WIDTH     = 32,
-    parameter ADDR_BITS = 3
+    parameter ADDR_BITS = 3,
+    parameter GATED     = 1    // storage entries behind write-enable clock gates
 ) (
     input  wire             wr_clk,
     input  wire             wr_rst_n,
@@ -13,7 +14,10 @@ module clu_async_fifo #(
     output wire             rd_valid,
     input  wire             rd_ready,
     output wire [WIDTH-1:0] rd_data,
-    output wire             wr_empty
+    output wire             wr_empty,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire             test_mode     // unread with GATED at 0
+    /* verilator lint_on UNUSEDSIGNAL */
 );
 
 // Each side runs the clear handshake as a two-bit Gray cycle {stop, done}:
@@ -24,7 +28,7 @@ module clu_async_fifo #(
 localparam DEPTH = 1 << ADDR_BITS;
 localparam [ADDR_BITS:0] FULL_MASK = 3 << (ADDR_BITS - 1);
 
-reg  [WIDTH-1:0]   storage [0:DEPTH-1];
+wire [DEPTH*WIDTH-1:0] entries;
 
 // WRITE SIDE
 reg  [ADDR_BITS:0] wr_bin_q;
@@ -89,11 +93,38 @@ end
 
 // The entry is written without the reset term, so a reset asserted right at
 // the edge can never leave a half-written entry behind an advanced pointer.
-always @(posedge wr_clk) begin
-    if (wr_valid & wr_ready_q) begin
-        storage[wr_bin_q[ADDR_BITS-1:0]] <= wr_data;
+// Each entry's clock runs only on its own write, so an idle FIFO holds still.
+genvar entry;
+generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : storage_entry
+        wire             write;
+        reg  [WIDTH-1:0] data_q;
+
+        assign write = wr_valid & wr_ready_q & (wr_bin_q[ADDR_BITS-1:0] == entry);
+        assign entries[entry*WIDTH +: WIDTH] = data_q;
+
+        if (GATED) begin : gated
+            wire entry_clk;
+
+            clu_clk_gate u_gate (
+                .clk       (wr_clk),
+                .enable    (write),
+                .test_mode (test_mode),
+                .gclk      (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data_q <= wr_data;
+            end
+        end else begin : plain
+            always @(posedge wr_clk) begin
+                if (write) begin
+                    data_q <= wr_data;
+                end
+            end
+        end
     end
-end
+endgenerate
 
 assign wr_ready = wr_ready_q & wr_rst_n;
 assign wr_empty = (wr_gray_q == rd_gray_sync);
@@ -156,7 +187,7 @@ always @(posedge rd_clk) begin
 end
 
 assign rd_valid = rd_valid_q & rd_rst_n;
-assign rd_data = storage[rd_bin_q[ADDR_BITS-1:0]];
+assign rd_data = entries[rd_bin_q[ADDR_BITS-1:0]*WIDTH +: WIDTH];
 
 // CROSSINGS
 genvar bit_index;

@@ -263,13 +263,35 @@ always @(posedge core_clk) begin
     end
 end
 
-always @(posedge core_clk) begin
-    if (hb_free) begin
-        hb_q <= hb_skid_valid_q ? hb_skid_q : r_pop_data;
-    end
-    if (~hb_free & r_pop) begin
-        hb_skid_q <= r_pop_data;
-    end
+// Both registers load only with a beat, each on its own gated clock.
+wire hb_load;
+wire hb_skid_load;
+wire hb_clk;
+wire hb_skid_clk;
+
+assign hb_load = hb_free & (hb_skid_valid_q | r_pop);
+assign hb_skid_load = ~hb_free & r_pop;
+
+clu_clk_gate u_hb_gate (
+    .clk       (core_clk),
+    .enable    (hb_load),
+    .test_mode (test_mode),
+    .gclk      (hb_clk)
+);
+
+clu_clk_gate u_hb_skid_gate (
+    .clk       (core_clk),
+    .enable    (hb_skid_load),
+    .test_mode (test_mode),
+    .gclk      (hb_skid_clk)
+);
+
+always @(posedge hb_clk) begin
+    hb_q <= hb_skid_valid_q ? hb_skid_q : r_pop_data;
+end
+
+always @(posedge hb_skid_clk) begin
+    hb_skid_q <= r_pop_data;
 end
 
 // Beats still held when the fab reset arrives are dropped. Their lookups end
@@ -313,7 +335,8 @@ clu_async_fifo #(.WIDTH(AR_WIDTH), .ADDR_BITS(3)) u_ar_fifo (
     .rd_valid (ar_pop_valid),
     .rd_ready (ar_pop_ready),
     .rd_data  (ar_pop_data),
-    .wr_empty ()
+    .wr_empty  (),
+    .test_mode (test_mode)
 );
 
 clu_async_fifo #(.WIDTH(W_WIDTH), .ADDR_BITS(1)) u_w_fifo (
@@ -327,7 +350,8 @@ clu_async_fifo #(.WIDTH(W_WIDTH), .ADDR_BITS(1)) u_w_fifo (
     .rd_valid (w_pop_valid),
     .rd_ready (w_pop_ready),
     .rd_data  (w_pop_data),
-    .wr_empty ()
+    .wr_empty  (),
+    .test_mode (test_mode)
 );
 
 clu_async_fifo #(.WIDTH(R_WIDTH), .ADDR_BITS(3)) u_r_fifo (
@@ -341,10 +365,11 @@ clu_async_fifo #(.WIDTH(R_WIDTH), .ADDR_BITS(3)) u_r_fifo (
     .rd_valid (r_pop_valid),
     .rd_ready (r_pop_ready),
     .rd_data  (r_pop_data),
-    .wr_empty ()
+    .wr_empty  (),
+    .test_mode (test_mode)
 );
 
-clu_async_fifo #(.WIDTH(1), .ADDR_BITS(1)) u_b_fifo (
+clu_async_fifo #(.WIDTH(1), .ADDR_BITS(1), .GATED(0)) u_b_fifo (
     .wr_clk   (fab_clk),
     .wr_rst_n (fab_rst_n),
     .wr_valid (b_push_valid),
@@ -355,7 +380,8 @@ clu_async_fifo #(.WIDTH(1), .ADDR_BITS(1)) u_b_fifo (
     .rd_valid (b_pop_valid),
     .rd_ready (1'b1),
     .rd_data  (b_pop_data),
-    .wr_empty ()
+    .wr_empty  (),
+    .test_mode (test_mode)
 );
 
 /* verilator lint_on PINCONNECTEMPTY */
@@ -424,13 +450,35 @@ always @(posedge fab_clk) begin
     end
 end
 
-always @(posedge fab_clk) begin
-    if (ar_free) begin
-        ar_q <= ar_skid_valid_q ? ar_skid_q : ar_pop_data;
-    end
-    if (~ar_free & read_issue) begin
-        ar_skid_q <= ar_pop_data;
-    end
+// Both registers load only with an address, each on its own gated clock.
+wire ar_load;
+wire ar_skid_load;
+wire ar_clk;
+wire ar_skid_clk;
+
+assign ar_load = ar_free & (ar_skid_valid_q | read_issue);
+assign ar_skid_load = ~ar_free & read_issue;
+
+clu_clk_gate u_ar_gate (
+    .clk       (fab_clk),
+    .enable    (ar_load),
+    .test_mode (test_mode),
+    .gclk      (ar_clk)
+);
+
+clu_clk_gate u_ar_skid_gate (
+    .clk       (fab_clk),
+    .enable    (ar_skid_load),
+    .test_mode (test_mode),
+    .gclk      (ar_skid_clk)
+);
+
+always @(posedge ar_clk) begin
+    ar_q <= ar_skid_valid_q ? ar_skid_q : ar_pop_data;
+end
+
+always @(posedge ar_skid_clk) begin
+    ar_skid_q <= ar_pop_data;
 end
 
 assign axi_arvalid = ar_valid_q;
@@ -496,10 +544,17 @@ always @(posedge fab_clk) begin
     end
 end
 
-always @(posedge fab_clk) begin
-    if (axi_rvalid & axi_rready) begin
-        r_in_q <= {axi_rid, axi_rresp != 2'b00, axi_rdata};
-    end
+wire r_in_clk;
+
+clu_clk_gate u_r_in_gate (
+    .clk       (fab_clk),
+    .enable    (axi_rvalid & axi_rready),
+    .test_mode (test_mode),
+    .gclk      (r_in_clk)
+);
+
+always @(posedge r_in_clk) begin
+    r_in_q <= {axi_rid, axi_rresp != 2'b00, axi_rdata};
 end
 
 // FAB: WRITE RESPONSE

@@ -236,8 +236,9 @@ clu_async_fifo #(
     .rd_ready (fifo_ready),
     .rd_data  (fifo_data),
     /* verilator lint_off PINCONNECTEMPTY */
-    .wr_empty ()
+    .wr_empty  (),
     /* verilator lint_on PINCONNECTEMPTY */
+    .test_mode (test_mode)
 );
 
 // REGISTERS AND SEEDS
