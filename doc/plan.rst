@@ -333,6 +333,14 @@ ends and reset synchronizers. In a partition the free branch holds the FIFO read
 the ``mv_`` registers, the wake logic and the seed and config registers, which sit behind their own
 write-enable clock gates.
 
+Every entry of an asynchronous FIFO has a write-enable clock gate of its own, except the one-bit B FIFO, and
+the AXI master's host-beat, read-address and R-capture registers load on gated clocks. Without them an idle
+chip would clock some 2,200 flops of the top and 256 in each partition every cycle. At the top these local
+gates are not left where the tree builder puts them, at a leaf, since their registers would then come a gate
+and a small tree late. Each takes its clock from the net that feeds the free branch's root (``fab_clk``: from
+the port's net) through a buffer of its own, and is padded until its registers' mean arrival meets the
+branch's leaves.
+
 The trunk goes north from the pin on M7 to the middle band, then east and west on M6 as a balanced tree to the
 four partition pins, with non-default width and spacing and buffers at scripted positions. Branches to the
 nearer regions are padded to the same delay.

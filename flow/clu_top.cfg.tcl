@@ -86,10 +86,11 @@ set CLOCK_MAX_SLEW 55
 set CLOCK_CLUSTER_SIZE 24
 set PAD_BUFFERS {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set SRAM_CLOCK_BUFFER BUFx12f_ASAP7_75t_L
+set LOCAL_GATE_BUFFER BUFx6f_ASAP7_75t_L
 # Mean core_clk latency inside a partition at SS with the 5% late derate, from its pin to its registers, as flat
-# timing of the routed partition gives it (211 ps nominal). The top's registers are balanced to the partition
+# timing of the routed partition gives it (185 ps nominal). The top's registers are balanced to the partition
 # pins' arrival plus this.
-set CHANNEL_CLOCK_LATENCY 222
+set CHANNEL_CLOCK_LATENCY 194
 
 # REPAIR
 set PORT_BUFFER BUFx4_ASAP7_75t_L

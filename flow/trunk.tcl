@@ -32,8 +32,13 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# Every register and macro clock pin below a net, through buffers and inverters.
-proc sinks_below {net} {
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# Every register and macro clock pin below a net, through buffers and inverters. Local clock gates are left
+# out, or passed through where asked.
+proc sinks_below {net {through_gates 0}} {
   set sinks {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -44,6 +49,9 @@ proc sinks_below {net} {
       if {[is_clock_buffer $inst]} {
         set output [$inst findITerm Y]
         if {[$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+      } elseif {[is_clock_gate $inst]} {
+        set output [$inst findITerm GCLK]
+        if {$through_gates && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
       } else {
         lappend sinks $iterm
       }
@@ -91,23 +99,32 @@ proc spread_of {iterms} {
 }
 
 # SINKS
-# core_clk reaches the four partition pins, the two regional gates and the free-running registers.
+# core_clk reaches the four partition pins, the two regional gates and the free branch, whose registers
+# include a few local write-enable gates. fab_clk has local gates of its own.
 set clock_net [clock_input_net]
+set array_gate [array_gate]
+set insert_gate [insert_gate]
 set partition_pins {}
 set free_sinks {}
+set local_gates {}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     lappend partition_pins $iterm
-  } elseif {![string match ICG* [[$inst getMaster] getName]]} {
+  } elseif {$inst ne $array_gate && $inst ne $insert_gate} {
     lappend free_sinks $iterm
+    if {[is_clock_gate $inst]} { lappend local_gates $inst }
   }
 }
 set partition_pins [sort_by_x $partition_pins]
-set array_gate [array_gate]
-set insert_gate [insert_gate]
+set fab_net [[$block findBTerm fab_clk] getNet]
+set fab_gates {}
+foreach iterm [$fab_net getITerms] {
+  if {[is_clock_gate [$iterm getInst]]} { lappend fab_gates [$iterm getInst] }
+}
 puts "trunk: [llength $partition_pins] partition pins, gates [$array_gate getName] and [$insert_gate getName],\
-  [llength $free_sinks] free-running registers"
+  [llength $free_sinks] free-running registers and local gates, [llength $local_gates] local gates of core_clk,\
+  [llength $fab_gates] of fab_clk"
 
 # The SRAMs leave the bank-array gate's net until its register tree stands, so that the tree builder gives them
 # no macro tree of their own.
@@ -208,10 +225,13 @@ foreach net $trunk_nets {
 set_net_routing -layers $TRUNK_LAYERS [lmap net $trunk_nets {$net getName}]
 
 # REGIONAL TREES
-# Built on the tap nets alone, so the trunk stays as it is. Skew is bounded, or the builder spends it on data.
-set fab_net [[$block findBTerm fab_clk] getNet]
+# Built on the tap nets alone, so the trunk stays as it is, and on each local gate's own net, which would
+# otherwise get no tree. Skew is bounded, or the builder spends it on data.
 set tap_nets [list [$free_root getName] [$array_clock getName] [[[$insert_gate findITerm GCLK] getNet] getName] \
   [$fab_net getName]]
+foreach gate [concat $local_gates $fab_gates] {
+  lappend tap_nets [[[$gate findITerm GCLK] getNet] getName]
+}
 clock_tree_synthesis \
   -clk_nets $tap_nets \
   -buf_list $CLOCK_BUFFERS \
@@ -256,6 +276,39 @@ foreach sram_clock $sram_clocks {
   puts [format "trunk: %-48s by %-14s beside %-24s %6.1f um away" [pin_name $sram_clock] $name [$best getName] \
     $best_distance]
 }
+
+# LOCAL GATES
+# The tree builder hangs each local gate on a leaf, so its registers would come a gate and a tree late. Each
+# gate instead takes its clock from high in its branch, by a buffer of its own beside it, and is padded to the
+# branch's leaves below. The core's gates hang on the net that feeds the free branch's root, so that padding
+# that root does not move them.
+proc hang_gate {gate root name} {
+  set clock_pin [$gate findITerm CLK]
+  lassign [centre_of $clock_pin] x y
+  $clock_pin disconnect
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::LOCAL_GATE_BUFFER] $name]
+  $buffer setLocation [expr {round(($x - 1.0) * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $root
+  set net [odb::dbNet_create $::block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  return $net
+}
+
+set local_taps {}
+set index 0
+foreach gate $local_gates {
+  lappend local_taps [list [hang_gate $gate $local local_gate$index] $gate]
+  incr index
+}
+set fab_taps {}
+foreach gate $fab_gates {
+  lappend fab_taps [list [hang_gate $gate $fab_net local_gate$index] $gate]
+  incr index
+}
+puts "trunk: [llength $local_taps] core and [llength $fab_taps] fab local gates hung high in their branches"
 
 # LEGALIZATION
 detailed_placement
@@ -323,8 +376,23 @@ set leaf_target [expr {$partition_arrival + $CHANNEL_CLOCK_LATENCY}]
 foreach root $regions {
   set leaf_target [expr {max($leaf_target, [mean_arrival [sinks_below $root]])}]
 }
+proc gated_sinks {tap} {
+  return [sinks_below [[[lindex $tap 1] findITerm GCLK] getNet]]
+}
+foreach tap $local_taps {
+  set leaf_target [expr {max($leaf_target, [mean_arrival [gated_sinks $tap]])}]
+}
 foreach root $regions {
   pad_net $root $leaf_target [sinks_below $root]
+}
+foreach tap $local_taps {
+  pad_net [lindex $tap 0] $leaf_target [gated_sinks $tap]
+}
+
+# The fab tree's own leaves set the aim of its gates. A gate whose registers come later is reported.
+set fab_target [mean_arrival [sinks_below $fab_net]]
+foreach tap $fab_taps {
+  pad_net [lindex $tap 0] $fab_target [gated_sinks $tap]
 }
 foreach iterm $partition_pins {
   pad_net [$iterm getNet] [expr {$leaf_target - $CHANNEL_CLOCK_LATENCY}] [list $iterm]
@@ -351,7 +419,13 @@ report_region "bank array registers and SRAMs" [sinks_below [[$array_gate findIT
 report_region "SRAM clock pins" $sram_clocks
 report_region "insert engine" [sinks_below [[$insert_gate findITerm GCLK] getNet]]
 report_region "free branch" [sinks_below [[[$block findInst trunk_free] findITerm Y] getNet]]
-report_region "fab_clk" [sinks_below $fab_net]
+foreach tap $local_taps {
+  report_region "local gate [[lindex $tap 1] getName]" [gated_sinks $tap]
+}
+report_region "fab_clk" [sinks_below $fab_net 1]
+foreach tap $fab_taps {
+  report_region "local gate [[lindex $tap 1] getName]" [gated_sinks $tap]
+}
 puts $report ""
 foreach inst [$block getInsts] {
   if {[string match trunk_* [$inst getName]]} {

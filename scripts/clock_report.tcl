@@ -88,8 +88,9 @@ proc pins_below {net} {
 }
 
 # REGIONS OF core_clk
-# The partitions by instance, then the top's two gates: the one whose tree reaches the SRAMs is the bank
-# array's, the other the insert engine's. Everything else of the top runs on the free branch.
+# The partitions by instance, then the top's two regional gates: the one whose tree reaches the SRAMs is the
+# bank array's, the one in the insert engine its own. Everything else of the top runs on the free branch,
+# local write-enable gates included.
 set core_sinks [sinks_of core_clk]
 set region_of [dict create]
 foreach pin [lmap sink $core_sinks {lindex $sink 0}] {
@@ -129,7 +130,7 @@ foreach gate $gates {
   if {$reaches_sram} {
     set array_gate $gate
     set array_pins $pins
-  } else {
+  } elseif {[string match u_insert.* [$gate getName]]} {
     set insert_gate $gate
     set insert_pins $pins
   }
