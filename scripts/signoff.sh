@@ -34,8 +34,10 @@ step scan-shift make scan-check
 step four-state make xcheck
 step flat-timing make flat-timing
 step hit-latency make hit-latency
-step slvt-share make slvt-check
-step idle-power make idle-power
+routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/clu_top/views/clu_top_ss.spef"
+routed="$routed POWER_SPEF_clu_channel=$PWD/build/clu_channel/views/clu_channel_ss.spef"
+step slvt-share make slvt-check $routed
+step idle-power make idle-power $routed
 step floorplan make floorplan-check
 
 echo "failed steps: ${failures[*]:-none}"

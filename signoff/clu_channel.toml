@@ -88,7 +88,7 @@ reason = "the request FIFO's Gray pointers and clear-handshake flags, and the ru
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.storage"]
+from = ["u_fifo.storage_entry[*].data_q"]
 reason = "request FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]

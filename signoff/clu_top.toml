@@ -68,7 +68,7 @@ reason = "Gray pointers and clear-handshake flags of the AXI FIFOs, the drain fl
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_axi.u_ar_fifo.storage", "u_axi.u_w_fifo.storage", "u_axi.u_r_fifo.storage", "u_axi.u_b_fifo.storage"]
+from = ["u_axi.u_ar_fifo.storage_entry[*].data_q", "u_axi.u_w_fifo.storage_entry[*].data_q", "u_axi.u_r_fifo.storage_entry[*].data_q", "u_axi.u_b_fifo.storage_entry[*].data_q"]
 reason = "AXI FIFO words, read only where the synchronized write pointer shows them written"
 
 [[crossing]]
