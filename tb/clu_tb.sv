@@ -1824,6 +1824,9 @@ class bench;
         if (host.reads_total - reads_before != 2 * 4 * 44)
             fail($realtime, $sformatf("%0d host reads for %0d misses on distinct buckets, expected two each",
                                       host.reads_total - reads_before, 4 * 44));
+
+        // with every read answered no fill is pending, so every region goes idle and its gate closes
+        wait_gates_closed(6'h3F, 3000.0, "gates after every miss-table entry was used");
         host.r_lat_min = 4;
         host.r_lat_max = 90;
         for (int c = 0; c < 4; c++)
@@ -2368,9 +2371,13 @@ class bench;
         wait_quiet(20000.0);
 
         // core reset while an access crosses, in each fab cycle of it; then accesses during the reset
+        // The reset synchronizer asserts asynchronously, so the front end sees the reset on the first fab_clk
+        // edge after it. A data phase still open at that edge must end with the ERROR response.
         for (int k = 0; k <= 10; k++) begin
             realtime reset_t;
+            realtime seen_t;
             reset_t = NEVER;
+            seen_t = NEVER;
             fork
                 ahb_access(k % 2, (k % 2) ? REG_IDLE_LIMIT : REG_CHANNEL + 16'(32 * (k % 4)), 32'h7, 3'b010, data, error);
                 begin
@@ -2378,6 +2385,8 @@ class bench;
                     #0.3;
                     reset_t = $realtime;
                     core_reset_assert();
+                    @(posedge fab_clk);
+                    seen_t = $realtime;
                     repeat (40) @(posedge core_clk);
                     #(core_period * 0.37);
                     core_reset_release();
@@ -2385,8 +2394,9 @@ class bench;
             join
             if (ahb_done_t > reset_t && ahb_done_t - reset_t > 16.0 * fab_period)
                 fail($realtime, $sformatf("AHB access in flight at a core reset ended %0.3f ns after it", ahb_done_t - reset_t));
-            if (ahb_done_t > reset_t + 4.0 * fab_period && !error)
-                fail($realtime, $sformatf("AHB access in flight at a core reset ended OKAY %0.3f ns after it", ahb_done_t - reset_t));
+            if (ahb_done_t > seen_t && !error)
+                fail($realtime, $sformatf("AHB access still in flight when the core reset was seen ended OKAY %0.3f ns after the reset",
+                                          ahb_done_t - reset_t));
             fork
                 core_reset_pulse(40);
                 begin
@@ -2930,6 +2940,26 @@ class bench;
                 end
             join
             recover(1);
+        end
+
+        // fab reset in each fab cycle of the AXI FIFOs' clear handshake after a core reset that
+        // caught a write in flight
+        for (int k = 0; k < 12; k++) begin
+            random_command(pool);
+            if (iq_op.size() != 0)
+                wait_axi(4, 5000.0);
+            core_reset_pulse(8);
+            repeat (k) @(posedge fab_clk);
+            #(fab_period * 0.43);
+            fab_reset_assert();
+            repeat (8) @(posedge fab_clk);
+            #(fab_period * 0.43);
+            fab_reset_release();
+            recover(1);
+            random_command(pool);
+            wait_commands(5000.0);
+            lookup(k % 4, pool[k]);
+            wait_quiet(10000.0);
         end
         for (int c = 0; c < 4; c++)
             foreach (pool[i])
