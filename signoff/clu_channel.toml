@@ -69,10 +69,10 @@ output_ns = [0.0, 3.0]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement; in function mode scan_en is 0"
+reason = "the scan chains are stitched after placement; in function mode scan_en and test_mode are 0, so a change seen only with a clock gate's test pin raised is left to the scan shift simulation of the final netlists"
 
 # STRUCTURE
 [[allow]]

@@ -683,6 +683,20 @@ always @(posedge core_clk) begin
     insert_edge(now);
 end
 
+// AR IDS IN A WINDOW
+// While set, every read ID may appear once on AR.
+bit arid_watch = 0;
+bit arid_seen [int];
+string arid_window = "";
+
+always @(posedge fab_clk) begin
+    if (arid_watch && axi_arvalid === 1'b1 && axi_arready === 1'b1) begin
+        if (arid_seen.exists(int'(axi_arid)))
+            fail($realtime, $sformatf("ARID %03h issued twice %s", axi_arid, arid_window));
+        arid_seen[int'(axi_arid)] = 1;
+    end
+end
+
 // AHB MASTER
 // One process drives the bus. Tests hand it a transfer and wait, which keeps every call small.
 localparam int AHB_SINGLE = 0;
@@ -1835,6 +1849,62 @@ class bench;
         wait_quiet(20000.0);
     endtask
 
+    // A hit in bucket A sends the result, but the entry stays held until bucket B's fetch has returned, so
+    // the next lookup in that entry cannot reuse its read ID (the host model fails on that). Channel c runs
+    // these with 4 + 8c entries below them waiting on the host.
+    static task case_hit_before_fetch();
+        bit [23:0] waiting [4][$];
+        bit [23:0] keys [4][$];
+        for (int c = 0; c < 4; c++) begin
+            for (int i = 0; i < 8; i++) begin
+                bit [23:0] key;
+                bit [23:0] primer;
+                bit [21:0] a;
+                bit [21:0] b;
+                bit found;
+                found = 0;
+                while (!found) begin
+                    key = fresh_key(-1, -1);
+                    a = h3(key, 0);
+                    b = h3(key, 1);
+                    found = a[9:0] != b[9:0] && !set_used.exists(int'(a[9:0])) && !set_used.exists(int'(b[9:0])) &&
+                            table_read(a) == 0 && table_read(b) == 0;
+                    if (found)
+                        found = solve_key(0, a, primer);
+                    if (found)
+                        found = !set_used.exists(int'(h3(primer, 1) & 22'h3FF)) && (h3(primer, 1) & 22'h3FF) != a[9:0] &&
+                                (h3(primer, 1) & 22'h3FF) != b[9:0];
+                end
+                mark_sets(key);
+                mark_sets(primer);
+                void'(place_key(key, 0));
+                keys[c].push_back(key);
+                lookup(c, primer);
+            end
+            wait_quiet(10000.0);
+        end
+
+        // the hits follow once every waiting fetch is at the host, one channel at a time, so that both
+        // buckets of each answer back to back and each B fetch leaves at once
+        host.r_lat_min = 600;
+        host.r_lat_max = 800;
+        for (int c = 0; c < 4; c++) begin
+            untouched_keys(waiting[c], 4 + 8 * c);
+            gap_pct[c] = 0;
+            foreach (waiting[c][i])
+                lookup(c, waiting[c][i]);
+        end
+        wait_host_busy(2 * (4 + 12 + 20 + 28), 0, 5000.0);
+        for (int c = 0; c < 4; c++) begin
+            foreach (keys[c][i])
+                lookup(c, keys[c][i]);
+            repeat (80) @(posedge core_clk);
+        end
+        wait_quiet(20000.0);
+        host.r_lat_min = 4;
+        host.r_lat_max = 90;
+    endtask
+
     static task case_hit_latency(bit [23:0] keys[$]);
         ctrl_write(32'h7F);
         wait_quiet(5000.0);
@@ -1885,6 +1955,7 @@ class bench;
         case_two_fills_one_set();
         case_victim_order();
         case_deep_misses();
+        case_hit_before_fetch();
 
         for (int i = 0; i < 10; i++)
             in_a.push_back(conflict[i]);
@@ -2050,6 +2121,49 @@ class bench;
         host.bresp_plan.delete();
     endtask
 
+    // A move of a key that is not in the table yet: every lookup of it misses until the first write lands,
+    // is marked, and must wait for the done before its retry, so no entry fetches twice before that write.
+    static task case_retry_after_done(int c);
+        bit [23:0] key;
+        bit [21:0] a;
+        bit [21:0] b;
+        bit found;
+        found = 0;
+        while (!found) begin
+            key = fresh_key(-1, -1);
+            a = h3(key, 0);
+            b = h3(key, 1);
+            found = a[9:0] != b[9:0] && !set_used.exists(int'(a[9:0])) && !set_used.exists(int'(b[9:0])) &&
+                    table_read(a) == 0 && table_read(b) == 0;
+        end
+        mark_sets(key);
+        host.r_lat_min = 4;
+        host.r_lat_max = 40;
+        host.b_lat_min = 300;
+        host.b_lat_max = 300;
+        send_command(OP_MOVE, key, {b, 2'($urandom_range(3))}, {a, 2'($urandom_range(3))});
+        while (cmd_op.size() == 0)
+            @(posedge core_clk);
+        arid_seen.delete();
+        arid_window = $sformatf("while lookups of key %06h wait for its move to be done", key);
+        arid_watch = 1;
+        gap_pct[c] = 0;
+        for (int i = 0; i < 40; i++)
+            lookup(c, key);
+        while (cmd_op.size() != 0 && cmd_writes_ok[0] == 0 && !cmd_bresp_err[0])
+            @(posedge fab_clk);
+        arid_watch = 0;
+        if (arid_seen.num() < 37)
+            fail($realtime, $sformatf("only %0d reads issued before the move's first write landed, expected every entry to fetch",
+                                      arid_seen.num()));
+        wait_commands(10000.0);
+        wait_quiet(20000.0);
+        host.b_lat_min = 2;
+        host.b_lat_max = 10;
+        host.r_lat_min = 30;
+        host.r_lat_max = 160;
+    endtask
+
     static task test_insert();
         bit [23:0] pool[$];
         host.r_lat_min = 30;
@@ -2083,6 +2197,7 @@ class bench;
         case_move_race(1, 0, 5, 40);
         case_move_back_and_forth();
         case_move_write_errors();
+        case_retry_after_done(2);
         check_counters();
     endtask
 
@@ -2161,6 +2276,29 @@ class bench;
             host.rresp_err_pct = 0;
             host.r_lat_min = 4;
             host.r_lat_max = 40;
+        end
+
+        // one bucket answers with an error well before the other answers without the key: still err
+        begin
+            bit [23:0] keys [4][$];
+            host.r_lat_min = 4;
+            host.r_lat_max = 40;
+            for (int c = 0; c < 4; c++) begin
+                untouched_keys(keys[c], 40);
+                foreach (keys[c][i]) begin
+                    host.read_poison[int'(h3(keys[c][i], i % 2))] = 1;
+                    host.read_hold[int'(h3(keys[c][i], 1 - i % 2))] = host.cycle + 400;
+                end
+                must_now[c] = MUST_ERR;
+                gap_pct[c] = 0;
+                for (int i = 0; i < keys[c].size(); i++)
+                    lookup(c, keys[c][i]);
+            end
+            wait_quiet(20000.0);
+            for (int c = 0; c < 4; c++)
+                must_now[c] = MUST_ANY;
+            host.read_poison.delete();
+            host.read_hold.delete();
         end
 
         // random read errors under load
@@ -2806,6 +2944,58 @@ class bench;
                 if (got_results[c] - results_before[c] != 40)
                     fail($realtime, $sformatf("channel %0d: %0d results for 40 lookups across a fab reset",
                                               c, got_results[c] - results_before[c]));
+            host.r_lat_min = 20;
+            host.r_lat_max = 60;
+        end
+
+        // Entries that the cleanup ends stay live until it is over, while lookups that hit in the cache free
+        // theirs at once. Channel c has 8 + c lookups waiting on the host and a stream of hits when the reset
+        // comes, and CH_STATUS, read in the first access after the release, must count only the waiting ones.
+        for (int c = 0; c < 4; c++) begin
+            bit [23:0] waiting[$];
+            bit [23:0] cached[$];
+            bit [31:0] data;
+            realtime released;
+            int reads_before;
+            bit warm;
+            untouched_keys(cached, 6);
+            foreach (cached[i])
+                void'(place_key(cached[i], i % 2));
+            warm = 0;
+            for (int pass = 0; pass < 4 && !warm; pass++) begin
+                reads_before = host.reads_total;
+                gap_pct[c] = 80;
+                foreach (cached[i])
+                    lookup(c, cached[i]);
+                wait_quiet(10000.0);
+                warm = host.reads_total == reads_before;
+            end
+            if (!warm)
+                fail($realtime, $sformatf("channel %0d: keys for the hit stream still fetched on the fourth pass", c));
+
+            host.r_lat_min = 600;
+            host.r_lat_max = 800;
+            untouched_keys(waiting, 8 + c);
+            gap_pct[c] = 0;
+            foreach (waiting[i])
+                lookup(c, waiting[i]);
+            stream_keys[c] = cached;
+            stream_left[c] = 100000;
+            repeat (150) @(posedge core_clk);
+            fab_reset_pulse(8);
+            released = $realtime;
+            // The cleanup ends 32 core cycles after the core side sees the release, about 30 ns after the
+            // pin rises, so a read answered within 28 ns was sampled inside it.
+            reg_read(REG_CHANNEL + 16'(32 * c) + 16'h10, data);
+            if ($realtime - released > 28.0)
+                fail($realtime, $sformatf("CH_STATUS[%0d] read took until %0.1f ns after the fab reset, past the cleanup", c,
+                                          $realtime - released));
+            else if (data[5:0] != waiting.size())
+                fail($realtime, $sformatf("CH_STATUS[%0d] shows %0d live entries during the cleanup, %0d lookups were waiting on the host",
+                                          c, data[5:0], waiting.size()));
+            stop_streams();
+            recover(0);
+            wait_quiet(20000.0);
             host.r_lat_min = 20;
             host.r_lat_max = 60;
         end
