@@ -28,8 +28,11 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
+
+# M8 and M9 carry no signals, so they are filled at the maximum width of 2 um and the wide-metal spacing of 1 um.
+# The 6 um pitch puts three or four straps of each net under every 20 um bump pad, and the bumps feed them all.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 6.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -42,11 +45,16 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACRO GRIDS
 # The SRAMs' supply pins are M4 bars across the macro, met by M5 straps of their own. The partitions'
 # supply pins are their M5 straps, met by the core grid's M6.
+# Each SRAM draws about 10 mA, the narrow tag SRAM too, so its M5 straps are wider than the core's and it
+# gets M7 straps at four times the core's density. The rest of the die keeps the core's M7 for signals.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_256x32} \
   -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8}
 
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells clu_channel -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid partition -layers {M5 M6}

@@ -104,7 +104,8 @@ modes = ["func"]
 reason = "the synchronized core reset, seen in port_clk through a two-flop synchronizer to clear the port side"
 
 # POWER
-# The partition is fed where the top joins it: the top's M5-to-M6 vias on the partition's M5 straps.
+# The partition is fed where the top joins it: the top's M5-to-M6 vias on the partition's M5 straps. The lists
+# are generated from the routed top by scripts/power_sources.tcl (make ir-estimate POWER_STAGE=final).
 [power]
 sources.VDD = [["M5", 1.572, 1.473], ["M5", 1.572, 6.873], ["M5", 1.572, 12.273], ["M5", 1.572, 17.673], ["M5", 1.572, 23.073], ["M5", 1.572, 28.473], ["M5", 1.572, 33.873], ["M5", 1.572, 39.273], ["M5", 1.572, 44.673], ["M5", 1.572, 50.073], ["M5", 1.572, 55.473], ["M5", 1.572, 60.873], ["M5", 1.572, 66.273], ["M5", 6.972, 1.473], ["M5", 6.972, 6.873], ["M5", 6.972, 12.273], ["M5", 6.972, 17.673], ["M5", 6.972, 23.073], ["M5", 6.972, 28.473], ["M5", 6.972, 33.873], ["M5", 6.972, 39.273], ["M5", 6.972, 44.673], ["M5", 6.972, 50.073], ["M5", 6.972, 55.473], ["M5", 6.972, 60.873], ["M5", 6.972, 66.273], ["M5", 12.372, 1.473], ["M5", 12.372, 6.873], ["M5", 12.372, 12.273], ["M5", 12.372, 17.673], ["M5", 12.372, 23.073], ["M5", 12.372, 28.473], ["M5", 12.372, 33.873], ["M5", 12.372, 39.273], ["M5", 12.372, 44.673], ["M5", 12.372, 50.073], ["M5", 12.372, 55.473], ["M5", 12.372, 60.873], ["M5", 12.372, 66.273], ["M5", 17.772, 1.473], ["M5", 17.772, 6.873], ["M5", 17.772, 12.273], ["M5", 17.772, 17.673], ["M5", 17.772, 23.073], ["M5", 17.772, 28.473], ["M5", 17.772, 33.873], ["M5", 17.772, 39.273], ["M5", 17.772, 44.673], ["M5", 17.772, 50.073], ["M5", 17.772, 55.473], ["M5", 17.772, 60.873], ["M5", 17.772, 66.273], ["M5", 23.172, 1.473], ["M5", 23.172, 6.873], ["M5", 23.172, 12.273], ["M5", 23.172, 17.673], ["M5", 23.172, 23.073], ["M5", 23.172, 28.473], ["M5", 23.172, 33.873], ["M5", 23.172, 39.273], ["M5", 23.172, 44.673], ["M5", 23.172, 50.073], ["M5", 23.172, 55.473], ["M5", 23.172, 60.873], ["M5", 23.172, 66.273], ["M5", 28.572, 1.473], ["M5", 28.572, 6.873], ["M5", 28.572, 12.273], ["M5", 28.572, 17.673], ["M5", 28.572, 23.073], ["M5", 28.572, 28.473], ["M5", 28.572, 33.873], ["M5", 28.572, 39.273], ["M5", 28.572, 44.673], ["M5", 28.572, 50.073], ["M5", 28.572, 55.473], ["M5", 28.572, 60.873], ["M5", 28.572, 66.273], ["M5", 33.972, 1.473], ["M5", 33.972, 6.873], ["M5", 33.972, 12.273], ["M5", 33.972, 17.673], ["M5", 33.972, 23.073], ["M5", 33.972, 28.473], ["M5", 33.972, 33.873], ["M5", 33.972, 39.273], ["M5", 33.972, 44.673], ["M5", 33.972, 50.073], ["M5", 33.972, 55.473], ["M5", 33.972, 60.873], ["M5", 33.972, 66.273], ["M5", 39.372, 1.473], ["M5", 39.372, 6.873], ["M5", 39.372, 12.273], ["M5", 39.372, 17.673], ["M5", 39.372, 23.073], ["M5", 39.372, 28.473], ["M5", 39.372, 33.873], ["M5", 39.372, 39.273], ["M5", 39.372, 44.673], ["M5", 39.372, 50.073], ["M5", 39.372, 55.473], ["M5", 39.372, 60.873], ["M5", 39.372, 66.273], ["M5", 44.772, 1.473], ["M5", 44.772, 6.873], ["M5", 44.772, 12.273], ["M5", 44.772, 17.673], ["M5", 44.772, 23.073], ["M5", 44.772, 28.473], ["M5", 44.772, 33.873], ["M5", 44.772, 39.273], ["M5", 44.772, 44.673], ["M5", 44.772, 50.073], ["M5", 44.772, 55.473], ["M5", 44.772, 60.873], ["M5", 44.772, 66.273], ["M5", 50.172, 1.473], ["M5", 50.172, 6.873], ["M5", 50.172, 12.273], ["M5", 50.172, 17.673], ["M5", 50.172, 23.073], ["M5", 50.172, 28.473], ["M5", 50.172, 33.873], ["M5", 50.172, 39.273], ["M5", 50.172, 44.673], ["M5", 50.172, 50.073], ["M5", 50.172, 55.473], ["M5", 50.172, 60.873], ["M5", 50.172, 66.273], ["M5", 55.572, 1.473], ["M5", 55.572, 6.873], ["M5", 55.572, 12.273], ["M5", 55.572, 17.673], ["M5", 55.572, 23.073], ["M5", 55.572, 28.473], ["M5", 55.572, 33.873], ["M5", 55.572, 39.273], ["M5", 55.572, 44.673], ["M5", 55.572, 50.073], ["M5", 55.572, 55.473], ["M5", 55.572, 60.873], ["M5", 55.572, 66.273], ["M5", 60.972, 1.473], ["M5", 60.972, 6.873], ["M5", 60.972, 12.273], ["M5", 60.972, 17.673], ["M5", 60.972, 23.073], ["M5", 60.972, 28.473], ["M5", 60.972, 33.873], ["M5", 60.972, 39.273], ["M5", 60.972, 44.673], ["M5", 60.972, 50.073], ["M5", 60.972, 55.473], ["M5", 60.972, 60.873], ["M5", 60.972, 66.273], ["M5", 66.372, 1.473], ["M5", 66.372, 6.873], ["M5", 66.372, 12.273], ["M5", 66.372, 17.673], ["M5", 66.372, 23.073], ["M5", 66.372, 28.473], ["M5", 66.372, 33.873], ["M5", 66.372, 39.273], ["M5", 66.372, 44.673], ["M5", 66.372, 50.073], ["M5", 66.372, 55.473], ["M5", 66.372, 60.873], ["M5", 66.372, 66.273], ["M5", 71.772, 1.473], ["M5", 71.772, 6.873], ["M5", 71.772, 12.273], ["M5", 71.772, 17.673], ["M5", 71.772, 23.073], ["M5", 71.772, 28.473], ["M5", 71.772, 33.873], ["M5", 71.772, 39.273], ["M5", 71.772, 44.673], ["M5", 71.772, 50.073], ["M5", 71.772, 55.473], ["M5", 71.772, 60.873], ["M5", 71.772, 66.273], ["M5", 77.172, 1.473], ["M5", 77.172, 6.873], ["M5", 77.172, 12.273], ["M5", 77.172, 17.673], ["M5", 77.172, 23.073], ["M5", 77.172, 28.473], ["M5", 77.172, 33.873], ["M5", 77.172, 39.273], ["M5", 77.172, 44.673], ["M5", 77.172, 50.073], ["M5", 77.172, 55.473], ["M5", 77.172, 60.873], ["M5", 77.172, 66.273], ["M5", 82.572, 1.473], ["M5", 82.572, 6.873], ["M5", 82.572, 12.273], ["M5", 82.572, 17.673], ["M5", 82.572, 23.073], ["M5", 82.572, 28.473], ["M5", 82.572, 33.873], ["M5", 82.572, 39.273], ["M5", 82.572, 44.673], ["M5", 82.572, 50.073], ["M5", 82.572, 55.473], ["M5", 82.572, 60.873], ["M5", 82.572, 66.273], ["M5", 87.972, 1.473], ["M5", 87.972, 6.873], ["M5", 87.972, 12.273], ["M5", 87.972, 17.673], ["M5", 87.972, 23.073], ["M5", 87.972, 28.473], ["M5", 87.972, 33.873], ["M5", 87.972, 39.273], ["M5", 87.972, 44.673], ["M5", 87.972, 50.073], ["M5", 87.972, 55.473], ["M5", 87.972, 60.873], ["M5", 87.972, 66.273], ["M5", 93.372, 1.473], ["M5", 93.372, 6.873], ["M5", 93.372, 12.273], ["M5", 93.372, 17.673], ["M5", 93.372, 23.073], ["M5", 93.372, 28.473], ["M5", 93.372, 33.873], ["M5", 93.372, 39.273], ["M5", 93.372, 44.673], ["M5", 93.372, 50.073], ["M5", 93.372, 55.473], ["M5", 93.372, 60.873], ["M5", 93.372, 66.273]]
 sources.VSS = [["M5", 1.380, 1.145], ["M5", 1.380, 6.489], ["M5", 1.380, 11.889], ["M5", 1.380, 17.289], ["M5", 1.380, 22.689], ["M5", 1.380, 28.089], ["M5", 1.380, 33.489], ["M5", 1.380, 38.889], ["M5", 1.380, 44.289], ["M5", 1.380, 49.689], ["M5", 1.380, 55.089], ["M5", 1.380, 60.489], ["M5", 1.380, 65.889], ["M5", 6.780, 1.145], ["M5", 6.780, 6.489], ["M5", 6.780, 11.889], ["M5", 6.780, 17.289], ["M5", 6.780, 22.689], ["M5", 6.780, 28.089], ["M5", 6.780, 33.489], ["M5", 6.780, 38.889], ["M5", 6.780, 44.289], ["M5", 6.780, 49.689], ["M5", 6.780, 55.089], ["M5", 6.780, 60.489], ["M5", 6.780, 65.889], ["M5", 12.180, 1.145], ["M5", 12.180, 6.489], ["M5", 12.180, 11.889], ["M5", 12.180, 17.289], ["M5", 12.180, 22.689], ["M5", 12.180, 28.089], ["M5", 12.180, 33.489], ["M5", 12.180, 38.889], ["M5", 12.180, 44.289], ["M5", 12.180, 49.689], ["M5", 12.180, 55.089], ["M5", 12.180, 60.489], ["M5", 12.180, 65.889], ["M5", 17.580, 1.145], ["M5", 17.580, 6.489], ["M5", 17.580, 11.889], ["M5", 17.580, 17.289], ["M5", 17.580, 22.689], ["M5", 17.580, 28.089], ["M5", 17.580, 33.489], ["M5", 17.580, 38.889], ["M5", 17.580, 44.289], ["M5", 17.580, 49.689], ["M5", 17.580, 55.089], ["M5", 17.580, 60.489], ["M5", 17.580, 65.889], ["M5", 22.980, 1.145], ["M5", 22.980, 6.489], ["M5", 22.980, 11.889], ["M5", 22.980, 17.289], ["M5", 22.980, 22.689], ["M5", 22.980, 28.089], ["M5", 22.980, 33.489], ["M5", 22.980, 38.889], ["M5", 22.980, 44.289], ["M5", 22.980, 49.689], ["M5", 22.980, 55.089], ["M5", 22.980, 60.489], ["M5", 22.980, 65.889], ["M5", 28.380, 1.145], ["M5", 28.380, 6.489], ["M5", 28.380, 11.889], ["M5", 28.380, 17.289], ["M5", 28.380, 22.689], ["M5", 28.380, 28.089], ["M5", 28.380, 33.489], ["M5", 28.380, 38.889], ["M5", 28.380, 44.289], ["M5", 28.380, 49.689], ["M5", 28.380, 55.089], ["M5", 28.380, 60.489], ["M5", 28.380, 65.889], ["M5", 33.780, 1.145], ["M5", 33.780, 6.489], ["M5", 33.780, 11.889], ["M5", 33.780, 17.289], ["M5", 33.780, 22.689], ["M5", 33.780, 28.089], ["M5", 33.780, 33.489], ["M5", 33.780, 38.889], ["M5", 33.780, 44.289], ["M5", 33.780, 49.689], ["M5", 33.780, 55.089], ["M5", 33.780, 60.489], ["M5", 33.780, 65.889], ["M5", 39.180, 1.145], ["M5", 39.180, 6.489], ["M5", 39.180, 11.889], ["M5", 39.180, 17.289], ["M5", 39.180, 22.689], ["M5", 39.180, 28.089], ["M5", 39.180, 33.489], ["M5", 39.180, 38.889], ["M5", 39.180, 44.289], ["M5", 39.180, 49.689], ["M5", 39.180, 55.089], ["M5", 39.180, 60.489], ["M5", 39.180, 65.889], ["M5", 44.580, 1.145], ["M5", 44.580, 6.489], ["M5", 44.580, 11.889], ["M5", 44.580, 17.289], ["M5", 44.580, 22.689], ["M5", 44.580, 28.089], ["M5", 44.580, 33.489], ["M5", 44.580, 38.889], ["M5", 44.580, 44.289], ["M5", 44.580, 49.689], ["M5", 44.580, 55.089], ["M5", 44.580, 60.489], ["M5", 44.580, 65.889], ["M5", 49.980, 1.145], ["M5", 49.980, 6.489], ["M5", 49.980, 11.889], ["M5", 49.980, 17.289], ["M5", 49.980, 22.689], ["M5", 49.980, 28.089], ["M5", 49.980, 33.489], ["M5", 49.980, 38.889], ["M5", 49.980, 44.289], ["M5", 49.980, 49.689], ["M5", 49.980, 55.089], ["M5", 49.980, 60.489], ["M5", 49.980, 65.889], ["M5", 55.380, 1.145], ["M5", 55.380, 6.489], ["M5", 55.380, 11.889], ["M5", 55.380, 17.289], ["M5", 55.380, 22.689], ["M5", 55.380, 28.089], ["M5", 55.380, 33.489], ["M5", 55.380, 38.889], ["M5", 55.380, 44.289], ["M5", 55.380, 49.689], ["M5", 55.380, 55.089], ["M5", 55.380, 60.489], ["M5", 55.380, 65.889], ["M5", 60.780, 1.145], ["M5", 60.780, 6.489], ["M5", 60.780, 11.889], ["M5", 60.780, 17.289], ["M5", 60.780, 22.689], ["M5", 60.780, 28.089], ["M5", 60.780, 33.489], ["M5", 60.780, 38.889], ["M5", 60.780, 44.289], ["M5", 60.780, 49.689], ["M5", 60.780, 55.089], ["M5", 60.780, 60.489], ["M5", 60.780, 65.889], ["M5", 66.180, 1.145], ["M5", 66.180, 6.489], ["M5", 66.180, 11.889], ["M5", 66.180, 17.289], ["M5", 66.180, 22.689], ["M5", 66.180, 28.089], ["M5", 66.180, 33.489], ["M5", 66.180, 38.889], ["M5", 66.180, 44.289], ["M5", 66.180, 49.689], ["M5", 66.180, 55.089], ["M5", 66.180, 60.489], ["M5", 66.180, 65.889], ["M5", 71.580, 1.145], ["M5", 71.580, 6.489], ["M5", 71.580, 11.889], ["M5", 71.580, 17.289], ["M5", 71.580, 22.689], ["M5", 71.580, 28.089], ["M5", 71.580, 33.489], ["M5", 71.580, 38.889], ["M5", 71.580, 44.289], ["M5", 71.580, 49.689], ["M5", 71.580, 55.089], ["M5", 71.580, 60.489], ["M5", 71.580, 65.889], ["M5", 76.980, 1.145], ["M5", 76.980, 6.489], ["M5", 76.980, 11.889], ["M5", 76.980, 17.289], ["M5", 76.980, 22.689], ["M5", 76.980, 28.089], ["M5", 76.980, 33.489], ["M5", 76.980, 38.889], ["M5", 76.980, 44.289], ["M5", 76.980, 49.689], ["M5", 76.980, 55.089], ["M5", 76.980, 60.489], ["M5", 76.980, 65.889], ["M5", 82.380, 1.145], ["M5", 82.380, 6.489], ["M5", 82.380, 11.889], ["M5", 82.380, 17.289], ["M5", 82.380, 22.689], ["M5", 82.380, 28.089], ["M5", 82.380, 33.489], ["M5", 82.380, 38.889], ["M5", 82.380, 44.289], ["M5", 82.380, 49.689], ["M5", 82.380, 55.089], ["M5", 82.380, 60.489], ["M5", 82.380, 65.889], ["M5", 87.780, 1.145], ["M5", 87.780, 6.489], ["M5", 87.780, 11.889], ["M5", 87.780, 17.289], ["M5", 87.780, 22.689], ["M5", 87.780, 28.089], ["M5", 87.780, 33.489], ["M5", 87.780, 38.889], ["M5", 87.780, 44.289], ["M5", 87.780, 49.689], ["M5", 87.780, 55.089], ["M5", 87.780, 60.489], ["M5", 87.780, 65.889], ["M5", 93.180, 1.145], ["M5", 93.180, 6.489], ["M5", 93.180, 11.889], ["M5", 93.180, 17.289], ["M5", 93.180, 22.689], ["M5", 93.180, 28.089], ["M5", 93.180, 33.489], ["M5", 93.180, 38.889], ["M5", 93.180, 44.289], ["M5", 93.180, 49.689], ["M5", 93.180, 55.089], ["M5", 93.180, 60.489], ["M5", 93.180, 65.889]]

@@ -91,7 +91,8 @@ reason = "raw resets, asserted asynchronously and released through their synchro
 
 # POWER
 # Static IR drop is fed at the chip's bumps: a 40 um fine-pitch copper-pillar array over the die, VDD and VSS in a
-# checkerboard, each bump feeding the M9 straps of its net under its 20 um pad at three points.
+# checkerboard, each bump feeding the M9 straps of its net under its 20 um pad at three points. The lists are
+# generated from the routed top by scripts/power_sources.tcl (make ir-estimate POWER_STAGE=final).
 [power]
-sources.VDD = [["M9", 31.280, 13.833], ["M9", 31.280, 20.500], ["M9", 31.280, 27.167], ["M9", 31.280, 93.833], ["M9", 31.280, 100.500], ["M9", 31.280, 107.167], ["M9", 31.280, 173.833], ["M9", 31.280, 180.500], ["M9", 31.280, 187.167], ["M9", 52.880, 53.833], ["M9", 52.880, 60.500], ["M9", 52.880, 67.167], ["M9", 52.880, 133.833], ["M9", 52.880, 140.500], ["M9", 52.880, 147.167], ["M9", 96.080, 13.833], ["M9", 96.080, 20.500], ["M9", 96.080, 27.167], ["M9", 96.080, 93.833], ["M9", 96.080, 100.500], ["M9", 96.080, 107.167], ["M9", 96.080, 173.833], ["M9", 96.080, 180.500], ["M9", 96.080, 187.167], ["M9", 139.280, 53.833], ["M9", 139.280, 60.500], ["M9", 139.280, 67.167], ["M9", 139.280, 133.833], ["M9", 139.280, 140.500], ["M9", 139.280, 147.167], ["M9", 182.480, 13.833], ["M9", 182.480, 20.500], ["M9", 182.480, 27.167], ["M9", 182.480, 93.833], ["M9", 182.480, 100.500], ["M9", 182.480, 107.167], ["M9", 182.480, 173.833], ["M9", 182.480, 180.500], ["M9", 182.480, 187.167], ["M9", 225.680, 53.833], ["M9", 225.680, 60.500], ["M9", 225.680, 67.167], ["M9", 225.680, 133.833], ["M9", 225.680, 140.500], ["M9", 225.680, 147.167], ["M9", 268.880, 13.833], ["M9", 268.880, 20.500], ["M9", 268.880, 27.167], ["M9", 268.880, 93.833], ["M9", 268.880, 100.500], ["M9", 268.880, 107.167], ["M9", 268.880, 173.833], ["M9", 268.880, 180.500], ["M9", 268.880, 187.167], ["M9", 290.480, 53.833], ["M9", 290.480, 60.500], ["M9", 290.480, 67.167], ["M9", 290.480, 133.833], ["M9", 290.480, 140.500], ["M9", 290.480, 147.167], ["M9", 333.680, 13.833], ["M9", 333.680, 20.500], ["M9", 333.680, 27.167], ["M9", 333.680, 93.833], ["M9", 333.680, 100.500], ["M9", 333.680, 107.167], ["M9", 333.680, 173.833], ["M9", 333.680, 180.500], ["M9", 333.680, 187.167], ["M9", 376.880, 53.833], ["M9", 376.880, 60.500], ["M9", 376.880, 67.167], ["M9", 376.880, 133.833], ["M9", 376.880, 140.500], ["M9", 376.880, 147.167], ["M9", 420.080, 13.833], ["M9", 420.080, 20.500], ["M9", 420.080, 27.167], ["M9", 420.080, 93.833], ["M9", 420.080, 100.500], ["M9", 420.080, 107.167], ["M9", 420.080, 173.833], ["M9", 420.080, 180.500], ["M9", 420.080, 187.167]]
-sources.VSS = [["M9", 28.680, 53.833], ["M9", 28.680, 60.500], ["M9", 28.680, 67.167], ["M9", 28.680, 133.833], ["M9", 28.680, 140.500], ["M9", 28.680, 147.167], ["M9", 50.280, 13.833], ["M9", 50.280, 20.500], ["M9", 50.280, 27.167], ["M9", 50.280, 93.833], ["M9", 50.280, 100.500], ["M9", 50.280, 107.167], ["M9", 50.280, 173.833], ["M9", 50.280, 180.500], ["M9", 50.280, 187.167], ["M9", 93.480, 53.833], ["M9", 93.480, 60.500], ["M9", 93.480, 67.167], ["M9", 93.480, 133.833], ["M9", 93.480, 140.500], ["M9", 93.480, 147.167], ["M9", 136.680, 13.833], ["M9", 136.680, 20.500], ["M9", 136.680, 27.167], ["M9", 136.680, 93.833], ["M9", 136.680, 100.500], ["M9", 136.680, 107.167], ["M9", 136.680, 173.833], ["M9", 136.680, 180.500], ["M9", 136.680, 187.167], ["M9", 179.880, 53.833], ["M9", 179.880, 60.500], ["M9", 179.880, 67.167], ["M9", 179.880, 133.833], ["M9", 179.880, 140.500], ["M9", 179.880, 147.167], ["M9", 223.080, 13.833], ["M9", 223.080, 20.500], ["M9", 223.080, 27.167], ["M9", 223.080, 93.833], ["M9", 223.080, 100.500], ["M9", 223.080, 107.167], ["M9", 223.080, 173.833], ["M9", 223.080, 180.500], ["M9", 223.080, 187.167], ["M9", 266.280, 53.833], ["M9", 266.280, 60.500], ["M9", 266.280, 67.167], ["M9", 266.280, 133.833], ["M9", 266.280, 140.500], ["M9", 266.280, 147.167], ["M9", 309.480, 13.833], ["M9", 309.480, 20.500], ["M9", 309.480, 27.167], ["M9", 309.480, 93.833], ["M9", 309.480, 100.500], ["M9", 309.480, 107.167], ["M9", 309.480, 173.833], ["M9", 309.480, 180.500], ["M9", 309.480, 187.167], ["M9", 331.080, 53.833], ["M9", 331.080, 60.500], ["M9", 331.080, 67.167], ["M9", 331.080, 133.833], ["M9", 331.080, 140.500], ["M9", 331.080, 147.167], ["M9", 374.280, 13.833], ["M9", 374.280, 20.500], ["M9", 374.280, 27.167], ["M9", 374.280, 93.833], ["M9", 374.280, 100.500], ["M9", 374.280, 107.167], ["M9", 374.280, 173.833], ["M9", 374.280, 180.500], ["M9", 374.280, 187.167], ["M9", 417.480, 53.833], ["M9", 417.480, 60.500], ["M9", 417.480, 67.167], ["M9", 417.480, 133.833], ["M9", 417.480, 140.500], ["M9", 417.480, 147.167]]
+sources.VDD = [["M9", 28.080, 13.833], ["M9", 28.080, 20.500], ["M9", 28.080, 27.167], ["M9", 22.080, 13.833], ["M9", 22.080, 20.500], ["M9", 22.080, 27.167], ["M9", 16.080, 13.833], ["M9", 16.080, 20.500], ["M9", 16.080, 27.167], ["M9", 28.080, 93.833], ["M9", 28.080, 100.500], ["M9", 28.080, 107.167], ["M9", 22.080, 93.833], ["M9", 22.080, 100.500], ["M9", 22.080, 107.167], ["M9", 16.080, 93.833], ["M9", 16.080, 100.500], ["M9", 16.080, 107.167], ["M9", 28.080, 173.833], ["M9", 28.080, 180.500], ["M9", 28.080, 187.167], ["M9", 22.080, 173.833], ["M9", 22.080, 180.500], ["M9", 22.080, 187.167], ["M9", 16.080, 173.833], ["M9", 16.080, 180.500], ["M9", 16.080, 187.167], ["M9", 70.080, 53.833], ["M9", 70.080, 60.500], ["M9", 70.080, 67.167], ["M9", 64.080, 53.833], ["M9", 64.080, 60.500], ["M9", 64.080, 67.167], ["M9", 58.080, 53.833], ["M9", 58.080, 60.500], ["M9", 58.080, 67.167], ["M9", 52.080, 53.833], ["M9", 52.080, 60.500], ["M9", 52.080, 67.167], ["M9", 70.080, 133.833], ["M9", 70.080, 140.500], ["M9", 70.080, 147.167], ["M9", 64.080, 133.833], ["M9", 64.080, 140.500], ["M9", 64.080, 147.167], ["M9", 58.080, 133.833], ["M9", 58.080, 140.500], ["M9", 58.080, 147.167], ["M9", 52.080, 133.833], ["M9", 52.080, 140.500], ["M9", 52.080, 147.167], ["M9", 106.080, 13.833], ["M9", 106.080, 20.500], ["M9", 106.080, 27.167], ["M9", 100.080, 13.833], ["M9", 100.080, 20.500], ["M9", 100.080, 27.167], ["M9", 94.080, 13.833], ["M9", 94.080, 20.500], ["M9", 94.080, 27.167], ["M9", 106.080, 93.833], ["M9", 106.080, 100.500], ["M9", 106.080, 107.167], ["M9", 100.080, 93.833], ["M9", 100.080, 100.500], ["M9", 100.080, 107.167], ["M9", 94.080, 93.833], ["M9", 94.080, 100.500], ["M9", 94.080, 107.167], ["M9", 106.080, 173.833], ["M9", 106.080, 180.500], ["M9", 106.080, 187.167], ["M9", 100.080, 173.833], ["M9", 100.080, 180.500], ["M9", 100.080, 187.167], ["M9", 94.080, 173.833], ["M9", 94.080, 180.500], ["M9", 94.080, 187.167], ["M9", 148.080, 53.833], ["M9", 148.080, 60.500], ["M9", 148.080, 67.167], ["M9", 142.080, 53.833], ["M9", 142.080, 60.500], ["M9", 142.080, 67.167], ["M9", 136.080, 53.833], ["M9", 136.080, 60.500], ["M9", 136.080, 67.167], ["M9", 148.080, 133.833], ["M9", 148.080, 140.500], ["M9", 148.080, 147.167], ["M9", 142.080, 133.833], ["M9", 142.080, 140.500], ["M9", 142.080, 147.167], ["M9", 136.080, 133.833], ["M9", 136.080, 140.500], ["M9", 136.080, 147.167], ["M9", 190.080, 13.833], ["M9", 190.080, 20.500], ["M9", 190.080, 27.167], ["M9", 184.080, 13.833], ["M9", 184.080, 20.500], ["M9", 184.080, 27.167], ["M9", 178.080, 13.833], ["M9", 178.080, 20.500], ["M9", 178.080, 27.167], ["M9", 172.080, 13.833], ["M9", 172.080, 20.500], ["M9", 172.080, 27.167], ["M9", 190.080, 93.833], ["M9", 190.080, 100.500], ["M9", 190.080, 107.167], ["M9", 184.080, 93.833], ["M9", 184.080, 100.500], ["M9", 184.080, 107.167], ["M9", 178.080, 93.833], ["M9", 178.080, 100.500], ["M9", 178.080, 107.167], ["M9", 172.080, 93.833], ["M9", 172.080, 100.500], ["M9", 172.080, 107.167], ["M9", 190.080, 173.833], ["M9", 190.080, 180.500], ["M9", 190.080, 187.167], ["M9", 184.080, 173.833], ["M9", 184.080, 180.500], ["M9", 184.080, 187.167], ["M9", 178.080, 173.833], ["M9", 178.080, 180.500], ["M9", 178.080, 187.167], ["M9", 172.080, 173.833], ["M9", 172.080, 180.500], ["M9", 172.080, 187.167], ["M9", 226.080, 53.833], ["M9", 226.080, 60.500], ["M9", 226.080, 67.167], ["M9", 220.080, 53.833], ["M9", 220.080, 60.500], ["M9", 220.080, 67.167], ["M9", 214.080, 53.833], ["M9", 214.080, 60.500], ["M9", 214.080, 67.167], ["M9", 226.080, 133.833], ["M9", 226.080, 140.500], ["M9", 226.080, 147.167], ["M9", 220.080, 133.833], ["M9", 220.080, 140.500], ["M9", 220.080, 147.167], ["M9", 214.080, 133.833], ["M9", 214.080, 140.500], ["M9", 214.080, 147.167], ["M9", 268.080, 13.833], ["M9", 268.080, 20.500], ["M9", 268.080, 27.167], ["M9", 262.080, 13.833], ["M9", 262.080, 20.500], ["M9", 262.080, 27.167], ["M9", 256.080, 13.833], ["M9", 256.080, 20.500], ["M9", 256.080, 27.167], ["M9", 268.080, 93.833], ["M9", 268.080, 100.500], ["M9", 268.080, 107.167], ["M9", 262.080, 93.833], ["M9", 262.080, 100.500], ["M9", 262.080, 107.167], ["M9", 256.080, 93.833], ["M9", 256.080, 100.500], ["M9", 256.080, 107.167], ["M9", 268.080, 173.833], ["M9", 268.080, 180.500], ["M9", 268.080, 187.167], ["M9", 262.080, 173.833], ["M9", 262.080, 180.500], ["M9", 262.080, 187.167], ["M9", 256.080, 173.833], ["M9", 256.080, 180.500], ["M9", 256.080, 187.167], ["M9", 310.080, 53.833], ["M9", 310.080, 60.500], ["M9", 310.080, 67.167], ["M9", 304.080, 53.833], ["M9", 304.080, 60.500], ["M9", 304.080, 67.167], ["M9", 298.080, 53.833], ["M9", 298.080, 60.500], ["M9", 298.080, 67.167], ["M9", 292.080, 53.833], ["M9", 292.080, 60.500], ["M9", 292.080, 67.167], ["M9", 310.080, 133.833], ["M9", 310.080, 140.500], ["M9", 310.080, 147.167], ["M9", 304.080, 133.833], ["M9", 304.080, 140.500], ["M9", 304.080, 147.167], ["M9", 298.080, 133.833], ["M9", 298.080, 140.500], ["M9", 298.080, 147.167], ["M9", 292.080, 133.833], ["M9", 292.080, 140.500], ["M9", 292.080, 147.167], ["M9", 346.080, 13.833], ["M9", 346.080, 20.500], ["M9", 346.080, 27.167], ["M9", 340.080, 13.833], ["M9", 340.080, 20.500], ["M9", 340.080, 27.167], ["M9", 334.080, 13.833], ["M9", 334.080, 20.500], ["M9", 334.080, 27.167], ["M9", 346.080, 93.833], ["M9", 346.080, 100.500], ["M9", 346.080, 107.167], ["M9", 340.080, 93.833], ["M9", 340.080, 100.500], ["M9", 340.080, 107.167], ["M9", 334.080, 93.833], ["M9", 334.080, 100.500], ["M9", 334.080, 107.167], ["M9", 346.080, 173.833], ["M9", 346.080, 180.500], ["M9", 346.080, 187.167], ["M9", 340.080, 173.833], ["M9", 340.080, 180.500], ["M9", 340.080, 187.167], ["M9", 334.080, 173.833], ["M9", 334.080, 180.500], ["M9", 334.080, 187.167], ["M9", 388.080, 53.833], ["M9", 388.080, 60.500], ["M9", 388.080, 67.167], ["M9", 382.080, 53.833], ["M9", 382.080, 60.500], ["M9", 382.080, 67.167], ["M9", 376.080, 53.833], ["M9", 376.080, 60.500], ["M9", 376.080, 67.167], ["M9", 388.080, 133.833], ["M9", 388.080, 140.500], ["M9", 388.080, 147.167], ["M9", 382.080, 133.833], ["M9", 382.080, 140.500], ["M9", 382.080, 147.167], ["M9", 376.080, 133.833], ["M9", 376.080, 140.500], ["M9", 376.080, 147.167], ["M9", 430.080, 13.833], ["M9", 430.080, 20.500], ["M9", 430.080, 27.167], ["M9", 424.080, 13.833], ["M9", 424.080, 20.500], ["M9", 424.080, 27.167], ["M9", 418.080, 13.833], ["M9", 418.080, 20.500], ["M9", 418.080, 27.167], ["M9", 412.080, 13.833], ["M9", 412.080, 20.500], ["M9", 412.080, 27.167], ["M9", 430.080, 93.833], ["M9", 430.080, 100.500], ["M9", 430.080, 107.167], ["M9", 424.080, 93.833], ["M9", 424.080, 100.500], ["M9", 424.080, 107.167], ["M9", 418.080, 93.833], ["M9", 418.080, 100.500], ["M9", 418.080, 107.167], ["M9", 412.080, 93.833], ["M9", 412.080, 100.500], ["M9", 412.080, 107.167], ["M9", 430.080, 173.833], ["M9", 430.080, 180.500], ["M9", 430.080, 187.167], ["M9", 424.080, 173.833], ["M9", 424.080, 180.500], ["M9", 424.080, 187.167], ["M9", 418.080, 173.833], ["M9", 418.080, 180.500], ["M9", 418.080, 187.167], ["M9", 412.080, 173.833], ["M9", 412.080, 180.500], ["M9", 412.080, 187.167]]
+sources.VSS = [["M9", 25.080, 53.833], ["M9", 25.080, 60.500], ["M9", 25.080, 67.167], ["M9", 19.080, 53.833], ["M9", 19.080, 60.500], ["M9", 19.080, 67.167], ["M9", 13.080, 53.833], ["M9", 13.080, 60.500], ["M9", 13.080, 67.167], ["M9", 25.080, 133.833], ["M9", 25.080, 140.500], ["M9", 25.080, 147.167], ["M9", 19.080, 133.833], ["M9", 19.080, 140.500], ["M9", 19.080, 147.167], ["M9", 13.080, 133.833], ["M9", 13.080, 140.500], ["M9", 13.080, 147.167], ["M9", 67.080, 13.833], ["M9", 67.080, 20.500], ["M9", 67.080, 27.167], ["M9", 61.080, 13.833], ["M9", 61.080, 20.500], ["M9", 61.080, 27.167], ["M9", 55.080, 13.833], ["M9", 55.080, 20.500], ["M9", 55.080, 27.167], ["M9", 67.080, 93.833], ["M9", 67.080, 100.500], ["M9", 67.080, 107.167], ["M9", 61.080, 93.833], ["M9", 61.080, 100.500], ["M9", 61.080, 107.167], ["M9", 55.080, 93.833], ["M9", 55.080, 100.500], ["M9", 55.080, 107.167], ["M9", 67.080, 173.833], ["M9", 67.080, 180.500], ["M9", 67.080, 187.167], ["M9", 61.080, 173.833], ["M9", 61.080, 180.500], ["M9", 61.080, 187.167], ["M9", 55.080, 173.833], ["M9", 55.080, 180.500], ["M9", 55.080, 187.167], ["M9", 109.080, 53.833], ["M9", 109.080, 60.500], ["M9", 109.080, 67.167], ["M9", 103.080, 53.833], ["M9", 103.080, 60.500], ["M9", 103.080, 67.167], ["M9", 97.080, 53.833], ["M9", 97.080, 60.500], ["M9", 97.080, 67.167], ["M9", 91.080, 53.833], ["M9", 91.080, 60.500], ["M9", 91.080, 67.167], ["M9", 109.080, 133.833], ["M9", 109.080, 140.500], ["M9", 109.080, 147.167], ["M9", 103.080, 133.833], ["M9", 103.080, 140.500], ["M9", 103.080, 147.167], ["M9", 97.080, 133.833], ["M9", 97.080, 140.500], ["M9", 97.080, 147.167], ["M9", 91.080, 133.833], ["M9", 91.080, 140.500], ["M9", 91.080, 147.167], ["M9", 145.080, 13.833], ["M9", 145.080, 20.500], ["M9", 145.080, 27.167], ["M9", 139.080, 13.833], ["M9", 139.080, 20.500], ["M9", 139.080, 27.167], ["M9", 133.080, 13.833], ["M9", 133.080, 20.500], ["M9", 133.080, 27.167], ["M9", 145.080, 93.833], ["M9", 145.080, 100.500], ["M9", 145.080, 107.167], ["M9", 139.080, 93.833], ["M9", 139.080, 100.500], ["M9", 139.080, 107.167], ["M9", 133.080, 93.833], ["M9", 133.080, 100.500], ["M9", 133.080, 107.167], ["M9", 145.080, 173.833], ["M9", 145.080, 180.500], ["M9", 145.080, 187.167], ["M9", 139.080, 173.833], ["M9", 139.080, 180.500], ["M9", 139.080, 187.167], ["M9", 133.080, 173.833], ["M9", 133.080, 180.500], ["M9", 133.080, 187.167], ["M9", 187.080, 53.833], ["M9", 187.080, 60.500], ["M9", 187.080, 67.167], ["M9", 181.080, 53.833], ["M9", 181.080, 60.500], ["M9", 181.080, 67.167], ["M9", 175.080, 53.833], ["M9", 175.080, 60.500], ["M9", 175.080, 67.167], ["M9", 187.080, 133.833], ["M9", 187.080, 140.500], ["M9", 187.080, 147.167], ["M9", 181.080, 133.833], ["M9", 181.080, 140.500], ["M9", 181.080, 147.167], ["M9", 175.080, 133.833], ["M9", 175.080, 140.500], ["M9", 175.080, 147.167], ["M9", 229.080, 13.833], ["M9", 229.080, 20.500], ["M9", 229.080, 27.167], ["M9", 223.080, 13.833], ["M9", 223.080, 20.500], ["M9", 223.080, 27.167], ["M9", 217.080, 13.833], ["M9", 217.080, 20.500], ["M9", 217.080, 27.167], ["M9", 211.080, 13.833], ["M9", 211.080, 20.500], ["M9", 211.080, 27.167], ["M9", 229.080, 93.833], ["M9", 229.080, 100.500], ["M9", 229.080, 107.167], ["M9", 223.080, 93.833], ["M9", 223.080, 100.500], ["M9", 223.080, 107.167], ["M9", 217.080, 93.833], ["M9", 217.080, 100.500], ["M9", 217.080, 107.167], ["M9", 211.080, 93.833], ["M9", 211.080, 100.500], ["M9", 211.080, 107.167], ["M9", 229.080, 173.833], ["M9", 229.080, 180.500], ["M9", 229.080, 187.167], ["M9", 223.080, 173.833], ["M9", 223.080, 180.500], ["M9", 223.080, 187.167], ["M9", 217.080, 173.833], ["M9", 217.080, 180.500], ["M9", 217.080, 187.167], ["M9", 211.080, 173.833], ["M9", 211.080, 180.500], ["M9", 211.080, 187.167], ["M9", 265.080, 53.833], ["M9", 265.080, 60.500], ["M9", 265.080, 67.167], ["M9", 259.080, 53.833], ["M9", 259.080, 60.500], ["M9", 259.080, 67.167], ["M9", 253.080, 53.833], ["M9", 253.080, 60.500], ["M9", 253.080, 67.167], ["M9", 265.080, 133.833], ["M9", 265.080, 140.500], ["M9", 265.080, 147.167], ["M9", 259.080, 133.833], ["M9", 259.080, 140.500], ["M9", 259.080, 147.167], ["M9", 253.080, 133.833], ["M9", 253.080, 140.500], ["M9", 253.080, 147.167], ["M9", 307.080, 13.833], ["M9", 307.080, 20.500], ["M9", 307.080, 27.167], ["M9", 301.080, 13.833], ["M9", 301.080, 20.500], ["M9", 301.080, 27.167], ["M9", 295.080, 13.833], ["M9", 295.080, 20.500], ["M9", 295.080, 27.167], ["M9", 307.080, 93.833], ["M9", 307.080, 100.500], ["M9", 307.080, 107.167], ["M9", 301.080, 93.833], ["M9", 301.080, 100.500], ["M9", 301.080, 107.167], ["M9", 295.080, 93.833], ["M9", 295.080, 100.500], ["M9", 295.080, 107.167], ["M9", 307.080, 173.833], ["M9", 307.080, 180.500], ["M9", 307.080, 187.167], ["M9", 301.080, 173.833], ["M9", 301.080, 180.500], ["M9", 301.080, 187.167], ["M9", 295.080, 173.833], ["M9", 295.080, 180.500], ["M9", 295.080, 187.167], ["M9", 349.080, 53.833], ["M9", 349.080, 60.500], ["M9", 349.080, 67.167], ["M9", 343.080, 53.833], ["M9", 343.080, 60.500], ["M9", 343.080, 67.167], ["M9", 337.080, 53.833], ["M9", 337.080, 60.500], ["M9", 337.080, 67.167], ["M9", 331.080, 53.833], ["M9", 331.080, 60.500], ["M9", 331.080, 67.167], ["M9", 349.080, 133.833], ["M9", 349.080, 140.500], ["M9", 349.080, 147.167], ["M9", 343.080, 133.833], ["M9", 343.080, 140.500], ["M9", 343.080, 147.167], ["M9", 337.080, 133.833], ["M9", 337.080, 140.500], ["M9", 337.080, 147.167], ["M9", 331.080, 133.833], ["M9", 331.080, 140.500], ["M9", 331.080, 147.167], ["M9", 385.080, 13.833], ["M9", 385.080, 20.500], ["M9", 385.080, 27.167], ["M9", 379.080, 13.833], ["M9", 379.080, 20.500], ["M9", 379.080, 27.167], ["M9", 373.080, 13.833], ["M9", 373.080, 20.500], ["M9", 373.080, 27.167], ["M9", 385.080, 93.833], ["M9", 385.080, 100.500], ["M9", 385.080, 107.167], ["M9", 379.080, 93.833], ["M9", 379.080, 100.500], ["M9", 379.080, 107.167], ["M9", 373.080, 93.833], ["M9", 373.080, 100.500], ["M9", 373.080, 107.167], ["M9", 385.080, 173.833], ["M9", 385.080, 180.500], ["M9", 385.080, 187.167], ["M9", 379.080, 173.833], ["M9", 379.080, 180.500], ["M9", 379.080, 187.167], ["M9", 373.080, 173.833], ["M9", 373.080, 180.500], ["M9", 373.080, 187.167], ["M9", 427.080, 53.833], ["M9", 427.080, 60.500], ["M9", 427.080, 67.167], ["M9", 421.080, 53.833], ["M9", 421.080, 60.500], ["M9", 421.080, 67.167], ["M9", 415.080, 53.833], ["M9", 415.080, 60.500], ["M9", 415.080, 67.167], ["M9", 427.080, 133.833], ["M9", 427.080, 140.500], ["M9", 427.080, 147.167], ["M9", 421.080, 133.833], ["M9", 421.080, 140.500], ["M9", 421.080, 147.167], ["M9", 415.080, 133.833], ["M9", 415.080, 140.500], ["M9", 415.080, 147.167]]
