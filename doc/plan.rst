@@ -407,9 +407,10 @@ Measured latency and skew
 The trunk as built (``flow/trunk.tcl``) puts a BUFx16f beside the pin, runs 104 um of M7 north to a second
 BUFx16f at the split in the middle band, and 212 um of M6 east and west through one BUFx12f between each pair of
 partitions to a BUFx12f below each partition pin, on a 160 nm rule with 72 nm of space. A third branch of the
-split serves the two top gates and the free branch. ``make clock-report`` reads the routed top and the four
-routed partitions flat at SS; the table below is its output for commit ``ea8190f`` (run ``top_route_8``).
-Derated figures take the early arrival with the 5% derate for the least and the late arrival for the most.
+split serves the two top gates and the free branch, whose local write-enable gates hang from the net above the
+free branch's root. ``make clock-report`` reads the routed top and the four routed partitions flat at SS; the
+table below is its output for commit ``d8cd4f2`` (run ``top_trunk_2``). Derated figures take the early arrival
+with the 5% derate for the least and the late arrival for the most.
 
 .. list-table::
    :header-rows: 1
@@ -423,68 +424,69 @@ Derated figures take the early arrival with the 5% derate for the least and the 
      - derated skew
    * - partition ``core_clk`` pins
      - 4
-     - 146.8-149.1
+     - 201.3-208.4
      -
-     - 135.6-156.5
+     - 185.6-218.9
      -
    * - bank-array and insert-engine gates
      - 2
-     - 156.5-159.1
+     - 164.6-167.8
      -
-     - 143.8-167.1
+     - 150.6-176.2
      -
    * - each channel
      - 5,085
-     - 344.8-369.3
-     - 22.3
-     - 312.7-387.7
-     - 72.7-73.0
+     - 378.9-407.8
+     - 21.6
+     - 339.8-428.2
+     - 80.7-81.2
    * - bank array registers
      - 3,423
-     - 347.3-367.2
-     - 19.9
-     - 315.7-385.6
-     - 69.9
+     - 384.8-403.0
+     - 18.2
+     - 351.0-423.2
+     - 72.2
    * - bank array SRAM clock pins
      - 12
-     - 359.8-373.3
-     - 13.6
-     - 328.0-392.0
-     - 64.0
+     - 394.0-407.3
+     - 13.3
+     - 359.4-427.6
+     - 68.3
    * - insert engine
      - 32
-     - 372.4-373.0
-     - 0.6
-     - 342.8-391.7
-     - 48.8
-   * - free branch
+     - 402.8-403.3
+     - 0.5
+     - 370.9-423.5
+     - 52.6
+   * - free branch, local gates included
      - 1,415
-     - 353.6-370.3
-     - 16.6
-     - 323.8-388.8
-     - 64.9
+     - 380.7-403.3
+     - 22.6
+     - 350.0-423.5
+     - 73.5
    * - whole core domain (limits 595 and 100)
      - 25,222
-     - 344.8-373.3
-     - 28.5
-     - 312.7-392.0
-     - 79.3
+     - 378.9-407.8
+     - 28.9
+     - 339.8-428.2
+     - 88.4
    * - ``fab_clk`` (limits 350 and 80)
      - 1,659
-     - 161.4-178.0
-     - 16.6
-     - 146.5-186.9
-     - 40.4
+     - 190.0-204.0
+     - 14.0
+     - 170.1-214.2
+     - 44.1
    * - ``port_clk0`` to ``port_clk3`` (limits 595 and 80)
      - 353 each
-     - 121.6-125.9
-     - 3.9
-     - 107.5-132.2
-     - 24.3
+     - 151.1-179.3
+     - 27.8
+     - 133.4-188.3
+     - 54.5-54.6
 
-The partition pins came at about 148 ps against the budget's 170, and every core sink lies between 345 and
-373 ps nominal, below the planned 390 to 430 ps, so the domain's skew (79.3 ps derated) and insertion (392.0 ps)
-keep 20.7 ps and 203 ps of margin.
+The partition pins came at about 205 ps against the budget's 170, and every core sink lies between 379 and
+408 ps nominal, within the planned 390 to 430 ps, so the domain's skew (88.4 ps derated) and insertion
+(428.2 ps) keep 11.6 ps and 167 ps of margin. Before the local write-enable gates the domain's skew was
+79.3 ps (run ``top_route_8``).
 
 Other trees
 -----------

@@ -28,3 +28,10 @@ top_signoff_2,clu_top,signoff,70.7,0.0,8.0,0,,6563.8,a9cff7a + port band,layout 
 top_signoff_full_1,clu_top,signoff,60.4,0.0,9.1,0,0,6508.2,649a39b,whole run FAIL: bench coverage mutants gatesim (AHB first access after fab reset) electrical (20 port buffers) levels record; drc lvs slack clocks routing pass
 channel_signoff_5,clu_channel,signoff,5.9,0.0,5.8,0,0,4126.5,ea8190f,SIGNOFF PASS: 27 checks pass; IR fed at the final top's vias
 top_signoff_3,clu_top,signoff,70.7,0.0,8.0,0,0,6563.8,ea8190f,whole run: 27 pass; ir fails (4.09% VDD 4.75% VSS bump-fed; pending); levels failed on run order and passes alone; figures recorded
+channel_route_4,clu_channel,final,13.8,0.0,-3.4,0,0,,02ab728,FIFO entries behind write-enable gates; flow figures at FF hold -3.4 ps on 10 endpoints; sign-off reads hold +0.1 ps
+channel_signoff_6,clu_channel,signoff,,,,0,,,02ab728,sign-off FAIL: GDS rewritten by the top's build while the run read it (drc lvs); FIFO entries unlisted in crossings; record
+channel_signoff_7,clu_channel,signoff,21.2,0.0,0.1,0,0,,0de1c3f + crossing names,sign-off FAIL only on mutants (25 of 30; two set aside once test_mode is held) and record; every layout check passes
+top_route_9,clu_top,final,32.3,0.0,9.7,0,0,,02ab728,23 local gates hung and padded; partition pins aimed 222 ps below the leaves; flat core_clk skew 127.7 ps derated: FAIL
+top_route_10,clu_top,final,36.1,0.0,8.3,0,0,,0de1c3f,partition pins aimed 194 ps below the leaves; flat core_clk 413.3 ps insertion and 94.7 ps skew derated
+top_route_11,clu_top,final,29.6,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; flat core_clk 428.2 ps and 88.4 ps skew derated; sign-off IR 0.93% VDD 0.98% VSS
+idle_power_2,all,final,,,,,,,d8cd4f2,idle 7.86 mW of 52.29 mW full load at SS: 15.04% (limit 18%)

@@ -11,13 +11,13 @@ clu_channel,core_area_um2,6673.15
 clu_channel,die_area_um2,7056
 clu_channel,excepted_endpoints,11174
 clu_channel,exceptions,20
-clu_channel,hold_slack_ns,0.005812
+clu_channel,hold_slack_ns,0.000107
 clu_channel,max_delays_ns,10.8888
 clu_channel,period_ns,0.8888
-clu_channel,power_mw,7.9817
-clu_channel,setup_slack_ns,0.005912
-clu_channel,synth_cells,22798
-clu_channel,timed_endpoints,22096
+clu_channel,power_mw,7.53901
+clu_channel,setup_slack_ns,0.021205
+clu_channel,synth_cells,22359
+clu_channel,timed_endpoints,22112
 clu_channel,wire_length_um,167839
 clu_top,bench_cycles,7885
 clu_top,bench_hit_latency_edges,14
@@ -29,13 +29,13 @@ clu_top,bench_workload_start_ns,4057.8
 clu_top,cell_area_um2,6563.83
 clu_top,core_area_um2,87403
 clu_top,die_area_um2,88842
-clu_top,excepted_endpoints,4536
+clu_top,excepted_endpoints,3882
 clu_top,exceptions,16
-clu_top,hold_slack_ns,0.007991
+clu_top,hold_slack_ns,0.005328
 clu_top,max_delays_ns,10.8888
 clu_top,period_ns,0.8888
-clu_top,power_mw,101.672
-clu_top,setup_slack_ns,0.070728
-clu_top,synth_cells,26108
-clu_top,timed_endpoints,31367
+clu_top,power_mw,128.199
+clu_top,setup_slack_ns,0.07296
+clu_top,synth_cells,22725
+clu_top,timed_endpoints,31397
 clu_top,wire_length_um,634745
