@@ -586,9 +586,13 @@ partition and 2% at the top. At the nominal 0.7 V that is 7 mV and 14 mV.
   5.4 um pitch, which are its supply pins. The top lands on them from its M6 straps, every 5.4 um, so no rail
   segment is longer than 2.7 um from a strap. At about 4 mW per partition (6 mA) the rail drop is well under
   1 mV, and the 1% is spent in the vias and straps.
-* The top carries the supply across the die on M8 and M9 (1.6 um at 21.6 um pitch) down through M7, M6 and M5
-  straps to the rails. Its load is the four partitions, the top's own logic and the 12 SRAMs at 4 mW each
-  (48 mW, about 70 mA at 0.7 V), about 100 mA in all.
+* The top carries the supply across the die on M8 and M9 down through M7, M6 and M5 straps to the rails. Its
+  load is the four partitions, the top's own logic and the 12 SRAMs at 4 mW each (48 mW, about 70 mA at 0.7 V),
+  about 100 mA in all. M8 and M9 carry no signals, so they are filled with 2 um straps at a 6 um pitch, which
+  puts three or four straps of each net under every 20 um bump pad. The first grid, 1.6 um at 21.6 um, left
+  some pads over no strap of their net and dropped 4.75% in sign-off (runs/ir_drop_2.rst).
+* Each SRAM draws about 10 mA through its M4 bars, so its macro grid has 0.312 um M5 straps at 2.7 um and
+  M7 straps at 5.4 um over the macro alone.
 
 Each level is signed off against its own limit with the SRAMs counted at 4 mW. Figures here are estimates until
 the sign-off IR run.
@@ -605,6 +609,8 @@ The first synthesis, with registers kept as sign-off needs them, gave 20,978 cel
 at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it.
 
 The top's own logic came out at about 26,100 cells, 45% over the plan's 18,000, before the SRAM hold buffers.
+With the FIFO entries and the AXI master's data registers on gated clocks their enable multiplexers went, and
+the count fell to 22,725, still 26% over.
 Most of it is the host data path, which the plan undercounted: the bank array holds four 128-bit bank response
 registers, four slice registers and four SRAM write-data registers (1,664 flops), and the AXI master's R FIFO
 is 8 deep because the pointer round trip between the clocks is about 7 fab cycles (at 4 deep the host beat rate
