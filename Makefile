@@ -13,6 +13,8 @@ content_stamp = mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256s
 # KIT LIBRARIES
 # Unzipped run-time copies of the kit's NLDM views. Synthesis maps to LVT, the base flavour (SL adds SLVT); repair
 # in layout may also take SLVT.
+# The flow scripts' home comes from the machine's environment, with its usual place as the fallback.
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 KIT_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LIB_DIR := build/lib

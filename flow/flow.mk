@@ -6,6 +6,7 @@
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR ?= $(abspath $(FLOW_DIR)/..)
 BUILD_DIR ?= $(REPO_DIR)/build
+FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
 
