@@ -26,7 +26,7 @@ macro grid takes 0.312 um M5 straps and M7 straps at 5.4 um over the macros only
 M7 for signals (M7's power share rises from 5.1% to 6.9% of the die, all of it over the bank columns). A uniform
 M7 at 10.8 um gave about the same drop with twice the M7.
 
-The rebuilt top routed with no overflow and no router violation, and timing held (setup +29.6 ps, hold
+The rebuilt top routed with no overflow and no router violation, and timing held (setup +66.1 ps, hold
 +8.8 ps at the flow's last report). The feed points were generated again from the new straps
 (``make ir-estimate POWER_STAGE=final`` writes them; 282 VDD and 264 VSS points, from 84 and 81).
 
