@@ -209,3 +209,13 @@ N7 were found while writing the specification and running the protocol models. T
      - none: the partition's outputs come from registers, and the port's sender is reset by the same pin. The
        interface specification lists the request as dropped with no result
      - ``test=reset_port``: ready low from the second edge, and no result without a request
+   * - N10
+     - The asynchronous FIFOs' entries and the AXI master's data registers load through enable multiplexers on
+       free-running clocks, so an idle chip clocks about 2,200 flops of the top and 256 in each partition every
+       cycle, and standard-cell idle power came to 21.3% of full load against 18%
+     - medium
+     - every FIFO entry has a write-enable clock gate of its own (the one-bit B FIFO aside), and the host-beat,
+       read-address and R-capture registers load on gated clocks; the top hangs these local gates high in
+       their branches and pads them to the leaves. Idle power is now 15.04% (runs/idle_power_2.rst)
+     - ``test=idle`` and ``test=workload`` on the routed netlists (``make idle-power``); bench and mutants on
+       the FIFOs' contents
