@@ -79,6 +79,11 @@ NETLIST_clu_channel := $(CURDIR)/$(CHANNEL_NETLIST)
 NETLIST_clu_top := $(CURDIR)/$(TOP_NETLIST)
 SDC_clu_channel := $(CURDIR)/$(CHANNEL_SDC_FUNC)
 SDC_clu_top := $(CURDIR)/$(TOP_SDC_FUNC)
+
+# The simulator's file list, written from the RTL and bench files whenever they change
+BENCH_LIST ?= build/sim/bench.f
+BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_host_model.sv tb/clu_tb.sv
+
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/power.mk
@@ -138,12 +143,16 @@ build/eq/clu_channel_placed.pass: build/eq/clu_channel_placed.sha
 	@touch $@
 
 # SIMULATION
-BENCH_LIST ?= tb/bench.f
+build/sim/bench.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 BENCH_TOP ?= clu_tb
 BENCH_ARGS ?=
 SEED ?= 1
 
-sim:
+sim: $(BENCH_LIST)
 	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),$(SEED),$(BENCH_ARGS))
 
 # MODEL

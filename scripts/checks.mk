@@ -35,6 +35,8 @@ netlists_clu_top_final = $(CHANNEL_FINAL_NETLIST) $(TOP_FINAL_NETLIST)
 CELL_MODELS := $(CHECKS_DIR)/cells/asap7_cells.v
 GATE_MODELS := $(CELL_MODELS) tb/models/ICGx2_ASAP7_75t_L.v
 SRAM_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+# Kit cells that the RTL instantiates: the clock gate and the reset bypass's inverter and AND-OR
+RTL_CELL_MODELS := tb/models/ICGx2_ASAP7_75t_L.v tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
 
 $(CELL_MODELS): $(LAYOUT_SLOW_LIBS)
 	@mkdir -p $(@D)
@@ -86,7 +88,7 @@ scan-check-test: $(CHANNEL_PLACED_NETLIST) $(CELL_MODELS)
 
 # FOUR-STATE RESET CHECK
 # The bench runs on the RTL and on the synthesized netlists of the top and the partition, from X.
-XCHECK_RTL_FILES = $(abspath tb/models/ICGx2_ASAP7_75t_L.v $(SRAM_MODELS) $(RTL_FILES) tb/clu_xcheck_tb.sv)
+XCHECK_RTL_FILES = $(abspath $(RTL_CELL_MODELS) $(SRAM_MODELS) $(RTL_FILES) tb/clu_xcheck_tb.sv)
 XCHECK_NETLIST_FILES = $(abspath $(GATE_MODELS) $(SRAM_MODELS) $(CHANNEL_NETLIST) $(TOP_NETLIST) tb/clu_xcheck_tb.sv)
 
 # $(call four_state,NAME,FILES)
@@ -191,7 +193,7 @@ hit_latency_judge = awk -v limit=$(HIT_LATENCY_LIMIT) -v crossing=$(HIT_CROSSING
 	      printf "hit latency %d core cycles from the FIFO read, limit %d\n", latency, limit; \
 	      if (latency > limit) { print "HIT LATENCY FAIL"; exit 1 } }' $(1)
 
-hit-latency:
+hit-latency: $(BENCH_LIST)
 	@mkdir -p $(CHECKS_DIR)/hit_latency
 	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=miss) > $(CHECKS_DIR)/hit_latency/miss.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/hit_latency/miss.log; exit 1; }

@@ -225,11 +225,11 @@ proc next_elements {module net} {
         }
       } elseif {[string match SDFH* $cell] && $pin eq "SI"} {
         lappend found [list flop $name $inverted]
-      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|ASSIGN)} $cell]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV|ASSIGN)} $cell]} {
         set next $conn($module,$name,Y)
         if {![dict exists $seen $next]} {
           dict set seen $next 1
-          lappend queue [list $next [expr {$inverted ^ [string match INV* $cell]}]]
+          lappend queue [list $next [expr {$inverted ^ [regexp {^(CK)?INV} $cell]}]]
         }
       }
     }
