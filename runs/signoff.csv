@@ -26,7 +26,7 @@ clu_top,bench_idle_start_ns,1480.7
 clu_top,bench_lookups_per_kcycle,500
 clu_top,bench_workload_end_ns,6720.9
 clu_top,bench_workload_start_ns,4057.8
-clu_top,cell_area_um2,6563.83
+clu_top,cell_area_um2,6762.76
 clu_top,core_area_um2,87403
 clu_top,die_area_um2,88842
 clu_top,excepted_endpoints,3882
@@ -38,4 +38,4 @@ clu_top,power_mw,128.199
 clu_top,setup_slack_ns,0.07296
 clu_top,synth_cells,22725
 clu_top,timed_endpoints,31397
-clu_top,wire_length_um,634745
+clu_top,wire_length_um,643626
