@@ -36,3 +36,4 @@ top_route_10,clu_top,final,36.1,0.0,8.3,0,0,,0de1c3f,partition pins aimed 194 ps
 top_route_11,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; flat core_clk 428.2 ps and 88.4 ps skew derated; sign-off IR 0.93% VDD 0.98% VSS
 idle_power_2,all,final,,,,,,,d8cd4f2,idle 7.86 mW of 52.29 mW full load at SS: 15.04% (limit 18%)
 channel_signoff_8,clu_channel,signoff,21.2,0.0,0.1,0,0,,88942f9 (clean checkout),SIGNOFF PASS: 26 checks pass; worst hold the bkq_grant input at FF; mutants 30 of 30 and 19 of 20
+make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 steps pass: top failed only record (cell area); scan-shift four-state hit-latency failed on faults of their own, mended in 497f29c
