@@ -37,3 +37,5 @@ top_route_11,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and 
 idle_power_2,all,final,,,,,,,d8cd4f2,idle 7.86 mW of 52.29 mW full load at SS: 15.04% (limit 18%)
 channel_signoff_8,clu_channel,signoff,21.2,0.0,0.1,0,0,,88942f9 (clean checkout),SIGNOFF PASS: 26 checks pass; worst hold the bkq_grant input at FF; mutants 30 of 30 and 19 of 20
 make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 steps pass: top failed only record (cell area); scan-shift four-state hit-latency failed on faults of their own, mended in 497f29c
+top_signoff_5,clu_top,signoff,73.0,0.0,5.3,0,0,6762.8,a87bebc (layout of 88942f9),SIGNOFF PASS: 30 checks pass; IR 0.93% VDD 0.98% VSS; mutants 30 of 30 and 18 of 20
+channel_signoff_9,clu_channel,signoff,21.2,0.0,0.1,0,0,4084,a87bebc (layout of 88942f9),SIGNOFF PASS: 27 checks pass with lock; run ahead of the top's
