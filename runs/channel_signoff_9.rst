@@ -2,7 +2,7 @@ Partition sign-off in the working tree, ahead of the top
 ========================================================
 
 The partition's whole run on the layout of commit ``88942f9`` (identical to the clean checkout's, see
-runs/channel_signoff_8.rst), this time with the locked limits beside the tree, so that lock was compared. It
+runs/channel_signoff_8.rst), this time in the working tree, where lock is compared. It
 ran ahead of the top's run (runs/top_signoff_5.rst), whose levels check reads its report.
 
 ::
