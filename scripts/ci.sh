@@ -50,6 +50,7 @@ step partition-views make views-clu_channel
 # OWN CHECKS REFUSE THEIR BAD CASES
 step gate-refuses-bad make place-gate-test
 step floorplan-refuses-bad make floorplan-check-test
+step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slvt-check-test idle-power-test
 
 # EARLY SIGN-OFF OF BOTH LEVELS
 step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
