@@ -502,8 +502,9 @@ Idle power
 With all four channels and the insert engine gated, the bank array closes too after its idle count, and only
 the trunk, the free branches and leakage remain. The free branches hold about 200 flops per channel and about
 700 in the top, some 1,500 of about 24,000 flops. We expect standard-cell idle power near 10 to 13% of full load,
-against the limit of 18%. This is an estimate until ``test=idle`` and ``test=workload`` give the activity on
-the routed netlist.
+against the limit of 18%. Measured with ``test=idle`` and ``test=workload`` on the routed netlists at SS, the
+first layout gave 21.3%, since the asynchronous FIFOs' entries were clocked every cycle, and the layout with
+their write-enable gates gives 15.04%, of which leakage is 42% (runs/idle_power_2.rst).
 
 Floorplan
 =========
