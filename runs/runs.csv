@@ -39,3 +39,4 @@ channel_signoff_8,clu_channel,signoff,21.2,0.0,0.1,0,0,,88942f9 (clean checkout)
 make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 steps pass: top failed only record (cell area); scan-shift four-state hit-latency failed on faults of their own, mended in 497f29c
 top_signoff_5,clu_top,signoff,73.0,0.0,5.3,0,0,6762.8,a87bebc (layout of 88942f9),SIGNOFF PASS: 30 checks pass; IR 0.93% VDD 0.98% VSS; mutants 30 of 30 and 18 of 20
 channel_signoff_9,clu_channel,signoff,21.2,0.0,0.1,0,0,4084,a87bebc (layout of 88942f9),SIGNOFF PASS: 27 checks pass with lock; run ahead of the top's
+make_signoff_2,all,signoff,73.0,0.0,5.3,0,0,,bbcf75f (clean checkout),make signoff 10 of 10 steps pass: both levels SIGNOFF PASS and every own check; 78 minutes

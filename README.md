@@ -58,9 +58,9 @@ views are estimates and are marked so.
 
 - Both levels signed off on their routed layouts (SIGNOFF PASS), with the sign-off run of the partition ahead
   of the top's, and the partition's views feeding the top.
-- `make signoff` ran from a clean checkout of `88942f9` in 87 minutes (runs/make_signoff_1.rst). The partition
-  passed there too; the top failed only its record, since renewed, and three own checks failed on faults of
-  their own, since mended and passed on the same layout.
+- `make signoff` from a clean checkout of `bbcf75f` passes every step in 78 minutes: both levels SIGNOFF PASS
+  and every own check (runs/make_signoff_2.rst). Its first run, on `88942f9`, failed the top's record and
+  three own checks on faults of their own, since mended (runs/make_signoff_1.rst).
 - Idle power: every FIFO entry and the AXI master's data registers sit behind write-enable clock gates, which
   brought standard-cell idle power from 21.3% to 15.04% of full load (runs/idle_power_2.rst). The top hangs its
   23 local gates high in their branches and pads them to the leaves (runs/top_trunk_2.rst).
@@ -83,8 +83,6 @@ views are estimates and are marked so.
 - The top's own logic is 22,725 cells against the plan's 18,000; the die grew to 442 x 201 um to keep 53%
   starting utilization (doc/plan.rst, Top size). The locked limits give 46,000 and 36,000 cells, twice the
   specification's figures, so the sign-off command's size check does not show this.
-- A second `make signoff` from a clean checkout, with the mended own checks, was started on `bbcf75f`; its
-  result is not in this README.
 - The partition's sign-off hold slack at FF is +0.1 ps (+5.8 ps before the FIFO gates), on the `bkq_grant` input
   against its port budget. Flat timing, with the top's real grant path, has +8.8 ps. No hold-margin ECO was
   run on the partition.
