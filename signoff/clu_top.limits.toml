@@ -80,3 +80,7 @@ output_ns = [0.0, 0.500]
 [[goal]]
 figure = "bench_lookups_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 88842
