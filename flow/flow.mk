@@ -200,15 +200,23 @@ uppercase = $(subst s,S,$(subst t,T,$(subst f,F,$(1))))
 $(eval $(call route_level,clu_channel))
 
 # FLOORPLAN CHECK TEST
-# The check must refuse the bad floorplan kept in tests/cases.
+# The check must refuse the bad floorplan kept in tests/cases, and the placed partition thinned out to 1.5 points
+# under its utilization.
 .PHONY: floorplan-check-test
-floorplan-check-test:
+floorplan-check-test: $(BUILD_DIR)/clu_channel/08_detail_place.def
 	@mkdir -p $(BUILD_DIR)/floorplan_check_test
-	@rm -f $(BUILD_DIR)/floorplan_check_test/report.txt
+	@rm -f $(BUILD_DIR)/floorplan_check_test/report.txt $(BUILD_DIR)/floorplan_check_test/thin_report.txt
 	! $(call layout_env,clu_channel) DESIGN_CONFIG=$(REPO_DIR)/tests/cases/floorplan_bad/clu_channel.cfg.tcl \
 	  LAYOUT_DEF=$(REPO_DIR)/tests/cases/floorplan_bad/clu_channel.def CHECK_REPORT=$(BUILD_DIR)/floorplan_check_test/report.txt \
 	  $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl > $(BUILD_DIR)/floorplan_check_test/check.log 2>&1
 	@grep -c '^FAIL' $(BUILD_DIR)/floorplan_check_test/report.txt
+	$(call layout_env,clu_channel) LAYOUT_DEF=$(BUILD_DIR)/clu_channel/08_detail_place.def \
+	  THIN_DEF=$(BUILD_DIR)/floorplan_check_test/thin.def \
+	  $(PNR_RUN) $(REPO_DIR)/tests/cases/floorplan_thin/thin_out.tcl > $(BUILD_DIR)/floorplan_check_test/thin.log 2>&1
+	! $(call layout_env,clu_channel) LAYOUT_DEF=$(BUILD_DIR)/floorplan_check_test/thin.def \
+	  CHECK_REPORT=$(BUILD_DIR)/floorplan_check_test/thin_report.txt \
+	  $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl > $(BUILD_DIR)/floorplan_check_test/thin_check.log 2>&1
+	grep '^FAIL utilization' $(BUILD_DIR)/floorplan_check_test/thin_report.txt
 
 .PHONY: place floorplan-check FORCE
 place: place-clu_channel place-clu_top

@@ -1,10 +1,10 @@
 # TARGETS
 # From the floorplan plan: utilization after global placement (cells without taps or fill, and macros, over
-# the core) within 3 points, pin edges by port group, macro orientations, scan chains by clock domain and
+# the core) within one point, pin edges by port group, macro orientations, scan chains by clock domain and
 # the routing and supply layers. The first pin pattern that a port matches gives its edge.
 set targets(clu_channel) {
   die {98 72}
-  utilization {58.0 3.0}
+  utilization {58.0 1.0}
   routing_layers {M1 M5}
   supply_top_layer M5
   pin_edges {
@@ -21,7 +21,7 @@ set targets(clu_channel) {
 }
 set targets(clu_top) {
   die {442 201}
-  utilization {53.0 3.0}
+  utilization {53.0 1.0}
   routing_layers {M1 M7}
   supply_top_layer M9
   pin_edges {
