@@ -28,11 +28,35 @@ step() {
         | grep -v '^PASS  ' | head -40 | sed 's/^/        /' || true
 }
 
-# SIGN-OFF: SPECIFICATION, BENCH AND MUTANTS
+# A step that runs beside the next ones; its result is taken where finish_step names it.
+background_pids=()
+background_step() {
+    local name="$1"
+    shift
+    mkdir -p build/ci
+    rm -f "build/ci/$name.status"
+    ( start=$(date +%s); "$@" > "build/ci/$name.out" 2>&1; echo "$? $(( $(date +%s) - start ))" > "build/ci/$name.status" ) &
+    background_pids+=("$name:$!")
+}
+
+finish_step() {
+    local name="$1"
+    local entry
+    for entry in "${background_pids[@]}"; do
+        if [ "${entry%%:*}" = "$name" ]; then
+            wait "${entry#*:}" || true
+        fi
+    done
+    step "$name" bash -c "cat build/ci/$name.out; read status seconds < build/ci/$name.status; \
+        echo \"ran \$seconds s beside the other steps\"; exit \$status"
+}
+
+# SIGN-OFF: SPECIFICATION, BENCH, MUTANTS AND COVERAGE
+# The partition's run goes beside synthesis and placement, which use few threads of their own.
+background_step signoff-channel-function signoff run signoff/clu_channel.toml --only lock,design,bench,mutants,coverage \
+    -j "$jobs" --out build/signoff/ci/clu_channel
 step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
     --out build/signoff/ci/clu_top
-step signoff-channel-function signoff run signoff/clu_channel.toml --only lock,design,bench -j "$jobs" \
-    --out build/signoff/ci/clu_channel
 
 # PARTITION THROUGH PLACEMENT
 step synthesis make synth-channel synth-top
@@ -51,6 +75,8 @@ step partition-views make views-clu_channel
 step gate-refuses-bad make place-gate-test
 step floorplan-refuses-bad make floorplan-check-test
 step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slvt-check-test idle-power-test
+
+finish_step signoff-channel-function
 
 # EARLY SIGN-OFF OF BOTH LEVELS
 step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
