@@ -87,6 +87,7 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/power.mk
+-include scripts/handoff.mk
 
 all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed)
 

@@ -1,0 +1,53 @@
+# HAND-OFF
+# This file uses the layout flow's variables and macros, so it is included after flow/flow.mk.
+.PHONY: handoff handoff-timing
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
+HANDOFF_LEVELS := clu_channel clu_top
+STA ?= sta
+TCLSH ?= tclsh
+
+# Each mode's constraints as plain commands, written from the level's final database. The timing views' own
+# copy leaves out the driving cells, so it is not handed off.
+# level, mode, constraints
+handoff_sdc = $(call layout_env,$(1)) HANDOFF_MODE_SDC=$(3) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+	$(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log 2>&1 \
+	|| { tail -20 $(HANDOFF_LOGS)/$(1)_$(2)_sdc.log; exit 1; }
+
+# GDS, LEF, Liberty and parasitics at SS, TT and FF, netlist, and the constraints of both modes of every level,
+# copied into one folder with a manifest of their checksums and the commit. The folder is made anew each time.
+handoff: views-clu_channel views-clu_top final-clu_top $(CHANNEL_FINAL_GDS)
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_LEVELS)) $(HANDOFF_LOGS)
+	$(call handoff_sdc,clu_channel,func,$(SDC_clu_channel))
+	$(call handoff_sdc,clu_channel,shift,$(SHIFT_SDC_clu_channel))
+	$(call handoff_sdc,clu_top,func,$(SDC_clu_top))
+	$(call handoff_sdc,clu_top,shift,$(SHIFT_SDC_clu_top))
+	$(TCLSH) scripts/handoff.tcl $(HANDOFF_DIR) $(BUILD_DIR)
+
+# INTEGRATION TIMING
+# The top as chip integration would time it: a fresh run of the timer that reads the hand-off's netlist,
+# functional constraints and parasitics, the partition's Liberty and the kit's libraries, one corner a run.
+# It reports the worst slack of each group and fails only when the timer or its figures can't be read. A
+# warning means that some part of a view was not taken (a constraint that matches nothing, a cell without a
+# model), so it fails the run too.
+integration_libs_SS = $(LAYOUT_SLOW_LIBS) $(MACRO_LIBS)
+integration_libs_FF = $(FAST_LIBS) $(MACRO_LIBS)
+
+# corner, check
+integration_timing = figures=$(HANDOFF_LOGS)/timing_func_$(1).txt; log=$(HANDOFF_LOGS)/timing_func_$(1).log; \
+	rm -f $$figures; \
+	HANDOFF_DIR=$(HANDOFF_DIR) INTEGRATION_CORNER=$(1) INTEGRATION_MODE=func INTEGRATION_FIGURES=$$figures \
+	  INTEGRATION_LIBS='$(integration_libs_$(1))' $(STA) -no_init -no_splash -exit scripts/integration_timing.tcl \
+	  > $$log 2>&1 || { grep -E '^Error' $$log || tail -5 $$log; exit 1; }; \
+	if grep -E '^(Warning|Error)' $$log; then exit 1; fi; \
+	awk -v check=$(2) 'NF != 5 || $$5 !~ /^-?[0-9]+\.[0-9]$$/ { print "unreadable figure: " $$0; bad = 1; next } \
+	  $$3 == check { printf "%s %s %-5s %-10s %8.1f ps\n", $$1, $$2, $$3, $$4, $$5 } \
+	  $$3 == check && $$4 == "worst" { found = 1 } \
+	  END { if (!found) print "no worst " check " slack in " FILENAME; exit bad || !found }' $$figures
+
+handoff-timing: handoff $(sort $(integration_libs_SS) $(integration_libs_FF)) scripts/integration_timing.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	@$(call integration_timing,SS,setup)
+	@$(call integration_timing,FF,hold)
