@@ -1,107 +1,21 @@
-==================================
+==============================
 CAMBRILS-CLU integration notes
-==================================
+==============================
 
-The locator is one hard block, ``clu_top``, 442 x 201 um, that sits between the four port parsers and the
-transport engine on its north edge and the host fabric and connection manager on its south edge, with the
-AHB-Lite register port on its west edge. Its ports and registers are specified in the interface specification.
-These notes give what the chip must provide around it.
+The locator is one hard block, ``clu_top``, 442 x 201 um, with four copies of the hardened channel partition
+``clu_channel`` in a row along its north edge. Each port's request and lookup result pins sit on the north edge
+right above the partition that serves that port. The host fabric (AXI4), the connection manager (insert
+commands), the clock pins and scan are on the south edge, and the AHB-Lite register port is on the west edge.
+Ports and registers are specified in the CAMBRILS-CLU interface, and the design in the CAMBRILS-CLU
+specification. These notes give what the chip must know and provide around the block.
 
-Clocks
-======
+Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 12 16 54
+Hand-off views and constraints
+==============================
 
-   * - clock
-     - period
-     - pin
-     - what the chip provides
-   * - ``core_clk``
-     - 888.8 ps
-     - south edge, x = 215 um
-     - the chip clock, synchronous with the transport engine and the connection manager
-   * - ``port_clkN``
-     - 1.28 ns
-     - north edge, above channel N
-     - the clock of port N's MAC path; the four are asynchronous to each other and to everything else
-   * - ``fab_clk``
-     - 1.0 ns
-     - south edge, x = 172 um
-     - the host fabric clock that carries AXI4 and AHB-Lite, asynchronous to the others
-
-Every clock must run during reset. In scan shift every clock pin runs at 10 ns.
-
-Inside the block, ``core_clk`` reaches every flop and SRAM clock pin 390 to 430 ps after the pin, nominal at SS,
-which is at most 452 ps with the 5% derate against the limit of 595 ps. The chip balances its ``core_clk`` to the
-transport engine and the connection manager against this figure. The measured insertion and skew of each region
-come from the routed database, in the per-region clock table.
-
-The trunk delivers ``core_clk`` to each partition's ``core_clk`` pin about 170 ps after the block's pin (SS,
-nominal), the same for all four. The partition's own tree adds about 230 ps from its pin to its leaves. The
-partition's timing views carry that internal latency, so the top is timed with them and, for sign-off, flat
-across the hierarchy with each level's parasitics.
-
-A ``port_clkN`` pin lies directly above partition N's ``port_clk`` pin, so its latency to the partition is a few
-um of wire. The port tree is inside the partition: at most 595 ps and 80 ps of skew. The ``fab_clk`` tree is the
-top's alone: at most 350 ps and 80 ps.
-
-Resets and their order
-======================
-
-``core_rst_n``, ``port_rst_n0`` to ``port_rst_n3`` and ``fab_rst_n`` are active low and may be asserted
-asynchronously. Each must stay low for at least 8 cycles of its own clock. They may be asserted and released in
-any order, alone or together. At power-up all of them are asserted with the clocks running.
-
-After the core reset is released, software must:
-
-1. wait for STATUS.INIT_DONE and STATUS.HOST_QUIET,
-2. write ``BASE_LO``, ``BASE_HI`` and all 48 seed rows,
-3. set CTRL.LOOKUP_EN.
-
-A core reset clears LOOKUP_EN and the seeds, so these steps follow every core reset, not only the first. A port
-reset or a fab reset alone needs no software action.
-
-Host port rule
-==============
-
-``fab_rst_n`` must also reset the host's AXI4 port that the locator talks to, and the AHB master. After a fab
-reset no beat of a transaction accepted before it may arrive: no R beat, no B response. The locator's fab-reset
-cleanup ends every lookup and command that waited on such a transaction, and reuses their IDs afterwards.
-The AHB master, reset with ``fab_rst_n`` through its own two-flop synchronizer, starts no address phase before the
-third ``fab_clk`` edge after the pin rises, when the locator's AHB front end has left reset.
-
-The locator also relies on one ordering property of the host memory: a read accepted after the BRESP of a write
-to the same bytes returns the written data or newer. Reads and writes in flight together may be served in any
-order.
-
-What the chip ties or drives
-============================
-
-* ``test_mode`` and ``scan_en`` are 0 in function. The chip's test controller drives ``scan_in[19:0]`` and takes
-  ``scan_out[19:0]`` in shift. Chain 19 is clocked by ``fab_clk``, chains 4c+3 by ``port_clkc`` and the rest by
-  ``core_clk``.
-* AXI signals without a port are constant: ARLEN and AWLEN 0, ARSIZE and AWSIZE 4 (16 bytes), ARBURST and AWBURST
-  INCR, WLAST 1. The chip's interconnect drives the other address attributes (lock, cache, protection, QoS,
-  region, user) with its values for data accesses to host memory. RLAST is ignored.
-* ``axi_arid``, ``axi_awid``, ``axi_rid`` and ``axi_bid`` are 10 bits. The interconnect must return the ID it was
-  given and may return reads in any order. Up to ``8 * MISS_DEPTH`` reads (256 at the planned depth) can be
-  outstanding, and one write.
-* AHB-Lite has no HBURST, HPROT or HMASTLOCK port: bursts are taken as single word accesses. ``ahb_hsel`` decodes a
-  64 KB window.
-* The result ports have no ready: the transport engine must take a ``resN_valid`` pulse in every cycle, one per
-  channel.
-* Every input is driven, the scan inputs included. None may float.
-
-Port budgets, set in the constraints: ``reqN_`` 510 ps in and out on ``port_clkN``, ``resN_`` 400 ps out on
-``core_clk``, ``ins_`` 355 ps in and out on ``core_clk``, ``axi_`` 550 ps and ``ahb_`` 500 ps in and out on
-``fab_clk``.
-
-Partition views
-===============
-
-``clu_channel`` is hardened once and placed four times (``u_chan0`` to ``u_chan3``, all R0). Its views are:
+``make handoff`` builds one folder a level, ``build/handoff/clu_top/`` and ``build/handoff/clu_channel/``. The
+chip needs only the first. Each folder contains:
 
 .. list-table::
    :header-rows: 1
@@ -109,32 +23,515 @@ Partition views
 
    * - view
      - content
-   * - LEF
-     - 98 x 72 um abstract; signal pins on M5 (south and north edges), supply pins on its M5 straps, obstruction
-       on M1 to M5
-   * - Liberty
-     - timing at SS, TT and FF from the routed partition, with the clock latency inside it
-   * - netlist
-     - routed Verilog netlist with the scan chains stitched
-   * - parasitics
-     - SPEF of the routed partition, for flat timing across the hierarchy
    * - GDS
-     - merged into the top's GDS
-   * - constraints
-     - the partition's SDC in ``func`` and ``shift`` modes
+     - the routed layout. The top's GDS includes the partitions' GDS
+   * - LEF
+     - abstract of the block (``CLASS BLOCK``, 442 x 201 um) with signal pins on M4 and M5, supply pins on M9 and
+       obstruction on M1 to M9
+   * - Liberty
+     - timing at SS, TT and FF from the routed block, with the clock latency inside the block in its arcs
+   * - netlist
+     - routed Verilog netlist, scan chains stitched
+   * - SPEF
+     - parasitics of the routed block, one file a corner. The kit has one set of wire models, so the three
+       files are alike
+   * - SDC
+     - one file a mode, ``func`` and ``shift``
 
-The top hands off the same set (GDS, LEF, Liberty, netlist, SPEF and SDC) for the chip.
+A manifest beside the two folders (``build/handoff/MANIFEST.tsv``) lists every file with its checksum and the
+commit that built it.
 
-Floorplan and supply
-====================
+The chip uses the SDC of the hand-off folder. OpenROAD's ``write_sdc`` writes it from the routed database, so it
+holds plain commands and numbers: clocks, uncertainty, derates, case analysis, loads, port delays and the
+exceptions. The constraints in ``constraints/`` are for the flow and sign-off only. They source a Tcl file of the
+installed sign-off command, which places each port delay at the layout's mean clock arrival, and so they read
+only on a machine that has that command.
 
-The block is a 2.19:1 rectangle. The north edge carries each port's request and result pins right above the
-partition that serves it. The south edge carries, from west to east, scan, the AXI read channels, ``fab_clk``
-and ``fab_rst_n``, the AXI write channels, ``core_clk`` at the centre, ``core_rst_n`` and the insert commands.
-The AHB pins are on the west edge at the height of the middle band (y = 89 to 119 um). Every signal pin except
-the clocks and the unread inputs is driven, or received, by a buffer of the top placed next to the pin. At the
-north edge these buffers stand in four rows between the partitions and the core's edge.
+Every input was timed as driven by a ``BUFx4_ASAP7_75t_L``, the clock pins included, and every output with a
+4 fF load. Both SDC files of the hand-off carry the driving cells and the loads. The partition's timing views
+are written without the driving cell, so that it is not counted into their arcs.
 
-The top routes on M1 to M7, and M8 and M9 carry the supply, with the supply pins on M9. The chip's grid lands on
-them. The static IR-drop limit of 3% per rail is shared as 1% inside a partition and 2% at the top, with each
-SRAM counted at 4 mW, and the chip's own drop to the block's M9 pins comes on top of that.
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 26 46
+
+   * - clock
+     - period
+     - pin (M5)
+     - what the chip provides
+   * - ``core_clk``
+     - 888.8 ps
+     - south edge, x = 221.0 um
+     - the chip clock, synchronous with the transport engine and the connection manager
+   * - ``port_clk0``..``3``
+     - 1.28 ns
+     - north edge, x = 16.3, 122.3, 228.3 and 334.3 um
+     - the clock of port N's MAC path. The four are asynchronous to each other and to the others
+   * - ``fab_clk``
+     - 1.0 ns
+     - south edge, x = 178.0 um
+     - the host fabric clock that carries AXI4 and AHB-Lite, asynchronous to the others
+
+Every clock must run while any reset is asserted and afterwards, because the registers reset synchronously and
+the clear handshakes between domains need both clocks. In scan shift every clock pin runs at 10 ns.
+
+Insertion delay
+---------------
+
+``core_clk`` runs from its pin as a planned trunk to six regional gates, one in each partition, one for the
+bank array and one for the insert engine, and to a free-running branch (specification, Clock trunk and
+gating). ``make clock-report`` times the routed top and the four routed partitions flat at SS from each clock
+pin. Nominal figures are late arrivals without derates. Derated ones take the early arrival with the 5% derate
+for the least and the late arrival for the most. The table is from run ``top_trunk_2``, and the clean
+``make signoff`` runs ``make_signoff_1`` and ``make_signoff_2`` repeat it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 26 16 16
+
+   * - region (SS)
+     - sinks
+     - nominal least, mean, most (ps)
+     - derated (ps)
+     - derated skew (ps)
+   * - each channel (``core_clk``)
+     - 5,085
+     - 378.9, 392.2 to 399.4, 407.8
+     - 339.8 to 428.2
+     - 80.7 to 81.2
+   * - bank array registers
+     - 3,423
+     - 384.8, 393.6, 403.0
+     - 351.0 to 423.2
+     - 72.2
+   * - bank array SRAM clock pins
+     - 12
+     - 394.0, 402.0, 407.3
+     - 359.4 to 427.6
+     - 68.3
+   * - insert engine
+     - 32
+     - 402.8, 403.0, 403.3
+     - 370.9 to 423.5
+     - 52.6
+   * - free branch, local gates included
+     - 1,415
+     - 380.7, 396.4, 403.3
+     - 350.0 to 423.5
+     - 73.5
+   * - whole ``core_clk`` domain (limits 595 and 100)
+     - 25,222
+     - 378.9, 395.8, 407.8
+     - 339.8 to 428.2
+     - 88.4
+   * - ``fab_clk`` (limits 350 and 80)
+     - 1,659
+     - 190.0, 198.9, 204.0
+     - 170.1 to 214.2
+     - 44.1
+   * - ``port_clkN``, each (limits 595 and 80)
+     - 353
+     - 151.1, 170.4 to 170.8, 179.3
+     - 133.4 to 188.3
+     - 54.5 to 54.6
+
+The chip balances its ``core_clk`` tree against the mean of the whole domain: the edge must reach the block's
+``core_clk`` pin about 396 ps (SS, nominal) before it reaches the registers of the transport engine and the
+connection manager. The insert command and lookup result budgets below assume that balance.
+
+Clock-pin slew at TT is 42.5 ps at the top (run ``top_signoff_5``) and 37.8 ps in the partition (run
+``channel_signoff_8``), against the sign-off limit of 60 ps for ASAP7.
+
+Port timing
+===========
+
+The budgets are those of the specification. Each core_clk and fab_clk port delay counts from the mean arrival of
+that clock at the block's own registers, not from the clock pin. In the written SDC this is the clock pin of
+one register of the block close to that mean, named by ``-reference_pin``. The top holds no ``port_clkN``
+register of its own, since the port clock trees lie inside the partitions, so its ``reqN_`` delays carry no
+reference pin and count from the ``port_clkN`` pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 11 25 17 17 14
+
+   * - interface
+     - clock
+     - pins
+     - input max / min (ps)
+     - output max / min (ps)
+     - counted from
+   * - ``reqN_``
+     - ``port_clkN``
+     - north, M5, x = 15.0 to 59.0 um + 106 N
+     - 510 / 0
+     - 510 / 0 (``reqN_ready``)
+     - ``port_clkN`` pin
+   * - ``resN_``
+     - ``core_clk``
+     - north, M5, x = 65.0 to 109.0 um + 106 N
+     -
+     - 400 / 0
+     - ``core_clk`` mean
+   * - ``ins_``
+     - ``core_clk``
+     - south, M5, x = 225.0 to 266.0 um
+     - 355 / 0
+     - 355 / 0
+     - ``core_clk`` mean
+   * - ``axi_`` read channels
+     - ``fab_clk``
+     - south, M5, x = 140.0 to 176.0 um
+     - 550 / 0
+     - 550 / 0
+     - ``fab_clk`` mean
+   * - ``axi_`` write channels
+     - ``fab_clk``
+     - south, M5, x = 181.0 to 218.0 um
+     - 550 / 0
+     - 550 / 0
+     - ``fab_clk`` mean
+   * - ``ahb_``
+     - ``fab_clk``
+     - west, M4, y = 91.0 to 121.0 um
+     - 500 / 0
+     - 500 / 0
+     - ``fab_clk`` mean
+   * - ``scan_in``, ``scan_out``
+     - the chain's
+     - south, M5, x = 131.0 to 138.0 um
+     - 300 / 0 in ``func``, 3,000 / 0 in ``shift``
+     - as inputs
+     - as ``reqN_`` for chains 4c+3, else the mean
+   * - ``scan_en``, ``test_mode``
+     -
+     - south, M5, x = 134.4 and 134.6 um
+     - constant in each mode, not timed
+     -
+     -
+   * - resets
+     - none
+     - next to their clock pins
+     - 888.8 from the pin to the synchronizers, no hold check
+     -
+     -
+
+Positions are the pin centres from the block's lower left corner, set by the pin scripts
+(``flow/clu_top.pins.tcl``), and the floorplan check holds every port to its edge.
+
+To move a budget to the clock pin, add the mean arrival of its clock at that corner. An ``ins_`` input must
+then arrive at the pin within 725.4 ps (355 + 370.4) of the ``core_clk`` edge at the pin at SS, and must not
+change before 225.2 ps after that edge at FF. The mean arrivals below are those that the sign-off command
+measures on its own extraction. The flow's flat report above reads the core domain about 25 ps later
+(395.8 ps at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - mean arrival at the registers (ps)
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``core_clk``, top's own registers, from the top's pin
+     - 370.4
+     - 277.0
+     - 225.2
+     - ``top_signoff_5``
+   * - ``fab_clk``, from the top's pin
+     - 193.4
+     - 138.4
+     - 107.6
+     - ``top_signoff_5``
+   * - ``core_clk``, partition registers, from the partition's pin
+     - 186.3
+     - 137.4
+     - 109.8
+     - ``channel_signoff_9``
+   * - ``port_clk``, partition registers, from the partition's pin
+     - 163.6
+     - 121.3
+     - 97.2
+     - ``channel_signoff_9``
+
+At every corner the registers on the top's port paths are clocked within 23.7 ps of the mean on ``core_clk``
+and 9.1 ps on ``fab_clk`` (run ``top_signoff_5``), and the partition's within 13.3 ps on ``core_clk`` and
+19.1 ps on ``port_clk`` (run ``channel_signoff_9``).
+
+For ``reqN_`` the reference is the pin itself, and the partition's port registers are clocked 133.4 to 188.3 ps
+later (derated, SS, run ``top_trunk_2``). A parser whose register is clocked at the pin's edge has the full
+510 ps. The block pads these inputs for hold against its own later clock, so a change at 0 ps after the pin's
+edge is safe.
+
+Every top port meets its budget at SS, TT and FF in both modes (run ``top_signoff_5``). The worst hold of the
+top at FF is on the insert command inputs, +5.3 ps from ``ins_cmd_op[1]``, and the worst setup, +73.0 ps, is
+inside the block.
+
+Partition budgets
+-----------------
+
+The partition is timed against the top's plan, from its own mean arrivals above. Its port delays are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 18 20
+
+   * - ports
+     - input max / min (ps)
+     - output max / min (ps)
+     - reason
+   * - ``req_`` (``port_clk``, north)
+     - 530 / 0
+     - 530 / 0
+     - the top's 510 and 20 for its port buffer and wire
+   * - ``res_`` (``core_clk``, north)
+     -
+     - 420 / 0
+     - the top's 400 and 20
+   * - ``bkq_valid``, ``bkq_bucket``, ``bkq_entry``, ``bkq_sel``
+     -
+     - 720 / 0
+     - the grant round trip
+   * - ``bkq_grant``
+     - 690 / 0
+     -
+     - the grant round trip
+   * - registered boundary (``bkr_``, ``fch_``, ``mv_``, ``cfg_``, ``run_enable``, ``host_abort``,
+       ``gate_force``, ``idle_limit``, ``busy``, ``gate_open``)
+     - 550 / 0
+     - 550 / 0
+     - 550 ps for the top's side of each register-to-register path
+   * - ``scan_in``, ``scan_out``
+     - 300 / 0 (``func``)
+     - 300 / 0 (``func``)
+     - hold check only, since ``scan_en`` is 0
+
+Sign-off reads a setup slack of +21.2 ps at SS and a hold slack of +0.1 ps at FF, on the ``bkq_grant`` input
+against its budget (run ``channel_signoff_9``). Flat timing, with the top's real grant path, reads +8.8 ps of
+hold at FF for the whole core domain (run ``channel_signoff_8``).
+
+Resets
+======
+
+``core_rst_n``, ``port_rst_n0``..``3`` and ``fab_rst_n`` are active low. Each is asserted asynchronously,
+released through a synchronizer in its own domain, and resets its own domain alone. The resets may be asserted
+and released in any order and overlap in any way. At power-up all of them must be asserted with the clocks
+running. What each does at the ports is given in the interface specification, section Resets, and why 8 cycles
+are enough in the specification, section Clocks, resets and modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 34 34
+
+   * - reset
+     - shortest assertion
+     - held off while asserted
+     - first transfer after release
+   * - ``port_rst_nN``
+     - 8 cycles of ``port_clkN`` (10.24 ns)
+     - ``reqN_ready`` low from the second ``port_clkN`` edge. Unread requests are dropped
+     - on the first edge with ``reqN_ready`` high, which rises when the core side has confirmed the FIFO
+       clear and RUN is 1
+   * - ``core_rst_n``
+     - 8 cycles of ``core_clk`` (7.1 ns)
+     - every ``reqN_ready`` and ``ins_cmd_ready`` low. AHB accesses answered ERROR. Lookups and the command in
+       hand are lost with no result or done
+     - AHB accesses are answered normally once the fab side sees the release, and with ERROR before.
+       ``ins_cmd_ready`` rises without software. Requests are taken only after software has set the block up
+       again (below)
+   * - ``fab_rst_n``
+     - 8 cycles of ``fab_clk`` (8 ns)
+     - the AXI master drives no valid. RUN and ``ins_cmd_ready`` are low while the core side cleans up
+     - the AHB master's first address phase is sampled on the third ``fab_clk`` edge after the pin rises, or
+       later. Lookups and commands resume by themselves 32 core cycles after the core side sees the release
+
+Asserted together, the resets need 8 cycles of each one's own clock, so 10.24 ns covers all of them. The
+testbench runs every reset alone at its shortest length in mid-traffic, all of them together from a running
+state, each in every cycle of a crossing transfer, and an access in the first cycle after each
+(``test=reset_port``, ``test=reset_core``, ``test=reset_fab``, ``test=reset_all``).
+
+After a core reset the registers are at their reset values. Software must:
+
+1. wait for STATUS.INIT_DONE (the tag clear, about 256 core cycles) and STATUS.HOST_QUIET (every host
+   transaction from before the reset has been answered),
+2. write ``BASE_LO``, ``BASE_HI`` and the 48 seed rows,
+3. set CTRL.LOOKUP_EN.
+
+A port reset or a fab reset alone needs no software action, and keeps every register.
+
+Host port rules
+===============
+
+The locator reuses an AXI ID as soon as it has no transaction outstanding under it, so the host side must keep
+these rules.
+
+* ``fab_rst_n`` must also reset the host's AXI4 port that the locator talks to. After a fab reset no beat of a
+  transaction accepted before it may arrive, neither an R beat nor a B response. The locator ends every lookup
+  and command that waited on such a transaction and reuses its ID (specification, Fab-reset cleanup).
+* After a core reset alone the host must still answer every outstanding read and write. The fab side drops
+  those beats, and HOST_QUIET stays low until the last has come (specification, Core reset with host
+  transactions outstanding).
+* The interconnect returns the ID that it was given, and may return reads in any order. Up to
+  ``8 * MISS_DEPTH`` reads, 296 at the built depth of 37, and one write can be outstanding.
+* A read accepted after the BRESP of a write to the same bytes must return the written data or newer. Reads and
+  writes in flight together may be served in any order.
+* The host's AHB master is reset with ``fab_rst_n`` through a two-flop synchronizer of its own, so that its
+  first address phase is sampled on the third ``fab_clk`` edge after the pin rises, when the locator's AHB front
+  end has left reset. AHB gives the slave no way to hold off an earlier address phase.
+* The AHB master must accept ERROR responses during a core reset. An access in flight when a core reset is seen
+  ends with ERROR, and a write ended this way may or may not have been performed.
+
+What the chip ties or drives
+============================
+
+* ``test_mode`` and ``scan_en`` are 0 in function.
+* AXI signals without a port are constant: ARLEN and AWLEN 0, ARSIZE and AWSIZE 4 (16 bytes), ARBURST and AWBURST
+  INCR, WLAST 1. The interconnect drives the other address attributes (lock, cache, protection, QoS, region,
+  user) with its values for data accesses to host memory. RLAST is not used.
+* ``axi_arid``, ``axi_awid``, ``axi_rid`` and ``axi_bid`` are 10 bits wide.
+* AHB-Lite has no HBURST, HPROT or HMASTLOCK port, and bursts are taken as single word accesses. ``ahb_hsel``
+  decodes a 64 KB window. An access takes about 10 ``fab_clk`` cycles with HREADYOUT low.
+* The result ports have no ready. The transport engine must take a ``resN_valid`` pulse in any cycle, one a
+  channel.
+* Every input is driven, the scan inputs included.
+
+Scan
+====
+
+The block has 20 chains, each inside one clock domain, so no chain needs a lockup latch. Chains 4c to 4c+3
+belong to channel c and chains 16 to 19 to the top. The lengths and polarities below are from the scan shift
+check on the routed netlists (``make scan-shift``, run ``make_signoff_2``), which shifts a random pattern
+through every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - chains
+     - clock
+     - flops each
+     - ``scan_out`` against ``scan_in``
+   * - 4c and 4c+1
+     - ``core_clk``
+     - 1,694
+     - same
+   * - 4c+2
+     - ``core_clk``
+     - 1,695
+     - inverted
+   * - 4c+3
+     - ``port_clkc``
+     - 351
+     - inverted
+   * - 16, 17, 18
+     - ``core_clk``
+     - 1,622
+     - same
+   * - 19
+     - ``fab_clk``
+     - 1,653
+     - inverted
+
+In all 28,255 flops. The longest chain takes 1,695 shifts, 16.95 us at 100 MHz.
+
+In shift, ``scan_en`` and ``test_mode`` are 1 and every clock pin runs at 10 ns (100 MHz), each chain on its own
+clock pin. ``test_mode`` opens every clock gate and takes the raw resets past their synchronizers, so the resets
+must be held high while the chains shift. The reset synchronizers are not in the chains. The tester drives
+``scan_in`` and samples ``scan_out`` with 3 ns on either side of the shift clock. ``scan_en`` and ``test_mode``
+are constant in both modes of the SDC, so the tester changes them with the clocks stopped.
+
+Power
+=====
+
+The block has one supply, VDD and VSS, with its pins on M9 only. M8 and M9 carry no signals and are filled with
+2.0 um straps at a 6.0 um pitch, power only, M9 running north and south. The chip's bumps land on the M9
+straps. The partitions keep their supply on M5 and below (0.12 um M5 straps at 5.4 um, their pins), and the
+top lands on them from its M6 straps.
+
+Static IR drop is computed from the bumps down, for a 40 um array of 20 um pads over the die, VDD and VSS in a
+checkerboard (11 by 5 bumps), each pad over three or four straps of its net (``scripts/power_sources.tcl``, run
+``ir_drop_2``). A chip whose bumps lie differently must repeat the analysis. Drop in the package and above the
+bumps is not included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 28 22
+
+   * - level
+     - share of the 3%
+     - drop at 0.7 V, sign-off
+     - run
+   * - ``clu_channel``
+     - 1%
+     - 0.20% (1.41 mV)
+     - ``channel_signoff_8``
+   * - ``clu_top``, VDD
+     - 2%
+     - 0.93% (6.50 mV)
+     - ``top_signoff_5``
+   * - ``clu_top``, VSS
+     - 2%
+     - 0.98% (6.89 mV)
+     - ``top_signoff_5``
+
+The two levels' drops add, so the block uses 1.18% of the specification's 3% on its worse rail. Both figures
+are estimates, since every active SRAM is counted at the specification's 4 mW. The top's check counts each
+partition at its own run's 7.54 mW.
+
+Power in the sign-off workload run at TT is 128.2 mW for the whole block (run ``top_signoff_5``). How it splits
+between the SRAMs and the partitions was not analysed, and the SRAMs' part rests on their typical-only views.
+
+When all four channels and the insert engine are gated, the bank array closes after its idle count, and only
+the trunk, the free branches and leakage remain. Standard-cell idle power is then 7.86 mW against 52.29 mW at
+full load, 15.04% at SS against the limit of 18%, leakage 42% of it (run ``idle_power_2``). The gates close by
+themselves after IDLE_LIMIT idle cycles (16 after reset) and open on traffic, so the chip does nothing for it.
+
+Estimates and what was not checked
+==================================
+
+* The SRAMs have typical-only views. Their read time (218 ps, 240 ps with the 10% derate) and their 50 ps input
+  hold come from that one view at every corner, and so does their share of the block's total power. The IR
+  figures count each SRAM at the specification's 4 mW. Every timing figure through an SRAM, every IR figure and
+  the total power are therefore estimates, and the top's Liberty at SS and FF carries the same estimate.
+* Only the shift mode is timed. No capture mode is constrained and no test patterns were made.
+* Static IR drop only. Dynamic drop was not analysed, and sign-off does not judge current density.
+* Idle power was computed at SS only, standard cells only.
+* No recorded run has yet timed the block from the hand-off folder alone (``make handoff-timing``). The figures
+  here come from sign-off and flat timing with the repository's constraints.
+* No hold margin step was run on the partition, whose worst hold at FF is +0.1 ps against its port budget.
+
+Known weaknesses
+================
+
+These rows of the design review stand without a hardware fix, and fall to the chip or its software.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - row
+     - severity
+     - what the chip must know
+   * - N8
+     - high
+     - an AHB master without its own reset synchronizer starts an address phase on the first ``fab_clk`` edge
+       after ``fab_rst_n`` rises, and that access is lost (a write dropped, a read with old data)
+   * - N9
+     - low
+     - a request offered at the first ``port_clkN`` edge after ``port_rst_nN`` falls is taken and then dropped
+       with the port's unread requests, without a result
+   * - N6
+     - low
+     - after a done with ``ins_done_err`` every slot that the command wrote or tried to write is unknown, and
+       the connection manager must rewrite it
+   * - N7
+     - low
+     - seed rows may be changed only with LOOKUP_EN = 0 and no lookup in flight (STATUS.RUN = 0 and every
+       CH_STATUS live count 0), or present keys can be reported missing
+
+The top's own logic is 22,725 cells against the plan's 18,000, which grew the die from 430 x 196 um to
+442 x 201 um (specification, Top size).
