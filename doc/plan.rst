@@ -601,17 +601,46 @@ the sign-off IR run.
 Cell budget
 ===========
 
-The size plan is about 23,000 cells per partition and 18,000 in the top's own logic, 110,000 in all. The top's
-figure includes about 2,000 hold buffers on the SRAM inputs, placed in the bank columns.
+The size plan is about 23,000 cells per partition and 22,700 in the top's own logic, 115,000 in all. The first
+estimate gave the top's own logic 18,000 cells and the whole 110,000. The top's figure includes about 2,000 hold
+buffers on the SRAM inputs, placed in the bank columns.
 
 The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An entry costs about 390 cells after
 synthesis (its key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers).
 The first synthesis, with registers kept as sign-off needs them, gave 20,978 cells at 32, 22,734 at 37, 23,302
 at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it.
 
-The top's own logic came out at about 26,100 cells, 45% over the plan's 18,000, before the SRAM hold buffers.
-With the FIFO entries and the AXI master's data registers on gated clocks their enable multiplexers went, and
-the count fell to 22,725, still 26% over.
+The top's own logic came out at about 26,100 cells, 45% over the first estimate of 18,000, before the SRAM hold
+buffers. With the FIFO entries and the AXI master's data registers on gated clocks their enable multiplexers
+went, and the count fell to 22,725 at RTL freeze, which is now the planned size. Synthesis is flat, so only the
+registers can be counted by unit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - unit
+     - registers
+     - main content
+   * - crossbar and bank array (``u_xbar``)
+     - 3,423
+     - bank response, slice and SRAM write-data registers, fill and pending-write tables, allocators
+   * - AXI master (``u_axi``)
+     - 2,677
+     - the 8-deep R FIFO and host-beat registers, the AR and B FIFOs, the read-ID table
+   * - register slave (``u_regs``)
+     - 254
+     - seeds, base address and control
+   * - insert engine (``u_insert``)
+     - 152
+     - command, cuckoo path and move state
+   * - idle counter, reset synchronizers
+     - 25
+     -
+   * - logic between them
+     - 16,161 cells
+     - multiplexers, compares and repair of the above, not split by unit
+
 Most of it is the host data path, which the plan undercounted: the bank array holds four 128-bit bank response
 registers, four slice registers and four SRAM write-data registers (1,664 flops), and the AXI master's R FIFO
 is 8 deep because the pointer round trip between the clocks is about 7 fab cycles (at 4 deep the host beat rate
