@@ -213,11 +213,26 @@ signoff: all
 	bash scripts/signoff.sh
 
 # PICTURES
-# The routed levels as committed in doc/images, made by this rule from the final DEFs.
-.PHONY: pictures
-pictures: doc/images/clu_top.png doc/images/clu_channel.png
+# The routed levels as committed in doc/images. The viewer writes each level's shapes by class from its final DEF
+# and KLayout draws them. The top's pictures also place the partition's clock gate and pin-to-gate wires.
+PICTURE_DIR = $(BUILD_DIR)/pictures
+PICTURE_PYTHON = $(or $(PYTHON_EXE),python3)
+TOP_PICTURES = clu_top clu_top_large clu_trunk
 
-doc/images/%.png: $(BUILD_DIR)/%/final.def flow/image_routed.tcl
-	@mkdir -p doc/images build/$*/logs
-	$(call layout_env,$*) LAYOUT_DEF=$< IMAGE_FILE=$(CURDIR)/$@ IMAGE_SCALE=$(if $(filter clu_top,$*),0.6,0.2) \
-	  $(VIEW_RUN) flow/image_routed.tcl > build/$*/logs/image_routed.log 2>&1 || { tail -20 build/$*/logs/image_routed.log; exit 1; }
+.PHONY: pictures
+pictures: $(foreach picture,$(TOP_PICTURES) clu_channel,doc/images/$(picture).png)
+
+$(PICTURE_DIR)/%.shapes: $(BUILD_DIR)/%/final.def flow/image_routed.tcl
+	@mkdir -p $(PICTURE_DIR)
+	$(call layout_env,$*) LAYOUT_DEF=$< IMAGE_SHAPES=$@.new $(VIEW_RUN) flow/image_routed.tcl \
+	  > $(PICTURE_DIR)/$*.log 2>&1 || { tail -20 $(PICTURE_DIR)/$*.log; exit 1; }
+	mv $@.new $@
+
+$(TOP_PICTURES:%=doc/images/%.png): doc/images/%.png: $(PICTURE_DIR)/clu_top.shapes \
+  $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+	@mkdir -p doc/images
+	$(PICTURE_PYTHON) flow/image_routed.py --picture $* --shapes $< --channel-shapes $(word 2,$^) --out $@
+
+doc/images/clu_channel.png: $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+	@mkdir -p doc/images
+	$(PICTURE_PYTHON) flow/image_routed.py --picture clu_channel --shapes $< --out $@
