@@ -26,11 +26,17 @@ set port [at_mean_arrival port_clk]
 
 # The budgets follow the top's plan. The partition's core_clk pin sits about 170 ps after the top's pin and its
 # leaves about 400 ps after it, as do the top's own registers, so both levels count from the same mean arrival.
+#
+# The minimum input delays are the earliest arrivals that the routed top delivers at FF, measured in flat timing
+# against this partition's mean arrival (make boundary-budgets), less 15 ps for a rebuilt layout, rounded down to
+# 5 ps. A minimum of 0 would have the partition pad paths that the top's own wire and logic already delay, and
+# left the grant no room between its setup and hold.
 
 # PORT REQUEST (port_clk, north)
 # The top's 510 ps plus 20 ps for its port buffer and the short wire down to the partition pin.
 set_input_delay {*}$port -max 530 [get_ports {req_valid req_id* req_tag*}]
-set_input_delay {*}$port -min 0 [get_ports {req_valid req_id* req_tag*}]
+# Earliest: req_valid 58 ps, req_id and req_tag 60 ps.
+set_input_delay {*}$port -min 40 [get_ports {req_valid req_id* req_tag*}]
 set_output_delay {*}$port -max 530 [get_ports req_ready]
 set_output_delay {*}$port -min 0 [get_ports req_ready]
 
@@ -46,7 +52,8 @@ set_output_delay {*}$core -min 0 [get_ports res_*]
 set_output_delay {*}$core -max 720 [get_ports {bkq_valid bkq_bucket* bkq_entry* bkq_sel}]
 set_output_delay {*}$core -min 0 [get_ports {bkq_valid bkq_bucket* bkq_entry* bkq_sel}]
 set_input_delay {*}$core -max 690 [get_ports bkq_grant]
-set_input_delay {*}$core -min 0 [get_ports bkq_grant]
+# Earliest grant 85 ps.
+set_input_delay {*}$core -min 70 [get_ports bkq_grant]
 
 # REGISTERED BOUNDARY (core_clk, south)
 # Register to register with the top's middle and south bands: the top gets 550 ps for its clock-to-output and up
@@ -55,7 +62,15 @@ set boundary_inputs [get_ports {bkr_* fch_ready mv_* run_enable host_abort gate_
     cfg_write cfg_addr* cfg_wdata*}]
 set boundary_outputs [get_ports {fch_valid fch_bucket* fch_entry* fch_sel cfg_ack cfg_rdata* busy gate_open}]
 set_input_delay {*}$core -max 550 $boundary_inputs
-set_input_delay {*}$core -min 0 $boundary_inputs
+# Earliest: bkr_* 17 ps (the top's response registers sit on the array gate's branch, 23 ps ahead of the mean),
+# cfg_* 27, gate_force and idle_limit 40, fch_ready 51, run_enable 60, mv_* 86 and host_abort 103 ps.
+set_input_delay {*}$core -min 0 [get_ports bkr_*]
+set_input_delay {*}$core -min 10 [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$core -min 25 [get_ports {gate_force idle_limit*}]
+set_input_delay {*}$core -min 35 [get_ports fch_ready]
+set_input_delay {*}$core -min 45 [get_ports run_enable]
+set_input_delay {*}$core -min 70 [get_ports mv_*]
+set_input_delay {*}$core -min 85 [get_ports host_abort]
 set_output_delay {*}$core -max 550 $boundary_outputs
 set_output_delay {*}$core -min 0 $boundary_outputs
 

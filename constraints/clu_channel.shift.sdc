@@ -38,7 +38,9 @@ set_output_delay {*}$port -min 0 [get_ports {scan_out[3]}]
 
 # PORT REQUEST (port_clk)
 set_input_delay {*}$port -max 3000 [get_ports {req_valid req_id* req_tag*}]
-set_input_delay {*}$port -min 0 [get_ports {req_valid req_id* req_tag*}]
+# The minimum input delays are those of the functional constraints, since the top's paths and trees are the same
+# in shift.
+set_input_delay {*}$port -min 40 [get_ports {req_valid req_id* req_tag*}]
 set_output_delay {*}$port -max 3000 [get_ports req_ready]
 set_output_delay {*}$port -min 0 [get_ports req_ready]
 
@@ -48,7 +50,13 @@ set core_inputs [get_ports {bkq_grant bkr_* fch_ready mv_* run_enable host_abort
 set core_outputs [get_ports {res_* bkq_valid bkq_bucket* bkq_entry* bkq_sel fch_valid fch_bucket* fch_entry* fch_sel
     cfg_ack cfg_rdata* busy gate_open}]
 set_input_delay {*}$core -max 3000 $core_inputs
-set_input_delay {*}$core -min 0 $core_inputs
+set_input_delay {*}$core -min 85 $core_inputs
+set_input_delay {*}$core -min 70 [get_ports {bkq_grant mv_*}]
+set_input_delay {*}$core -min 0 [get_ports bkr_*]
+set_input_delay {*}$core -min 10 [get_ports {cfg_valid cfg_write cfg_addr* cfg_wdata*}]
+set_input_delay {*}$core -min 25 [get_ports {gate_force idle_limit*}]
+set_input_delay {*}$core -min 35 [get_ports fch_ready]
+set_input_delay {*}$core -min 45 [get_ports run_enable]
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 

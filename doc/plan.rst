@@ -660,6 +660,59 @@ Timing budgets
 * ``bkq_grant`` and ``fch_ready`` are the only partition inputs that do not go straight into a register. Each
   drives only the enable of the register it controls.
 * Port budgets: ``req_`` 510 ps, ``res_`` 400 ps out, AXI 550 ps, insert commands 355 ps, AHB 500 ps.
+* Minimum input delays of the partition. Each is the earliest arrival that the routed top delivers at FF, against
+  the partition's mean clock arrival, less 15 ps for a rebuilt layout and rounded down to 5 ps. ``make
+  boundary-budgets`` measures them in flat timing. A minimum of 0 had the partition pad paths that the top's wire
+  and logic already delay, and left the grant no room between its setup and hold.
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 40 20 20 20
+
+     * - inputs
+       - earliest, first layout
+       - earliest, rebuilt
+       - minimum delay
+     * - ``req_valid``, ``req_id``, ``req_tag``
+       - 58 ps
+       - 60 ps
+       - 40 ps
+     * - ``bkq_grant``
+       - 85 ps
+       - 95 ps
+       - 70 ps
+     * - ``bkr_*``
+       - 17 ps
+       - 20 ps
+       - 0 ps
+     * - ``cfg_*``
+       - 27 ps
+       - 30 ps
+       - 10 ps
+     * - ``gate_force``, ``idle_limit``
+       - 40 ps
+       - 42 ps
+       - 25 ps
+     * - ``fch_ready``
+       - 51 ps
+       - 55 ps
+       - 35 ps
+     * - ``run_enable``
+       - 60 ps
+       - 58 ps
+       - 45 ps
+     * - ``mv_*``
+       - 86 ps
+       - 78 ps
+       - 70 ps
+     * - ``host_abort``
+       - 103 ps
+       - 128 ps
+       - 85 ps
+
+  The ``bkr_*`` responses come from registers on the bank array's branch of the trunk, about 23 ps ahead of the
+  partition's mean, so they keep a minimum of 0. The shift constraints use the same minimums, since the top's
+  paths and trees are the same in shift.
 
 Protocol models
 ===============

@@ -11,6 +11,17 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER -clock $MIN_CLO
 buffer_ports -inputs
 detailed_placement
 
+# Setup repair takes out a buffer where that gains a few picoseconds, and once took the core reset's port
+# buffer, leaving the pin on logic. The port buffers are kept through every repair.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # CLOCK WIRES
 # The platform's clock estimate is about 51 ohm/um; the tree is routed on M4 and M5, and M5 has 19.
 set_wire_rc -clock -layer $CLOCK_WIRE_LAYER

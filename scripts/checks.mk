@@ -203,3 +203,17 @@ hit-latency: $(BENCH_LIST)
 hit-latency-test:
 	! $(call hit_latency_judge,tests/cases/hit_latency_slow.txt)
 	@echo "hit latency check refuses the slow hit"
+
+# BOUNDARY BUDGETS
+# The earliest arrival of each group of partition inputs in flat timing of the routed levels, against the
+# partition's mean clock arrival. The partition's minimum input delays are set below these figures.
+.PHONY: boundary-budgets
+boundary-budgets: $(call flat_inputs,final) scripts/boundary_budgets.tcl
+	@mkdir -p $(CHECKS_DIR)/budgets
+	FLAT_CORNER=FF FLAT_SDC=$(TOP_SDC_FUNC) FLAT_LIBS='$(flat_libs_FF)' \
+	  FLAT_CHANNEL_NETLIST=$(word 1,$(netlists_clu_top_final)) FLAT_TOP_NETLIST=$(word 2,$(netlists_clu_top_final)) \
+	  FLAT_CHANNEL_SPEF=$(flat_spef_clu_channel_final_FF) FLAT_TOP_SPEF=$(flat_spef_clu_top_final_FF) \
+	  FLAT_SOURCE='$(flat_source_final)' BUDGET_REPORT=$(CHECKS_DIR)/budgets/earliest_FF.txt NUM_CORES=$(NUM_CORES) \
+	  $(PNR_RUN) scripts/boundary_budgets.tcl > $(CHECKS_DIR)/budgets/earliest_FF.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/budgets/earliest_FF.log; exit 1; }
+	@cat $(CHECKS_DIR)/budgets/earliest_FF.txt

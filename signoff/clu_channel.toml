@@ -28,10 +28,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
+# The minimum input delays follow the earliest arrivals that the routed top delivers (the constraints give
+# each figure); the loosest is the default below and each group tightens it.
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.040, 0.530]
 output_ns = [0.0, 0.530]
 
 [[timing.port]]
@@ -42,7 +44,7 @@ output_ns = [0.0, 0.420]
 [[timing.port]]
 name = "bkq_grant"
 modes = ["func"]
-input_ns = [0.0, 0.690]
+input_ns = [0.070, 0.690]
 
 [[timing.port]]
 name = "bkq_*"
@@ -56,15 +58,101 @@ input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
 [[timing.port]]
-name = "*"
+name = "bkr_*"
 modes = ["func"]
 input_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.010, 0.550]
 output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "gate_force"
+modes = ["func"]
+input_ns = [0.025, 0.550]
+
+[[timing.port]]
+name = "idle_limit*"
+modes = ["func"]
+input_ns = [0.025, 0.550]
+
+[[timing.port]]
+name = "fch_ready"
+modes = ["func"]
+input_ns = [0.035, 0.550]
+
+[[timing.port]]
+name = "run_enable"
+modes = ["func"]
+input_ns = [0.045, 0.550]
+
+[[timing.port]]
+name = "mv_*"
+modes = ["func"]
+input_ns = [0.070, 0.550]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.085, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.040, 3.0]
+
+[[timing.port]]
+name = "bkq_grant"
+modes = ["shift"]
+input_ns = [0.070, 3.0]
+
+[[timing.port]]
+name = "mv_*"
+modes = ["shift"]
+input_ns = [0.070, 3.0]
+
+[[timing.port]]
+name = "bkr_*"
+modes = ["shift"]
+input_ns = [0.000, 3.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.010, 3.0]
+
+[[timing.port]]
+name = "gate_force"
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+
+[[timing.port]]
+name = "idle_limit*"
+modes = ["shift"]
+input_ns = [0.025, 3.0]
+
+[[timing.port]]
+name = "fch_ready"
+modes = ["shift"]
+input_ns = [0.035, 3.0]
+
+[[timing.port]]
+name = "run_enable"
+modes = ["shift"]
+input_ns = [0.045, 3.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.000, 3.0]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 3.0]
+input_ns = [0.085, 3.0]
 output_ns = [0.0, 3.0]
 
 # SCAN
