@@ -40,3 +40,10 @@ make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 st
 top_signoff_5,clu_top,signoff,73.0,0.0,5.3,0,0,6762.8,a87bebc (layout of 88942f9),SIGNOFF PASS: 30 checks pass; IR 0.93% VDD 0.98% VSS; mutants 30 of 30 and 18 of 20
 channel_signoff_9,clu_channel,signoff,21.2,0.0,0.1,0,0,4084,a87bebc (layout of 88942f9),SIGNOFF PASS: 27 checks pass with lock; run ahead of the top's
 make_signoff_2,all,signoff,73.0,0.0,5.3,0,0,,bbcf75f (clean checkout),make signoff 10 of 10 steps pass: both levels SIGNOFF PASS and every own check; 78 minutes
+channel_route_5,clu_channel,final,13.2,0.0,9.1,,0,4107,aed640e (minimum input budgets),flow's own figures at SS setup and FF hold; 1726 hold buffers; core_rst_n port buffer kept
+channel_signoff_10,clu_channel,signoff,17.3,0.0,8.9,0,0,4075.2,minimum input budgets before the port-buffer fix,SIGNOFF FAIL: electrical (core_rst_n port buffer removed by setup repair)
+channel_signoff_11,clu_channel,signoff,17.0,0.0,8.9,0,0,4080.3,aed640e,SIGNOFF PASS: 28 checks with the outline goal; IR 0.21%
+channel_hold_budget_1,all,final,46.8,0.0,7.7,,0,,aed640e,flat timing core_clk; clock report 430.9 ps insertion and 95.6 ps skew; earliest boundary arrivals at least 8 ps over the minimums
+top_route_12,clu_top,final,58.2,0.0,8.8,,0,47794,aed640e (rebuilt on the new partition views),flow's own figures; placement unchanged and the tree onward rebuilt
+power_reconcile_1,clu_top,signoff,,,,,,,88942f9,power rise of top_signoff_5 explained: partitions at 0 mW in top_signoff_3; like for like 133.1 to 128.2 mW
+handoff_timing_1,clu_top,views,86.9,0.0,8.8,,,,88942f9 (c8c2135 with changes),top timed from the hand-off alone; sign-off read +73.0 and +5.3; difference in the flow's SPEF
