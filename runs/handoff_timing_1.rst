@@ -85,7 +85,8 @@ Fix
 The hand-off now writes the functional constraints by the same run as the shift constraints, parasitics first
 and with the driving cells, instead of copying the timing views' file. The parasitics stay the flow's
 extraction, so an integrator's timing of this hand-off is still about 14 ps optimistic in setup against
-sign-off; the integration notes say so. Neither change was timed again in this record.
+sign-off; the integration notes say so. On the layout of ``aed640e`` the hand-off, with both constraint files written so, read +65.8 ps of setup at
+SS and +6.1 ps of hold at FF, against sign-off's +69.1 and +8.5 ps (runs/top_signoff_6.rst).
 
 Not run
 -------

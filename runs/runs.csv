@@ -47,3 +47,4 @@ channel_hold_budget_1,all,final,46.8,0.0,7.7,,0,,aed640e,flat timing core_clk; c
 top_route_12,clu_top,final,58.2,0.0,8.8,,0,47794,aed640e (rebuilt on the new partition views),flow's own figures; placement unchanged and the tree onward rebuilt
 power_reconcile_1,clu_top,signoff,,,,,,,88942f9,power rise of top_signoff_5 explained: partitions at 0 mW in top_signoff_3; like for like 133.1 to 128.2 mW
 handoff_timing_1,clu_top,views,86.9,0.0,8.8,,,,88942f9 (c8c2135 with changes),top timed from the hand-off alone; sign-off read +73.0 and +5.3; difference in the flow's SPEF
+top_signoff_6,clu_top,signoff,69.1,0.0,8.5,0,0,6723.4,aed640e,SIGNOFF PASS: 30 checks with the outline goal; IR 0.99%; mutants 100% and 90%
