@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through
 it. R1 to R14 are from the first review of the architecture, S1 to S5 from a second review of the plan, and N1 to
 N7 were found while writing the specification and running the protocol models, N8 to N10 in the bench and
-layout work after them. Test names are testbench runs
+idle-power work after them. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::

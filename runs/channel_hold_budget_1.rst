@@ -60,6 +60,7 @@ core_clk insertion, skew (derated)   428.2 ps, 88.4 ps                430.9 ps, 
 hold buffers in the partition        1,710 (145.4 um2)                1,726 (142.1 um2)
 partition cell area (sign-off)       4,084 um2                        4,080 um2
 partition power, TT (sign-off)       7.54 mW                          7.55 mW
+idle power, SS (``make idle-power``) 15.04% (idle_power_2)            15.18%, 7.94 of 52.31 mW
 ==================================== ================================ ================================
 
 Where the hold buffers sit
@@ -87,6 +88,9 @@ was set for paths that cross the boundary, where flat timing reads 4 to 6 ps les
 it pads the partition's internal links too. The rebuilt partition has about the same count, so the fix
 recovered about 3 um2 of area and no measurable leakage. A hold margin of 10 ps on boundary paths and a few ps
 inside would free about 800 buffers by the same classing; it was not run.
+
+On the rebuilt levels the project's own checks were run in the build folder: scan shift through all 20 chains,
+SLVT share (2.6% and 9.9% of the routed cells), flat timing, the clock report and idle power all passed.
 
 Not run
 -------

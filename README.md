@@ -23,7 +23,7 @@ routed layouts, in both modes at every corner, with the outline goals of the loc
 the routed top's earliest arrivals, which took its hold at FF from +0.1 ps to +8.9 ps
 (runs/channel_hold_budget_1.rst). Every target of the specification is met where it was measured on this layout, and nothing stands in
 [signoff/pending](signoff/pending). The layout is not yet signed off as a whole: no `make signoff` from a clean
-checkout has run on it, and idle power was last measured on the earlier layout. Release 1.0 is not cut.
+checkout has run on it, though each of its own checks passed on this layout in the build folder. Release 1.0 is not cut.
 
 **RTL freeze** is declared at commit `02ab728`, the last RTL change (write-enable clock gates on the FIFO
 entries and the AXI master's data registers, for idle power). Later RTL changes need a reason from a report, a
@@ -45,7 +45,7 @@ Figures that rest on the SRAMs' typical-only views are estimates and are marked 
 | port_clk trees | <= 595 ps, <= 80 ps skew | 186.7 ps, 53.7 ps derated | channel_hold_budget_1 |
 | fab_clk tree | <= 350 ps, <= 80 ps skew | 213.7 ps, 43.6 ps derated | channel_hold_budget_1 |
 | SLVT share | <= 32% of cells | partition 2.6%, top 9.9% (routed) | channel_hold_budget_1 (`make slvt-check`) |
-| idle power, standard cells, gated | <= 18% of full load | 15.04% at SS, *earlier layout* | idle_power_2, make_signoff_2 |
+| idle power, standard cells, gated | <= 18% of full load | 15.18% at SS (7.94 of 52.31 mW) | channel_hold_budget_1 (`make idle-power`) |
 | static IR drop at the bumps, partition / top | 3% per rail, shared 1% / 2% | 0.21% / 0.99% (estimate: SRAMs at their Liberty power plus 4 mW), sign-off at TT | channel_signoff_11, top_signoff_6 |
 | cache-hit latency, FIFO read to result | <= 12 core cycles | 11 (14 edges from the request handshake, crossing included) | make_signoff_2 (`make hit-latency`; RTL unchanged) |
 | sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | channel_signoff_11 (bench test=workload) |
@@ -100,7 +100,6 @@ Figures that rest on the SRAMs' typical-only views are estimates and are marked 
 - The hand-off's SPEF is the flow's extraction, not sign-off's, so the top timed from the hand-off differs from
   sign-off by a few ps: +65.8 ps setup and +6.1 ps hold against +69.1 and +8.5 ps on this layout
   (runs/handoff_timing_1.rst).
-- Idle power was not measured again on this layout; its 15.04% comes from the layout of `88942f9`.
 - Surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the B FIFO's clear
   handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset
   cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port
