@@ -23,7 +23,8 @@ routed layouts, in both modes at every corner, with the outline goals of the loc
 the routed top's earliest arrivals, which took its hold at FF from +0.1 ps to +8.9 ps
 (runs/channel_hold_budget_1.rst). Every target of the specification is met where it was measured on this layout, and nothing stands in
 [signoff/pending](signoff/pending). The layout is not yet signed off as a whole: no `make signoff` from a clean
-checkout has run on it, though each of its own checks passed on this layout in the build folder. Release 1.0 is not cut.
+checkout has run on it, though its own layout checks (scan shift, SLVT, flat timing, clock report, idle power, floorplan) passed on it
+in the build folder. Release 1.0 is not cut.
 
 **RTL freeze** is declared at commit `02ab728`, the last RTL change (write-enable clock gates on the FIFO
 entries and the AXI master's data registers, for idle power). Later RTL changes need a reason from a report, a
