@@ -1,7 +1,4 @@
 # LAYOUT FLOW
-# Included by the top Makefile after tools/tools.mk, which gives PNR_RUN (runs one layout script) and
-# VIEW_RUN (runs one script in the viewer that draws the pictures). Each stage is redone when the content of
-# its inputs changes, not their dates.
 
 FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 REPO_DIR ?= $(abspath $(FLOW_DIR)/..)
@@ -10,6 +7,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NUM_CORES ?= 4
 
+# A stage is redone when the content of its inputs changes, not their dates.
 content_stamp ?= mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
 	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 

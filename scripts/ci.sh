@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs every continuous-integration step, even after a failure, and ends with one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

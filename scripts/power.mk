@@ -1,7 +1,6 @@
 # POWER CHECKS
-# SLVT share, idle against full-load power, and the IR-drop estimate with the bump feed points. They read the
-# placed databases unless POWER_STAGE names another (final), and each level's extracted parasitics are read
-# where POWER_SPEF_clu_top and POWER_SPEF_clu_channel name them.
+# Placed databases are read unless POWER_STAGE names another (final). POWER_SPEF_clu_top and
+# POWER_SPEF_clu_channel name extracted parasitics to read in place of the placement estimate.
 POWER_DIR := $(BUILD_DIR)/power
 POWER_STAGE ?= 08_detail_place
 POWER_LEVELS := clu_channel clu_top

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Signs off both levels on what make has built, then runs the project's own checks, and ends with one summary line.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
