@@ -85,8 +85,8 @@ Insertion delay
 bank array and one for the insert engine, and to a free-running branch (specification, Clock trunk and
 gating). ``make clock-report`` times the routed top and the four routed partitions flat at SS from each clock
 pin. Nominal figures are late arrivals without derates. Derated ones take the early arrival with the 5% derate
-for the least and the late arrival for the most. The table is from run ``top_trunk_2``, and the clean
-``make signoff`` runs ``make_signoff_1`` and ``make_signoff_2`` repeat it.
+for the least and the late arrival for the most. The table is from run ``channel_hold_budget_1``, on the
+layout of ``aed640e``.
 
 .. list-table::
    :header-rows: 1
@@ -99,51 +99,51 @@ for the least and the late arrival for the most. The table is from run ``top_tru
      - derated skew (ps)
    * - each channel (``core_clk``)
      - 5,085
-     - 378.9, 392.2 to 399.4, 407.8
-     - 339.8 to 428.2
-     - 80.7 to 81.2
+     - 373.3, 385.8 to 392.9, 402.3
+     - 335.3 to 422.4
+     - 79.7 to 80.9
    * - bank array registers
      - 3,423
-     - 384.8, 393.6, 403.0
-     - 351.0 to 423.2
-     - 72.2
+     - 386.3, 395.7, 406.3
+     - 351.7 to 426.6
+     - 74.9
    * - bank array SRAM clock pins
      - 12
-     - 394.0, 402.0, 407.3
-     - 359.4 to 427.6
-     - 68.3
+     - 395.5, 404.4, 410.4
+     - 360.8 to 430.9
+     - 70.1
    * - insert engine
      - 32
-     - 402.8, 403.0, 403.3
-     - 370.9 to 423.5
-     - 52.6
+     - 402.8, 403.1, 403.6
+     - 371.0 to 423.8
+     - 52.8
    * - free branch, local gates included
      - 1,415
-     - 380.7, 396.4, 403.3
-     - 350.0 to 423.5
-     - 73.5
+     - 381.9, 396.7, 404.4
+     - 351.1 to 424.6
+     - 73.6
    * - whole ``core_clk`` domain (limits 595 and 100)
      - 25,222
-     - 378.9, 395.8, 407.8
-     - 339.8 to 428.2
-     - 88.4
+     - 373.3, 391.2, 410.4
+     - 335.3 to 430.9
+     - 95.6
    * - ``fab_clk`` (limits 350 and 80)
      - 1,659
-     - 190.0, 198.9, 204.0
-     - 170.1 to 214.2
-     - 44.1
+     - 190.1, 199.0, 203.5
+     - 170.1 to 213.7
+     - 43.6
    * - ``port_clkN``, each (limits 595 and 80)
      - 353
-     - 151.1, 170.4 to 170.8, 179.3
-     - 133.4 to 188.3
-     - 54.5 to 54.6
+     - 150.5, 169.7 to 170.1, 178.2
+     - 133.0 to 187.1
+     - 53.7
 
 The chip balances its ``core_clk`` tree against the mean of the whole domain: the edge must reach the block's
-``core_clk`` pin about 396 ps (SS, nominal) before it reaches the registers of the transport engine and the
+``core_clk`` pin about 391 ps (SS, nominal) before it reaches the registers of the transport engine and the
 connection manager. The insert command and lookup result budgets below assume that balance.
 
-Clock-pin slew at TT is 42.5 ps at the top (run ``top_signoff_5``) and 37.8 ps in the partition (run
-``channel_signoff_8``), against the sign-off limit of 60 ps for ASAP7.
+Clock-pin slew at TT is 40.5 ps at the top (run ``top_signoff_6``) and 38.3 ps in the partition (run
+``channel_signoff_11``), against the sign-off limit of 60 ps for ASAP7.
 
 Port timing
 ===========
@@ -166,7 +166,7 @@ reference pin and count from the ``port_clkN`` pin.
      - counted from
    * - ``reqN_``
      - ``port_clkN``
-     - north, M5, x = 15.0 to 59.0 um + 106 N
+     - north, M5, x = 17.5 to 59.0 um + 106 N
      - 510 / 0
      - 510 / 0 (``reqN_ready``)
      - ``port_clkN`` pin
@@ -223,10 +223,10 @@ Positions are the pin centres from the block's lower left corner, set by the pin
 (``flow/clu_top.pins.tcl``), and the floorplan check holds every port to its edge.
 
 To move a budget to the clock pin, add the mean arrival of its clock at that corner. An ``ins_`` input must
-then arrive at the pin within 725.4 ps (355 + 370.4) of the ``core_clk`` edge at the pin at SS, and must not
-change before 225.2 ps after that edge at FF. The mean arrivals below are those that the sign-off command
-measures on its own extraction. The flow's flat report above reads the core domain about 25 ps later
-(395.8 ps at SS).
+then arrive at the pin within 727.4 ps (355 + 372.4) of the ``core_clk`` edge at the pin at SS, and must not
+change before 226.4 ps after that edge at FF. The mean arrivals below are those that the sign-off command
+measures on its own extraction. The flow's flat report above reads the core domain about 19 ps later
+(391.2 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -238,43 +238,45 @@ measures on its own extraction. The flow's flat report above reads the core doma
      - FF
      - run
    * - ``core_clk``, top's own registers, from the top's pin
-     - 370.4
-     - 277.0
-     - 225.2
-     - ``top_signoff_5``
+     - 372.4
+     - 278.5
+     - 226.4
+     - ``top_signoff_6``
    * - ``fab_clk``, from the top's pin
-     - 193.4
-     - 138.4
-     - 107.6
-     - ``top_signoff_5``
+     - 192.6
+     - 137.9
+     - 107.3
+     - ``top_signoff_6``
    * - ``core_clk``, partition registers, from the partition's pin
-     - 186.3
-     - 137.4
-     - 109.8
-     - ``channel_signoff_9``
+     - 185.1
+     - 136.5
+     - 109.2
+     - ``channel_signoff_11``
    * - ``port_clk``, partition registers, from the partition's pin
-     - 163.6
-     - 121.3
-     - 97.2
-     - ``channel_signoff_9``
+     - 162.7
+     - 120.7
+     - 96.7
+     - ``channel_signoff_11``
 
-At every corner the registers on the top's port paths are clocked within 23.7 ps of the mean on ``core_clk``
-and 9.1 ps on ``fab_clk`` (run ``top_signoff_5``), and the partition's within 13.3 ps on ``core_clk`` and
-19.1 ps on ``port_clk`` (run ``channel_signoff_9``).
+At every corner the registers on the top's port paths are clocked within 21.3 ps of the mean on ``core_clk``
+and 10.4 ps on ``fab_clk`` (run ``top_signoff_6``), and the partition's within 12.4 ps on ``core_clk`` and
+18.6 ps on ``port_clk`` (run ``channel_signoff_11``).
 
-For ``reqN_`` the reference is the pin itself, and the partition's port registers are clocked 133.4 to 188.3 ps
-later (derated, SS, run ``top_trunk_2``). A parser whose register is clocked at the pin's edge has the full
-510 ps. The block pads these inputs for hold against its own later clock, so a change at 0 ps after the pin's
-edge is safe.
+For ``reqN_`` the reference is the pin itself, and the partition's port registers are clocked 133.0 to
+187.1 ps later (derated, SS, run ``channel_hold_budget_1``). A parser whose register is clocked at the pin's edge
+has the full 510 ps. The block pads these inputs for hold against its own later clock, so a change at 0 ps after
+the pin's edge is safe.
 
-Every top port meets its budget at SS, TT and FF in both modes (run ``top_signoff_5``). The worst hold of the
-top at FF is on the insert command inputs, +5.3 ps from ``ins_cmd_op[1]``, and the worst setup, +73.0 ps, is
-inside the block.
+Every top port meets its budget at SS, TT and FF in both modes (run ``top_signoff_6``). The worst hold on a
+top port at FF is on the insert command inputs, +10.3 ps from ``ins_cmd_dst[18]``. The worst hold of the top
+(+8.5 ps, on a scan link in the crossbar) and the worst setup (+69.1 ps) are inside the block.
 
 Partition budgets
 -----------------
 
-The partition is timed against the top's plan, from its own mean arrivals above. Its port delays are these.
+The partition is timed against the top's plan, from its own mean arrivals above. Each minimum input delay is
+the earliest arrival that the routed top delivers at FF, less 15 ps and rounded down to 5 ps (specification,
+Timing budgets). Its port delays are these.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +287,8 @@ The partition is timed against the top's plan, from its own mean arrivals above.
      - output max / min (ps)
      - reason
    * - ``req_`` (``port_clk``, north)
-     - 530 / 0
-     - 530 / 0
+     - 530 / 40
+     - 530 / 0 (``req_ready``)
      - the top's 510 and 20 for its port buffer and wire
    * - ``res_`` (``core_clk``, north)
      -
@@ -297,12 +299,12 @@ The partition is timed against the top's plan, from its own mean arrivals above.
      - 720 / 0
      - the grant round trip
    * - ``bkq_grant``
-     - 690 / 0
+     - 690 / 70
      -
      - the grant round trip
    * - registered boundary (``bkr_``, ``fch_``, ``mv_``, ``cfg_``, ``run_enable``, ``host_abort``,
        ``gate_force``, ``idle_limit``, ``busy``, ``gate_open``)
-     - 550 / 0
+     - 550 / 0 to 85 (below)
      - 550 / 0
      - 550 ps for the top's side of each register-to-register path
    * - ``scan_in``, ``scan_out``
@@ -310,9 +312,14 @@ The partition is timed against the top's plan, from its own mean arrivals above.
      - 300 / 0 (``func``)
      - hold check only, since ``scan_en`` is 0
 
-Sign-off reads a setup slack of +21.2 ps at SS and a hold slack of +0.1 ps at FF, on the ``bkq_grant`` input
-against its budget (run ``channel_signoff_9``). Flat timing, with the top's real grant path, reads +8.8 ps of
-hold at FF for the whole core domain (run ``channel_signoff_8``).
+The minimum input delays of the registered boundary are 0 ps for ``bkr_``, 10 ps for ``cfg_``, 25 ps for
+``gate_force`` and ``idle_limit``, 35 ps for ``fch_ready``, 45 ps for ``run_enable``, 70 ps for ``mv_`` and
+85 ps for ``host_abort``.
+
+Sign-off reads a setup slack of +17.0 ps at SS, on the ``bkq_grant`` input against its budget, and a hold
+slack of +8.9 ps at FF, on a scan link inside the request stage (run ``channel_signoff_11``). Flat timing, with
+the top's real grant path, reads +7.7 ps of hold at FF for the whole core domain (run
+``channel_hold_budget_1``).
 
 Resets
 ======
@@ -404,7 +411,7 @@ Scan
 
 The block has 20 chains, each inside one clock domain, so no chain needs a lockup latch. Chains 4c to 4c+3
 belong to channel c and chains 16 to 19 to the top. The lengths and polarities below are from the scan shift
-check on the routed netlists (``make scan-shift``, run ``make_signoff_2``), which shifts a random pattern
+check on the routed netlists (``make scan-shift``, run ``channel_hold_budget_1``), which shifts a random pattern
 through every chain.
 
 .. list-table::
@@ -467,42 +474,48 @@ bumps is not included.
      - run
    * - ``clu_channel``
      - 1%
-     - 0.20% (1.41 mV)
-     - ``channel_signoff_8``
+     - 0.21% (1.49 mV)
+     - ``channel_signoff_11``
    * - ``clu_top``, VDD
      - 2%
-     - 0.93% (6.50 mV)
-     - ``top_signoff_5``
+     - 0.97% (6.76 mV)
+     - ``top_signoff_6``
    * - ``clu_top``, VSS
      - 2%
-     - 0.98% (6.89 mV)
-     - ``top_signoff_5``
+     - 0.99% (6.90 mV)
+     - ``top_signoff_6``
 
-The two levels' drops add, so the block uses 1.18% of the specification's 3% on its worse rail. Both figures
-are estimates, since every active SRAM is counted at the specification's 4 mW. The top's check counts each
-partition at its own run's 7.54 mW.
+The two levels' drops add, so the block uses 1.20% of the specification's 3% on its worse rail. Both figures
+are estimates, since every SRAM is counted at its Liberty power plus the specification's 4 mW. The top's check
+counts each partition at its own run's 7.55 mW.
 
-Power in the sign-off workload run at TT is 128.2 mW for the whole block (run ``top_signoff_5``). How it splits
-between the SRAMs and the partitions was not analysed, and the SRAMs' part rests on their typical-only views.
+Power in the sign-off workload run at TT is 128.2 mW for the whole block (run ``top_signoff_6``). The four
+partitions count with their own run's 7.55 mW each, and together with the 12 SRAMs they make up 115.2 mW of
+it. The SRAMs' part rests on their typical-only views, so the total is an estimate.
 
 When all four channels and the insert engine are gated, the bank array closes after its idle count, and only
-the trunk, the free branches and leakage remain. Standard-cell idle power is then 7.86 mW against 52.29 mW at
-full load, 15.04% at SS against the limit of 18%, leakage 42% of it (run ``idle_power_2``). The gates close by
-themselves after IDLE_LIMIT idle cycles (16 after reset) and open on traffic, so the chip does nothing for it.
+the trunk, the free branches and leakage remain. Standard-cell idle power is then 7.94 mW against 52.31 mW at
+full load, 15.18% at SS against the limit of 18%, leakage 42% of it (run ``channel_hold_budget_1``). The gates
+close by themselves after IDLE_LIMIT idle cycles (16 after reset) and open on traffic, so the chip does nothing
+for it.
 
 Estimates and what was not checked
 ==================================
 
 * The SRAMs have typical-only views. Their read time (218 ps, 240 ps with the 10% derate) and their 50 ps input
   hold come from that one view at every corner, and so does their share of the block's total power. The IR
-  figures count each SRAM at the specification's 4 mW. Every timing figure through an SRAM, every IR figure and
-  the total power are therefore estimates, and the top's Liberty at SS and FF carries the same estimate.
+  figures count each SRAM at its Liberty power plus the specification's 4 mW. Every timing figure through an
+  SRAM, every IR figure and the total power are therefore estimates, and the top's Liberty at SS and FF carries
+  the same estimate.
 * Only the shift mode is timed. No capture mode is constrained and no test patterns were made.
 * Static IR drop only. Dynamic drop was not analysed, and sign-off does not judge current density.
 * Idle power was computed at SS only, standard cells only.
-* No recorded run has yet timed the block from the hand-off folder alone (``make handoff-timing``). The figures
-  here come from sign-off and flat timing with the repository's constraints.
-* No hold margin step was run on the partition, whose worst hold at FF is +0.1 ps against its port budget.
+* Timed from the hand-off folder alone (``make handoff-timing``, run ``handoff_timing_1``), the top reads a
+  setup slack of +65.8 ps at SS and a hold slack of +6.1 ps at FF, against sign-off's +69.1 and +8.5 ps,
+  because the hand-off's SPEF is the flow's extraction and not sign-off's. The figures here come from sign-off
+  and flat timing with the repository's constraints.
+* No hold margin step was run on the partition, whose worst hold at FF is +8.9 ps, on a scan link inside the
+  request stage (run ``channel_signoff_11``).
 
 Known weaknesses
 ================
@@ -533,5 +546,5 @@ These rows of the design review stand without a hardware fix, and fall to the ch
      - seed rows may be changed only with LOOKUP_EN = 0 and no lookup in flight (STATUS.RUN = 0 and every
        CH_STATUS live count 0), or present keys can be reported missing
 
-The top's own logic is 22,725 cells against the plan's 18,000, which grew the die from 430 x 196 um to
-442 x 201 um (specification, Top size).
+The top's own logic is 22,725 cells (run ``top_signoff_6``) against the first estimate of 18,000, which grew the
+die from 430 x 196 um to 442 x 201 um (specification, Top size).

@@ -384,8 +384,9 @@ Registers live in ``core_clk`` and are reached through the AHB slave. Addresses 
      -
      - reads 0, writes ignored, OKAY
 
-Reserved bits read 0 and ignore writes. The counters and the seeds reset to 0 with the core reset. No register is
-changed by a port or fab reset.
+Reserved bits read 0 and ignore writes. Every register, the table base and the seeds included, takes its reset
+value with the core reset. After a core reset the host must therefore write BASE_LO, BASE_HI and both seeds
+again, and IDLE_LIMIT where 16 cycles is not wanted, before it sets LOOKUP_EN. No register is changed by a port or fab reset.
 
 Lookups
 =======
@@ -494,7 +495,7 @@ AXI4 master
 ===========
 
 * Reads: one per fetch, with a unique ID. A channel can have two reads per miss-table entry outstanding, so up to
-  ``8 * MISS_DEPTH`` reads (256 at the planned depth) may be outstanding at once. The host may return them in any
+  ``8 * MISS_DEPTH`` reads (296 at the built depth of 37) may be outstanding at once. The host may return them in any
   order and may hold ``axi_arready`` low.
 * ``axi_rready`` is high whenever the input register can take a beat, and always while the fab side drains after
   a core reset.

@@ -348,9 +348,9 @@ nearer regions are padded to the same delay.
 Trunk budget at SS
 ------------------
 
-* Length: from the pin (x = 215, y = 0) north to the middle band at y = 104 is 104 um. From there to the pin
-  of an outer partition (centre x = 56 or 374) is 159 um, and up to the partition's south edge 18 um more,
-  281 um in all. Inner partitions (x = 162 and 268) are 53 um off the centre and are padded.
+* Length: from the pin (x = 221, y = 0) north to the middle band at y = 104 is 104 um. From there to the pin
+  of an outer partition (centre x = 62 or 380) is 159 um, and up to the partition's south edge 18 um more,
+  281 um in all. Inner partitions (x = 168 and 274) are 53 um off the centre and are padded.
 * Delay: 285 um in five segments of about 57 um, each a clock buffer (about 30 ps at SS) and 57 um of
   double-width M6 or M7 (a few ps Elmore), gives about 170 ps from the pin to a partition pin.
 * A partition spends about 230 ps from its pin through its gate and tree to its leaves (96 by 70 um), so its
@@ -409,8 +409,8 @@ BUFx16f at the split in the middle band, and 212 um of M6 east and west through 
 partitions to a BUFx12f below each partition pin, on a 160 nm rule with 72 nm of space. A third branch of the
 split serves the two top gates and the free branch, whose local write-enable gates hang from the net above the
 free branch's root. ``make clock-report`` reads the routed top and the four routed partitions flat at SS; the
-table below is its output for commit ``d8cd4f2`` (run ``top_trunk_2``). Derated figures take the early arrival
-with the 5% derate for the least and the late arrival for the most.
+table below is its output on the layout of commit ``aed640e`` (run ``channel_hold_budget_1``). Derated figures
+take the early arrival with the 5% derate for the least and the late arrival for the most.
 
 .. list-table::
    :header-rows: 1
@@ -424,75 +424,77 @@ with the 5% derate for the least and the late arrival for the most.
      - derated skew
    * - partition ``core_clk`` pins
      - 4
-     - 201.3-208.4
+     - 198.7-206.0
      -
-     - 185.6-218.9
+     - 183.5-216.3
      -
    * - bank-array and insert-engine gates
      - 2
-     - 164.6-167.8
+     - 165.2-167.7
      -
-     - 150.6-176.2
+     - 151.1-176.1
      -
    * - each channel
      - 5,085
-     - 378.9-407.8
-     - 21.6
-     - 339.8-428.2
-     - 80.7-81.2
+     - 373.3-402.3
+     - 21.9
+     - 335.3-422.4
+     - 79.7-80.9
    * - bank array registers
      - 3,423
-     - 384.8-403.0
-     - 18.2
-     - 351.0-423.2
-     - 72.2
+     - 386.3-406.3
+     - 20.0
+     - 351.7-426.6
+     - 74.9
    * - bank array SRAM clock pins
      - 12
-     - 394.0-407.3
-     - 13.3
-     - 359.4-427.6
-     - 68.3
+     - 395.5-410.4
+     - 14.9
+     - 360.8-430.9
+     - 70.1
    * - insert engine
      - 32
-     - 402.8-403.3
-     - 0.5
-     - 370.9-423.5
-     - 52.6
+     - 402.8-403.6
+     - 0.8
+     - 371.0-423.8
+     - 52.8
    * - free branch, local gates included
      - 1,415
-     - 380.7-403.3
-     - 22.6
-     - 350.0-423.5
-     - 73.5
+     - 381.9-404.4
+     - 22.5
+     - 351.1-424.6
+     - 73.6
    * - whole core domain (limits 595 and 100)
      - 25,222
-     - 378.9-407.8
-     - 28.9
-     - 339.8-428.2
-     - 88.4
+     - 373.3-410.4
+     - 37.1
+     - 335.3-430.9
+     - 95.6
    * - ``fab_clk`` (limits 350 and 80)
      - 1,659
-     - 190.0-204.0
-     - 14.0
-     - 170.1-214.2
-     - 44.1
+     - 190.1-203.5
+     - 13.4
+     - 170.1-213.7
+     - 43.6
    * - ``port_clk0`` to ``port_clk3`` (limits 595 and 80)
      - 353 each
-     - 151.1-179.3
-     - 27.8
-     - 133.4-188.3
-     - 54.5-54.6
+     - 150.5-178.2
+     - 27.3
+     - 133.0-187.1
+     - 53.7
 
-The partition pins came at about 205 ps against the budget's 170, and every core sink lies between 379 and
-408 ps nominal, within the planned 390 to 430 ps, so the domain's skew (88.4 ps derated) and insertion
-(428.2 ps) keep 11.6 ps and 167 ps of margin. Before the local write-enable gates the domain's skew was
-79.3 ps (run ``top_route_8``).
+The partition pins came at 199 to 206 ps against the budget's 170, and every core sink lies between 373 and
+410 ps nominal, close to the planned 390 to 430 ps. The domain's skew (95.6 ps derated) and insertion
+(430.9 ps) keep 4.4 ps and 164 ps of margin. The skew was 79.3 ps before the local write-enable gates
+(run ``top_route_8``) and 88.4 ps on the layout of ``88942f9`` (run ``top_trunk_2``). On this layout the east half of
+the trunk reaches its partition pins 7 ps earlier than the west half (199 against 206 ps), so the domain's
+least arrival is in ``u_chan2`` and its most at an SRAM clock pin.
 
 Other trees
 -----------
 
 * The port clock trees lie inside the partitions: at most 595 ps insertion and 80 ps skew.
-* The ``fab_clk`` tree is the top's alone, at most 350 ps and 80 ps. Its pin is at x = 172.5 on the south edge
+* The ``fab_clk`` tree is the top's alone, at most 350 ps and 80 ps. Its pin is at x = 178 on the south edge
   and its farthest sinks are the AHB front end on the west edge at middle-band height, about 260 um away,
   which five buffered segments cover in about 170 ps before the local tree.
 
@@ -504,7 +506,8 @@ the trunk, the free branches and leakage remain. The free branches hold about 20
 700 in the top, some 1,500 of about 24,000 flops. We expect standard-cell idle power near 10 to 13% of full load,
 against the limit of 18%. Measured with ``test=idle`` and ``test=workload`` on the routed netlists at SS, the
 first layout gave 21.3%, since the asynchronous FIFOs' entries were clocked every cycle, and the layout with
-their write-enable gates gives 15.04%, of which leakage is 42% (runs/idle_power_2.rst).
+their write-enable gates gives 15.04%, of which leakage is 42% (run ``idle_power_2``). The layout of
+``aed640e`` reads 15.18% (run ``channel_hold_budget_1``).
 
 Floorplan
 =========
@@ -585,18 +588,20 @@ partition and 2% at the top. At the nominal 0.7 V that is 7 mV and 14 mV.
 
 * A partition keeps its supply on M5 and below: M1 and M2 rails at 0.54 um pitch and M5 straps of 0.12 um at
   5.4 um pitch, which are its supply pins. The top lands on them from its M6 straps, every 5.4 um, so no rail
-  segment is longer than 2.7 um from a strap. At about 4 mW per partition (6 mA) the rail drop is well under
-  1 mV, and the 1% is spent in the vias and straps.
+  segment is longer than 2.7 um from a strap. At the 7.55 mW that a partition draws at TT in its sign-off run
+  (about 11 mA), its whole drop, rails, vias and straps together, is 1.49 mV (run ``channel_signoff_11``).
 * The top carries the supply across the die on M8 and M9 down through M7, M6 and M5 straps to the rails. Its
   load is the four partitions, the top's own logic and the 12 SRAMs at 4 mW each (48 mW, about 70 mA at 0.7 V),
   about 100 mA in all. M8 and M9 carry no signals, so they are filled with 2 um straps at a 6 um pitch, which
   puts three or four straps of each net under every 20 um bump pad. The first grid, 1.6 um at 21.6 um, left
-  some pads over no strap of their net and dropped 4.75% in sign-off (runs/ir_drop_2.rst).
+  some pads over no strap of their net and dropped 4.75% in sign-off (run ``ir_drop_2``).
 * Each SRAM draws about 10 mA through its M4 bars, so its macro grid has 0.312 um M5 straps at 2.7 um and
   M7 straps at 5.4 um over the macro alone.
 
-Each level is signed off against its own limit with the SRAMs counted at 4 mW. Figures here are estimates until
-the sign-off IR run.
+Each level is signed off against its own limit, with each SRAM counted at its Liberty power plus the
+specification's 4 mW. The sign-off runs on the layout
+of ``aed640e`` read 0.21% in the partition and 0.99% at the top (runs ``channel_signoff_11`` and
+``top_signoff_6``). Both rest on the SRAMs' typical-only views and are estimates.
 
 Cell budget
 ===========

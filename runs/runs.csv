@@ -36,7 +36,7 @@ top_route_10,clu_top,final,36.1,0.0,8.3,0,0,,0de1c3f,partition pins aimed 194 ps
 top_route_11,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; flat core_clk 428.2 ps and 88.4 ps skew derated; sign-off IR 0.93% VDD 0.98% VSS
 idle_power_2,all,final,,,,,,,d8cd4f2,idle 7.86 mW of 52.29 mW full load at SS: 15.04% (limit 18%)
 channel_signoff_8,clu_channel,signoff,21.2,0.0,0.1,0,0,,88942f9 (clean checkout),SIGNOFF PASS: 26 checks pass; worst hold the bkq_grant input at FF; mutants 30 of 30 and 19 of 20
-make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 steps pass: top failed only record (cell area); scan-shift four-state hit-latency failed on faults of their own, mended in 497f29c
+make_signoff_1,all,signoff,73.0,0.0,5.3,0,0,,88942f9 (clean checkout),6 of 10 steps pass: top failed only record (cell area); scan-shift four-state hit-latency failed on faults of their own; mended in 497f29c
 top_signoff_5,clu_top,signoff,73.0,0.0,5.3,0,0,6762.8,a87bebc (layout of 88942f9),SIGNOFF PASS: 30 checks pass; IR 0.93% VDD 0.98% VSS; mutants 30 of 30 and 18 of 20
 channel_signoff_9,clu_channel,signoff,21.2,0.0,0.1,0,0,4084,a87bebc (layout of 88942f9),SIGNOFF PASS: 27 checks pass with lock; run ahead of the top's
 make_signoff_2,all,signoff,73.0,0.0,5.3,0,0,,bbcf75f (clean checkout),make signoff 10 of 10 steps pass: both levels SIGNOFF PASS and every own check; 78 minutes
@@ -48,3 +48,11 @@ top_route_12,clu_top,final,58.2,0.0,8.8,,0,47794,aed640e (rebuilt on the new par
 power_reconcile_1,clu_top,signoff,,,,,,,88942f9,power rise of top_signoff_5 explained: partitions at 0 mW in top_signoff_3; like for like 133.1 to 128.2 mW
 handoff_timing_1,clu_top,views,86.9,0.0,8.8,,,,88942f9 (c8c2135 with changes),top timed from the hand-off alone; sign-off read +73.0 and +5.3; difference in the flow's SPEF
 top_signoff_6,clu_top,signoff,69.1,0.0,8.5,0,0,6723.4,aed640e,SIGNOFF PASS: 30 checks with the outline goal; IR 0.99%; mutants 100% and 90%
+channel_cts_repair,clu_channel,record,,,,,,,6ee3662,record of rows channel_cts_repair_1 and channel_cts_repair_2
+top_floorplan_1,clu_top,record,,,,,,,6ee3662,record of rows top_place_1 to top_place_4; die 442 x 201 um at 53.1 % utilization
+top_trunk_1,clu_top,record,,,,,,,6ee3662,record of rows top_route_1 to top_route_5; trunk built on the partition's routed views
+top_port_band,clu_top,record,,,,,,,a9cff7a,record of row top_route_8; 631 port buffers with 272 in the north band
+top_trunk_2,clu_top,record,,,,,,,d8cd4f2,record of rows top_route_9 to top_route_11; core_clk 428.2 ps and 88.4 ps skew derated
+idle_power_1,all,final,,,,,,,a28d302 (before the write-enable gates),idle 11.73 mW of 55.06 mW full load at SS on the routed netlists: 21.30% (limit 18%); placed 19.57%
+ir_drop_1,all,final,,,,,,,a28d302,bump-fed estimate: partition 0.40% / 0.43% and top 2.90% / 3.69% VDD / VSS routed (limits 1% / 2%)
+ir_drop_2,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; sign-off IR alone 0.93% VDD 0.98% VSS (was 4.09% / 4.75%)
