@@ -6,19 +6,19 @@ clu_channel,bench_idle_start_ns,1480.7
 clu_channel,bench_lookups_per_kcycle,500
 clu_channel,bench_workload_end_ns,6720.9
 clu_channel,bench_workload_start_ns,4057.8
-clu_channel,cell_area_um2,4126.5
+clu_channel,cell_area_um2,4080.3
 clu_channel,core_area_um2,6673.15
 clu_channel,die_area_um2,7056
 clu_channel,excepted_endpoints,11174
 clu_channel,exceptions,20
-clu_channel,hold_slack_ns,0.000107
+clu_channel,hold_slack_ns,0.008935
 clu_channel,max_delays_ns,10.8888
 clu_channel,period_ns,0.8888
-clu_channel,power_mw,7.53901
-clu_channel,setup_slack_ns,0.021205
+clu_channel,power_mw,7.5481
+clu_channel,setup_slack_ns,0.01703
 clu_channel,synth_cells,22359
 clu_channel,timed_endpoints,22112
-clu_channel,wire_length_um,167839
+clu_channel,wire_length_um,167640
 clu_top,bench_cycles,7885
 clu_top,bench_hit_latency_edges,14
 clu_top,bench_idle_end_ns,4143.9
@@ -26,16 +26,16 @@ clu_top,bench_idle_start_ns,1480.7
 clu_top,bench_lookups_per_kcycle,500
 clu_top,bench_workload_end_ns,6720.9
 clu_top,bench_workload_start_ns,4057.8
-clu_top,cell_area_um2,6762.76
+clu_top,cell_area_um2,6723.41
 clu_top,core_area_um2,87403
 clu_top,die_area_um2,88842
 clu_top,excepted_endpoints,3882
 clu_top,exceptions,16
-clu_top,hold_slack_ns,0.005328
+clu_top,hold_slack_ns,0.0085
 clu_top,max_delays_ns,10.8888
 clu_top,period_ns,0.8888
-clu_top,power_mw,128.199
-clu_top,setup_slack_ns,0.07296
+clu_top,power_mw,128.212
+clu_top,setup_slack_ns,0.069088
 clu_top,synth_cells,22725
 clu_top,timed_endpoints,31397
-clu_top,wire_length_um,643626
+clu_top,wire_length_um,642098
