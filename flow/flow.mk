@@ -67,10 +67,14 @@ layout_env = DESIGN_NAME=$(1) DESIGN_CONFIG=$(FLOW_DIR)/$(1).cfg.tcl PLATFORM_DI
   SYNTH_NETLIST_FILES="$(NETLIST_$(1))" SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) BUILD_DIR=$(BUILD_DIR)
 level_settings = $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(1).*.tcl) $(SDC_$(1))
 
+# Every top stage times the partitions by their views, so a new partition view redoes the top from its
+# floorplan on, even where the floorplan itself comes out the same.
+level_views_clu_top = $(CHANNEL_FINAL_LEF) $(CHANNEL_FINAL_LIB_SS) $(CHANNEL_FINAL_LIB_TT) $(CHANNEL_FINAL_LIB_FF)
+
 # level, stage, inputs
 define layout_stage
-$(BUILD_DIR)/$(1)/$(2).sha: FORCE | $(3)
-	@$$(call content_stamp,$$@,$(3) $(FLOW_DIR)/$(script_$(2)).tcl $(call level_settings,$(1)),$(stage_env_$(2)))
+$(BUILD_DIR)/$(1)/$(2).sha: FORCE | $(3) $(level_views_$(1))
+	@$$(call content_stamp,$$@,$(3) $(FLOW_DIR)/$(script_$(2)).tcl $(call level_settings,$(1)) $(level_views_$(1)),$(stage_env_$(2)))
 
 $(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).sha
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
