@@ -2,7 +2,7 @@ Partition sign-off with the minimum input budgets
 =================================================
 
 Whole sign-off of ``clu_channel`` on its layout rebuilt with the minimum input delays of
-runs/channel_hold_budget_1.rst, from commit ``aed640e``, with the locked limits
+run ``channel_hold_budget_1``, from commit ``aed640e``, with the locked limits
 that now hold the outline goal (7,056 um2). It ran ahead of the top's run, with ``-j 6``, in 12.8 minutes::
 
     PASS  electrical   13 of 13 items passed, 235 s

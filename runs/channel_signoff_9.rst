@@ -2,8 +2,8 @@ Partition sign-off in the working tree, ahead of the top
 ========================================================
 
 The partition's whole run on the layout of commit ``88942f9`` (identical to the clean checkout's, see
-runs/channel_signoff_8.rst), this time in the working tree, where lock is compared. It
-ran ahead of the top's run (runs/top_signoff_5.rst), whose levels check reads its report.
+run ``channel_signoff_8``), this time in the working tree, where lock is compared. It
+ran ahead of the top's run (run ``top_signoff_5``), whose levels check reads its report.
 
 ::
 
@@ -43,5 +43,5 @@ ran ahead of the top's run (runs/top_signoff_5.rst), whose levels check reads it
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS clu_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-Its figures equal those of runs/channel_signoff_8.rst: setup +21.2 ps at SS, hold +0.1 ps at FF on the
+Its figures equal those of run ``channel_signoff_8``: setup +21.2 ps at SS, hold +0.1 ps at FF on the
 ``bkq_grant`` input, IR drop 0.20%, power 7.54 mW at TT.

@@ -22,7 +22,7 @@ KLayout.
 Results
 -------
 
-Worst slack of each group, against the sign-off's reports of the same layout (runs/top_signoff_5.rst):
+Worst slack of each group, against the sign-off's reports of the same layout (run ``top_signoff_5``):
 
 =================== ================ ================ ===================
 group               check, corner    sign-off         hand-off run
@@ -86,7 +86,7 @@ The hand-off now writes the functional constraints by the same run as the shift 
 and with the driving cells, instead of copying the timing views' file. The parasitics stay the flow's
 extraction, so an integrator's timing of this hand-off is still about 14 ps optimistic in setup against
 sign-off; the integration notes say so. On the layout of ``aed640e`` the hand-off, with both constraint files written so, read +65.8 ps of setup at
-SS and +6.1 ps of hold at FF, against sign-off's +69.1 and +8.5 ps (runs/top_signoff_6.rst).
+SS and +6.1 ps of hold at FF, against sign-off's +69.1 and +8.5 ps (run ``top_signoff_6``).
 
 Not run
 -------

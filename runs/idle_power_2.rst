@@ -1,13 +1,13 @@
 Idle power with write-enable gates on the FIFOs
 ===============================================
 
-The first measurement (runs/idle_power_1.rst) missed the limit at 21.3% of full load: the storage of the AXI
+The first measurement (run ``idle_power_1``) missed the limit at 21.3% of full load: the storage of the AXI
 FIFOs and the AXI master's data registers, 2,243 flops of the top, and the 256 flops of each partition's request
 FIFO were clocked every cycle of the idle run. The RTL now gives every FIFO entry a write-enable clock gate of
 its own (the one-bit B FIFO aside), and the host-beat, read-address and R-capture registers load on gated
 clocks only with a beat or an address. The enable multiplexers went with them: the top's own netlist fell from
 26,108 to 22,725 cells and the partition's from 22,798 to 22,359. The top hangs the 23 new gates high in their
-branches (runs/top_trunk_2.rst).
+branches (run ``top_trunk_2``).
 
 ``make idle-power POWER_STAGE=final`` with each level's SS parasitics simulates the routed netlists of both
 levels in the bench's ``test=workload`` and ``test=idle`` runs and computes standard-cell power at SS, macros

@@ -1,7 +1,7 @@
 Static IR drop at the bumps, denser top mesh
 ============================================
 
-Sign-off's IR check on the top (runs/top_signoff_3.rst) read 4.09% on VDD and 4.75% on VSS against the 2% limit,
+Sign-off's IR check on the top (run ``top_signoff_3``) read 4.09% on VDD and 4.75% on VSS against the 2% limit,
 fed at the 40 um bump array. A scratch copy of that layout, with its grid rebuilt and the sign-off's own
 instance powers and sheet resistances, gave the same two figures at the same two points, so each change below
 was judged on that copy before the top was rebuilt.

@@ -20,7 +20,7 @@ of both levels have the same checksums as the working build's, so the layout rep
     PASS  floorplan
     signoff: 6 passed, 4 failed
 
-Sign-off of the partition: SIGNOFF PASS, 26 checks (runs/channel_signoff_8.rst). Sign-off of the top: 28
+Sign-off of the partition: SIGNOFF PASS, 26 checks (run ``channel_signoff_8``). Sign-off of the top: 28
 checks pass, DRC and LVS among them, and only record failed::
 
     FAIL  record       21 of 22 items passed, 0 s

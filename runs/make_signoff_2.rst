@@ -23,6 +23,6 @@ The sign-off command's verdicts::
     SIGNOFF PASS clu_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The clone has no locked limits to compare, so lock was not applicable here; both levels passed lock in their
-whole runs in the working tree on the same layout (runs/channel_signoff_9.rst, runs/top_signoff_5.rst). The
+whole runs in the working tree on the same layout (run ``channel_signoff_9``, run ``top_signoff_5``). The
 top's final DEF has the same checksum as the working build's and as the first clean run's, and the own
 figures repeat: core_clk 428.2 ps insertion and 88.4 ps skew derated, idle power 15.04% of full load.

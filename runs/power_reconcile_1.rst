@@ -1,9 +1,9 @@
 Top's sign-off power and the idle check's full load
 ===================================================
 
-The top's sign-off power on the workload rose from 101.7 mW (runs/top_signoff_3.rst, layout of ``ea8190f``)
-to 128.2 mW (runs/top_signoff_5.rst, layout of ``88942f9``) across the FIFO and AXI write-enable gates of
-``02ab728``. The idle-power check (runs/idle_power_2.rst) takes 52.29 mW as full load. This record explains
+The top's sign-off power on the workload rose from 101.7 mW (run ``top_signoff_3``, layout of ``ea8190f``)
+to 128.2 mW (run ``top_signoff_5``, layout of ``88942f9``) across the FIFO and AXI write-enable gates of
+``02ab728``. The idle-power check (run ``idle_power_2``) takes 52.29 mW as full load. This record explains
 the rise and takes one figure to the other. Every figure is from the ``88942f9`` layout unless a run names
 another.
 
@@ -53,7 +53,7 @@ the top down by 4.9 mW, of which 1.2 mW in the partitions (7.85 to 7.54 mW each)
 Where the top's own cells changed
 ---------------------------------
 
-The first whole run (runs/top_signoff_full_1.rst, RTL before ``02ab728``) kept its instance powers, so it
+The first whole run (run ``top_signoff_full_1``, RTL before ``02ab728``) kept its instance powers, so it
 serves as the "before" for the split. Cells are counted where their name puts them, and an unnamed data cell
 goes to the unit of the first named cell that its output reaches. Clock cells go to the clock gate or port above
 them. The sums equal the sign-off's own groups (clock 3.778, sequential 6.096, combinational 3.187 mW in
@@ -129,7 +129,7 @@ What follows
   TT, holds the SRAMs and averages the whole run (13.06 mW for the top's cells against 17.15 mW at full load).
 * The top's whole run must start after the partition's run has finished, or the partitions count 0 mW in
   power and in IR drop. The log line "each clu_channel counts with ... of its own run" shows that they were read.
-* IR drop. top_signoff_3 and the scratch copies of runs/ir_drop_2.rst ran with the partitions at 0 mW. The
+* IR drop. top_signoff_3 and the scratch copies of run ``ir_drop_2`` ran with the partitions at 0 mW. The
   passing 0.98% of top_signoff_5 counts them, so that figure stands. The SRAMs enter the IR check at about
   7.08 mW each, not at the 4 mW that the records state, which is on the safe side of the specification's
   4 mW.

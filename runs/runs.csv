@@ -56,3 +56,4 @@ top_trunk_2,clu_top,record,,,,,,,d8cd4f2,record of rows top_route_9 to top_route
 idle_power_1,all,final,,,,,,,a28d302 (before the write-enable gates),idle 11.73 mW of 55.06 mW full load at SS on the routed netlists: 21.30% (limit 18%); placed 19.57%
 ir_drop_1,all,final,,,,,,,a28d302,bump-fed estimate: partition 0.40% / 0.43% and top 2.90% / 3.69% VDD / VSS routed (limits 1% / 2%)
 ir_drop_2,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; sign-off IR alone 0.93% VDD 0.98% VSS (was 4.09% / 4.75%)
+channel_hold_cells_1,clu_channel,11_global_route,10.0,0.0,7.0,0,,4097,aed640e + scratch repair stages,hold margin 4 ps inside and 10 ps at the ports: 1571 hold cells against 1726 (not adopted); with HB delay cells at 10 ps: 1671 cells and 4075 um2 and setup +14.3 ps

@@ -61,6 +61,6 @@ every corner (setup +70.7 ps, hold +8.0 ps), clocks, electrical (the port buffer
 Figures: power 101.7 mW on the workload with each partition at its own run's 7.85 mW and each SRAM at 4 mW (an
 estimate), cell area 6,564 um², 31,367 timed endpoints.
 
-Correction (runs/power_reconcile_1.rst): the partitions' own run had emptied its report folder when this run's
+Correction (run ``power_reconcile_1``): the partitions' own run had emptied its report folder when this run's
 power check read it, so the four partitions counted at 0 mW, not 7.85 mW each. Each SRAM counted at its
 Liberty power plus the 4 mW, about 7.08 mW.

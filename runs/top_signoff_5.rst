@@ -29,5 +29,5 @@ IR figures rest on the SRAMs at 4 mW and are estimates. The sign-off's power fig
 The two surviving control mutants are the B FIFO's clear-handshake shortcut and the timing of a miss ended during
 the fab-reset cleanup on channel 2, which no specified behaviour reveals (README, Open).
 
-The power rise from top_signoff_3 was analysed later (runs/power_reconcile_1.rst): that run counted the
+The power rise from top_signoff_3 was analysed later (run ``power_reconcile_1``): that run counted the
 partitions at 0 mW. Like for like, power fell from 133.1 to 128.2 mW with the FIFO and AXI clock gates.

@@ -31,6 +31,6 @@ survive as before (97 and 109, listed in the README). IR figures rest on the SRA
 are estimates.
 
 The hand-off of this layout, timed alone (``make handoff-timing``), read +65.8 ps of setup at SS and +6.1 ps of
-hold at FF, on the flow's SPEF (runs/handoff_timing_1.rst gives the cause of the difference).
+hold at FF, on the flow's SPEF (run ``handoff_timing_1`` gives the cause of the difference).
 
 Not run on this layout: ``make signoff`` from a clean checkout, ``signoff run --release``.

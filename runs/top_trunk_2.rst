@@ -18,7 +18,7 @@ the four channels came about 30 ps before the top's registers and the domain fai
     core_clk whole domain               25222    319.5    352.8    393.4     73.9    285.4    413.1    127.7  FAIL (limits 595 / 100)
 
 With the aim set to 194 ps (185 ps nominal with the 5% late derate) the pins took one or two pads each and the
-domain passed at 94.7 ps. The denser M8 and M9 mesh (runs/ir_drop_2.rst) then rebuilt the whole top, and
+domain passed at 94.7 ps. The denser M8 and M9 mesh (run ``ir_drop_2``) then rebuilt the whole top, and
 ``make clock-report`` on that routed top reads:
 
 ======================================= ======= ============== ========== ============== ===========
