@@ -1,6 +1,6 @@
 # HAND-OFF
 # This file uses the layout flow's variables and macros, so it is included after flow/flow.mk.
-.PHONY: handoff handoff-timing
+.PHONY: handoff handoff-timing handoff-timing-test
 
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
@@ -51,3 +51,16 @@ handoff-timing: handoff $(sort $(integration_libs_SS) $(integration_libs_FF)) sc
 	@mkdir -p $(HANDOFF_LOGS)
 	@$(call integration_timing,SS,setup)
 	@$(call integration_timing,FF,hold)
+
+# The same run on a copy of the hand-off whose top SPEF lacks 20 nets must stop on the missing parasitics.
+HANDOFF_BAD := $(BUILD_DIR)/handoff_bad
+handoff-timing-test: handoff tests/cases/handoff_drop_nets.awk
+	rm -rf $(HANDOFF_BAD)
+	cp -r $(HANDOFF_DIR) $(HANDOFF_BAD)
+	awk -f tests/cases/handoff_drop_nets.awk $(HANDOFF_DIR)/clu_top/clu_top_ss.spef > $(HANDOFF_BAD)/clu_top/clu_top_ss.spef
+	@log=$(HANDOFF_BAD)/timing.log; \
+	if HANDOFF_DIR=$(HANDOFF_BAD) INTEGRATION_CORNER=SS INTEGRATION_MODE=func INTEGRATION_FIGURES=$(HANDOFF_BAD)/figures.txt \
+	    INTEGRATION_LIBS='$(integration_libs_SS)' $(STA) -no_init -no_splash -exit scripts/integration_timing.tcl > $$log 2>&1; then \
+	  echo "handoff-timing-test: a hand-off without 20 nets' parasitics was timed"; exit 1; fi; \
+	grep -q 'no parasitics for' $$log || { tail -5 $$log; echo "handoff-timing-test: failed for another reason"; exit 1; }; \
+	echo "handoff-timing-test: refused, $$(grep -o 'no parasitics for [0-9]* loaded drivers' $$log)"

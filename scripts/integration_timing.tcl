@@ -43,7 +43,11 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set net [get_nets -of_objects [get_pins $name]]
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  # An output pin left unconnected (an adder's carry) is listed too, with no net to look up.
+  if {$net eq "" || $net eq "NULL"} {
+    continue
+  }
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     lappend unannotated $name

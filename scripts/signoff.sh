@@ -38,6 +38,8 @@ routed="$routed POWER_SPEF_clu_channel=$PWD/build/clu_channel/views/clu_channel_
 step slvt-share make slvt-check $routed
 step idle-power make idle-power $routed
 step floorplan make floorplan-check
+step handoff-timing make handoff-timing
+step handoff-timing-test make handoff-timing-test
 
 echo "failed steps: ${failures[*]:-none}"
 echo "signoff: $passed passed, $failed failed"
