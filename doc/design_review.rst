@@ -218,6 +218,6 @@ idle-power work after them. Test names are testbench runs
      - every FIFO entry has a write-enable clock gate of its own (the one-bit B FIFO aside), and the host-beat,
        read-address and R-capture registers load on gated clocks; the top hangs these local gates high in
        their branches and pads them to the leaves. Idle power was 15.04% after the change (run ``idle_power_2``) and is
-       15.18% on the layout of ``aed640e`` (run ``channel_hold_budget_1``)
+       15.24% on the release layout, commit ``04b4b97`` (run ``make_signoff_3``)
      - ``test=idle`` and ``test=workload`` on the routed netlists (``make idle-power``); bench and mutants on
        the FIFOs' contents

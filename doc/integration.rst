@@ -85,8 +85,8 @@ Insertion delay
 bank array and one for the insert engine, and to a free-running branch (specification, Clock trunk and
 gating). ``make clock-report`` times the routed top and the four routed partitions flat at SS from each clock
 pin. Nominal figures are late arrivals without derates. Derated ones take the early arrival with the 5% derate
-for the least and the late arrival for the most. The table is from run ``channel_hold_budget_1``, on the
-layout of ``aed640e``.
+for the least and the late arrival for the most. The table is from run ``make_signoff_3``, on the release
+layout (commit ``04b4b97``).
 
 .. list-table::
    :header-rows: 1
@@ -99,39 +99,39 @@ layout of ``aed640e``.
      - derated skew (ps)
    * - each channel (``core_clk``)
      - 5,085
-     - 373.3, 385.8 to 392.9, 402.3
-     - 335.3 to 422.4
-     - 79.7 to 80.9
+     - 373.5, 386.0 to 391.0, 400.4
+     - 335.5 to 420.5
+     - 79.7 to 80.8
    * - bank array registers
      - 3,423
-     - 386.3, 395.7, 406.3
-     - 351.7 to 426.6
-     - 74.9
+     - 379.0, 388.1, 400.1
+     - 345.1 to 420.1
+     - 75.0
    * - bank array SRAM clock pins
      - 12
-     - 395.5, 404.4, 410.4
-     - 360.8 to 430.9
-     - 70.1
+     - 386.5, 395.6, 406.4
+     - 352.6 to 426.7
+     - 74.1
    * - insert engine
      - 32
-     - 402.8, 403.1, 403.6
-     - 371.0 to 423.8
-     - 52.8
+     - 386.6, 386.9, 387.2
+     - 355.7 to 406.6
+     - 50.9
    * - free branch, local gates included
      - 1,415
-     - 381.9, 396.7, 404.4
-     - 351.1 to 424.6
-     - 73.6
+     - 375.3, 388.7, 402.7
+     - 343.5 to 422.9
+     - 79.4
    * - whole ``core_clk`` domain (limits 595 and 100)
      - 25,222
-     - 373.3, 391.2, 410.4
-     - 335.3 to 430.9
-     - 95.6
+     - 373.5, 388.9, 406.4
+     - 335.5 to 426.7
+     - 91.2
    * - ``fab_clk`` (limits 350 and 80)
      - 1,659
-     - 190.1, 199.0, 203.5
-     - 170.1 to 213.7
-     - 43.6
+     - 194.3, 201.0, 206.5
+     - 171.6 to 216.9
+     - 45.3
    * - ``port_clkN``, each (limits 595 and 80)
      - 353
      - 150.5, 169.7 to 170.1, 178.2
@@ -139,10 +139,10 @@ layout of ``aed640e``.
      - 53.7
 
 The chip balances its ``core_clk`` tree against the mean of the whole domain: the edge must reach the block's
-``core_clk`` pin about 391 ps (SS, nominal) before it reaches the registers of the transport engine and the
+``core_clk`` pin about 389 ps (SS, nominal) before it reaches the registers of the transport engine and the
 connection manager. The insert command and lookup result budgets below assume that balance.
 
-Clock-pin slew at TT is 40.5 ps at the top (run ``top_signoff_6``) and 38.3 ps in the partition (run
+Clock-pin slew at TT is 30.6 ps at the top (run ``make_signoff_3``) and 38.3 ps in the partition (run
 ``channel_signoff_11``), against the sign-off limit of 60 ps for ASAP7.
 
 Port timing
@@ -223,10 +223,10 @@ Positions are the pin centres from the block's lower left corner, set by the pin
 (``flow/clu_top.pins.tcl``), and the floorplan check holds every port to its edge.
 
 To move a budget to the clock pin, add the mean arrival of its clock at that corner. An ``ins_`` input must
-then arrive at the pin within 727.4 ps (355 + 372.4) of the ``core_clk`` edge at the pin at SS, and must not
-change before 226.4 ps after that edge at FF. The mean arrivals below are those that the sign-off command
-measures on its own extraction. The flow's flat report above reads the core domain about 19 ps later
-(391.2 ps at SS).
+then arrive at the pin within 718.7 ps (355 + 363.7) of the ``core_clk`` edge at the pin at SS, and must not
+change before 223.1 ps after that edge at FF. The mean arrivals below are those that the sign-off command
+measures on its own extraction. The flow's flat report above reads the core domain about 25 ps later
+(388.9 ps at SS).
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +238,15 @@ measures on its own extraction. The flow's flat report above reads the core doma
      - FF
      - run
    * - ``core_clk``, top's own registers, from the top's pin
-     - 372.4
-     - 278.5
-     - 226.4
-     - ``top_signoff_6``
+     - 363.7
+     - 273.2
+     - 223.1
+     - ``make_signoff_3``
    * - ``fab_clk``, from the top's pin
-     - 192.6
-     - 137.9
-     - 107.3
-     - ``top_signoff_6``
+     - 194.9
+     - 141.0
+     - 111.1
+     - ``make_signoff_3``
    * - ``core_clk``, partition registers, from the partition's pin
      - 185.1
      - 136.5
@@ -258,18 +258,19 @@ measures on its own extraction. The flow's flat report above reads the core doma
      - 96.7
      - ``channel_signoff_11``
 
-At every corner the registers on the top's port paths are clocked within 21.3 ps of the mean on ``core_clk``
-and 10.4 ps on ``fab_clk`` (run ``top_signoff_6``), and the partition's within 12.4 ps on ``core_clk`` and
+At every corner the registers on the top's port paths are clocked within 17.0 ps of the mean on ``core_clk``
+and 11.5 ps on ``fab_clk`` (run ``make_signoff_3``), and the partition's within 12.4 ps on ``core_clk`` and
 18.6 ps on ``port_clk`` (run ``channel_signoff_11``).
 
 For ``reqN_`` the reference is the pin itself, and the partition's port registers are clocked 133.0 to
-187.1 ps later (derated, SS, run ``channel_hold_budget_1``). A parser whose register is clocked at the pin's edge
+187.1 ps later (derated, SS, run ``make_signoff_3``). A parser whose register is clocked at the pin's edge
 has the full 510 ps. The block pads these inputs for hold against its own later clock, so a change at 0 ps after
 the pin's edge is safe.
 
-Every top port meets its budget at SS, TT and FF in both modes (run ``top_signoff_6``). The worst hold on a
-top port at FF is on the insert command inputs, +10.3 ps from ``ins_cmd_dst[18]``. The worst hold of the top
-(+8.5 ps, on a scan link in the crossbar) and the worst setup (+69.1 ps) are inside the block.
+Every top port meets its budget at SS, TT and FF in both modes (run ``make_signoff_3``). The worst setup of
+the top, +56.3 ps at SS, is on a port path, from ``ins_cmd_valid`` to the insert engine's command register. The
+worst hold on a top port at FF is +11.0 ps, from ``req2_valid`` to its partition pin. The worst hold of the top
+(+7.3 ps at FF, on a scan link from the crossbar into the AXI master's AR FIFO) is inside the block.
 
 Partition budgets
 -----------------
@@ -318,8 +319,8 @@ The minimum input delays of the registered boundary are 0 ps for ``bkr_``, 10 ps
 
 Sign-off reads a setup slack of +17.0 ps at SS, on the ``bkq_grant`` input against its budget, and a hold
 slack of +8.9 ps at FF, on a scan link inside the request stage (run ``channel_signoff_11``). Flat timing, with
-the top's real grant path, reads +7.7 ps of hold at FF for the whole core domain (run
-``channel_hold_budget_1``).
+the top's real grant path, reads +9.1 ps of hold at FF for the whole core domain (run
+``make_signoff_3``).
 
 Resets
 ======
@@ -411,7 +412,7 @@ Scan
 
 The block has 20 chains, each inside one clock domain, so no chain needs a lockup latch. Chains 4c to 4c+3
 belong to channel c and chains 16 to 19 to the top. The lengths and polarities below are from the scan shift
-check on the routed netlists (``make scan-shift``, run ``channel_hold_budget_1``), which shifts a random pattern
+check on the routed netlists (``make scan-shift``, run ``make_signoff_3``), which shifts a random pattern
 through every chain.
 
 .. list-table::
@@ -478,24 +479,24 @@ bumps is not included.
      - ``channel_signoff_11``
    * - ``clu_top``, VDD
      - 2%
-     - 0.97% (6.76 mV)
-     - ``top_signoff_6``
+     - 0.97% (6.78 mV)
+     - ``make_signoff_3``
    * - ``clu_top``, VSS
      - 2%
-     - 0.99% (6.90 mV)
-     - ``top_signoff_6``
+     - 1.28% (8.96 mV)
+     - ``make_signoff_3``
 
-The two levels' drops add, so the block uses 1.20% of the specification's 3% on its worse rail. Both figures
+The two levels' drops add, so the block uses 1.49% of the specification's 3% on its worse rail. Both figures
 are estimates, since every SRAM is counted at its Liberty power plus the specification's 4 mW. The top's check
 counts each partition at its own run's 7.55 mW.
 
-Power in the sign-off workload run at TT is 128.2 mW for the whole block (run ``top_signoff_6``). The four
+Power in the sign-off workload run at TT is 128.3 mW for the whole block (run ``make_signoff_3``). The four
 partitions count with their own run's 7.55 mW each, and together with the 12 SRAMs they make up 115.2 mW of
 it. The SRAMs' part rests on their typical-only views, so the total is an estimate.
 
 When all four channels and the insert engine are gated, the bank array closes after its idle count, and only
-the trunk, the free branches and leakage remain. Standard-cell idle power is then 7.94 mW against 52.31 mW at
-full load, 15.18% at SS against the limit of 18%, leakage 42% of it (run ``channel_hold_budget_1``). The gates
+the trunk, the free branches and leakage remain. Standard-cell idle power is then 7.98 mW against 52.39 mW at
+full load, 15.24% at SS against the limit of 18%, leakage 42% of it (run ``make_signoff_3``). The gates
 close by themselves after IDLE_LIMIT idle cycles (16 after reset) and open on traffic, so the chip does nothing
 for it.
 
@@ -510,12 +511,16 @@ Estimates and what was not checked
 * Only the shift mode is timed. No capture mode is constrained and no test patterns were made.
 * Static IR drop only. Dynamic drop was not analysed, and sign-off does not judge current density.
 * Idle power was computed at SS only, standard cells only.
-* Timed from the hand-off folder alone (``make handoff-timing``, run ``handoff_timing_1``), the top reads a
-  setup slack of +65.8 ps at SS and a hold slack of +6.1 ps at FF, against sign-off's +69.1 and +8.5 ps,
-  because the hand-off's SPEF is the flow's extraction and not sign-off's. The figures here come from sign-off
-  and flat timing with the repository's constraints.
-* No hold margin step was run on the partition, whose worst hold at FF is +8.9 ps, on a scan link inside the
-  request stage (run ``channel_signoff_11``).
+* Timed from the hand-off folder alone (``make handoff-timing``, run ``handoff_timing_2``), the release top
+  reads +39.6 ps of setup at SS and +9.1 ps of hold at FF, against sign-off's +56.3 and +7.3 ps (run
+  ``top_release_1``). The worst setup path is the same, an ``ins_`` input into the insert engine. The
+  hand-off's SPEF is the flow's extraction, on which the core_clk tree arrives about 25 ps later than on
+  sign-off's, and its SDC takes a later register as the reference of the ``ins_`` budgets. The hand-off is
+  therefore pessimistic by 16.7 ps on that setup path and 1.8 ps optimistic on hold. The figures here come from
+  sign-off and flat timing with the repository's constraints.
+* The partition's worst hold at FF is +8.9 ps, on a scan link inside the request stage (run
+  ``channel_signoff_11``). Trials of a smaller internal hold margin and of the kit's delay cells as hold cells
+  were taken only to global route (run ``channel_hold_cells_1``).
 
 Known weaknesses
 ================

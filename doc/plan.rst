@@ -409,7 +409,7 @@ BUFx16f at the split in the middle band, and 212 um of M6 east and west through 
 partitions to a BUFx12f below each partition pin, on a 160 nm rule with 72 nm of space. A third branch of the
 split serves the two top gates and the free branch, whose local write-enable gates hang from the net above the
 free branch's root. ``make clock-report`` reads the routed top and the four routed partitions flat at SS; the
-table below is its output on the layout of commit ``aed640e`` (run ``channel_hold_budget_1``). Derated figures
+table below is its output on the release layout, commit ``04b4b97`` (run ``make_signoff_3``). Derated figures
 take the early arrival with the 5% derate for the least and the late arrival for the most.
 
 .. list-table::
@@ -424,58 +424,58 @@ take the early arrival with the 5% derate for the least and the late arrival for
      - derated skew
    * - partition ``core_clk`` pins
      - 4
-     - 198.7-206.0
+     - 198.6-204.0
      -
-     - 183.5-216.3
+     - 183.1-214.2
      -
    * - bank-array and insert-engine gates
      - 2
-     - 165.2-167.7
+     - 165.1-168.0
      -
-     - 151.1-176.1
+     - 151.1-176.4
      -
    * - each channel
      - 5,085
-     - 373.3-402.3
+     - 373.5-400.4
      - 21.9
-     - 335.3-422.4
-     - 79.7-80.9
+     - 335.5-420.5
+     - 79.7-80.8
    * - bank array registers
      - 3,423
-     - 386.3-406.3
-     - 20.0
-     - 351.7-426.6
-     - 74.9
+     - 379.0-400.1
+     - 21.1
+     - 345.1-420.1
+     - 75.0
    * - bank array SRAM clock pins
      - 12
-     - 395.5-410.4
-     - 14.9
-     - 360.8-430.9
-     - 70.1
+     - 386.5-406.4
+     - 19.9
+     - 352.6-426.7
+     - 74.1
    * - insert engine
      - 32
-     - 402.8-403.6
-     - 0.8
-     - 371.0-423.8
-     - 52.8
+     - 386.6-387.2
+     - 0.6
+     - 355.7-406.6
+     - 50.9
    * - free branch, local gates included
      - 1,415
-     - 381.9-404.4
-     - 22.5
-     - 351.1-424.6
-     - 73.6
+     - 375.3-402.7
+     - 27.5
+     - 343.5-422.9
+     - 79.4
    * - whole core domain (limits 595 and 100)
      - 25,222
-     - 373.3-410.4
-     - 37.1
-     - 335.3-430.9
-     - 95.6
+     - 373.5-406.4
+     - 32.9
+     - 335.5-426.7
+     - 91.2
    * - ``fab_clk`` (limits 350 and 80)
      - 1,659
-     - 190.1-203.5
-     - 13.4
-     - 170.1-213.7
-     - 43.6
+     - 194.3-206.5
+     - 12.3
+     - 171.6-216.9
+     - 45.3
    * - ``port_clk0`` to ``port_clk3`` (limits 595 and 80)
      - 353 each
      - 150.5-178.2
@@ -483,12 +483,13 @@ take the early arrival with the 5% derate for the least and the late arrival for
      - 133.0-187.1
      - 53.7
 
-The partition pins came at 199 to 206 ps against the budget's 170, and every core sink lies between 373 and
-410 ps nominal, close to the planned 390 to 430 ps. The domain's skew (95.6 ps derated) and insertion
-(430.9 ps) keep 4.4 ps and 164 ps of margin. The skew was 79.3 ps before the local write-enable gates
-(run ``top_route_8``) and 88.4 ps on the layout of ``88942f9`` (run ``top_trunk_2``). On this layout the east half of
-the trunk reaches its partition pins 7 ps earlier than the west half (199 against 206 ps), so the domain's
-least arrival is in ``u_chan2`` and its most at an SRAM clock pin.
+The partition pins came at 199 to 204 ps against the budget's 170, and every core sink lies between 373 and
+406 ps nominal, close to the planned 390 to 430 ps. The domain's skew (91.2 ps derated) and insertion
+(426.7 ps) keep 8.8 ps and 168 ps of margin. The skew was 79.3 ps before the local write-enable gates
+(run ``top_route_8``), 88.4 ps on the layout of ``88942f9`` (run ``top_trunk_2``) and 95.6 ps on the top as
+placed before the release (run ``channel_hold_budget_1``). On the release layout the east half of the trunk
+reaches its partition pins 5 ps earlier than the west half (199 against 204 ps). The domain's least arrival is
+in ``u_chan2`` and its most at an SRAM clock pin.
 
 Other trees
 -----------
@@ -506,8 +507,8 @@ the trunk, the free branches and leakage remain. The free branches hold about 20
 700 in the top, some 1,500 of about 24,000 flops. We expect standard-cell idle power near 10 to 13% of full load,
 against the limit of 18%. Measured with ``test=idle`` and ``test=workload`` on the routed netlists at SS, the
 first layout gave 21.3%, since the asynchronous FIFOs' entries were clocked every cycle, and the layout with
-their write-enable gates gives 15.04%, of which leakage is 42% (run ``idle_power_2``). The layout of
-``aed640e`` reads 15.18% (run ``channel_hold_budget_1``).
+their write-enable gates gives 15.04%, of which leakage is 42% (run ``idle_power_2``). The release layout
+(commit ``04b4b97``) reads 15.24% (run ``make_signoff_3``).
 
 Floorplan
 =========
@@ -599,9 +600,9 @@ partition and 2% at the top. At the nominal 0.7 V that is 7 mV and 14 mV.
   M7 straps at 5.4 um over the macro alone.
 
 Each level is signed off against its own limit, with each SRAM counted at its Liberty power plus the
-specification's 4 mW. The sign-off runs on the layout
-of ``aed640e`` read 0.21% in the partition and 0.99% at the top (runs ``channel_signoff_11`` and
-``top_signoff_6``). Both rest on the SRAMs' typical-only views and are estimates.
+specification's 4 mW. The partition's sign-off on the layout of ``aed640e`` reads 0.21% (run
+``channel_signoff_11``), and the top's on the release layout (commit ``04b4b97``) reads 1.28% on its worse
+rail, VSS (run ``make_signoff_3``). Both rest on the SRAMs' typical-only views and are estimates.
 
 Cell budget
 ===========

@@ -57,3 +57,7 @@ idle_power_1,all,final,,,,,,,a28d302 (before the write-enable gates),idle 11.73 
 ir_drop_1,all,final,,,,,,,a28d302,bump-fed estimate: partition 0.40% / 0.43% and top 2.90% / 3.69% VDD / VSS routed (limits 1% / 2%)
 ir_drop_2,clu_top,final,66.1,0.0,8.8,0,0,,d8cd4f2,M8 and M9 2 um at 6 um and SRAM grid; sign-off IR alone 0.93% VDD 0.98% VSS (was 4.09% / 4.75%)
 channel_hold_cells_1,clu_channel,11_global_route,10.0,0.0,7.0,0,,4097,aed640e + scratch repair stages,hold margin 4 ps inside and 10 ps at the ports: 1571 hold cells against 1726 (not adopted); with HB delay cells at 10 ps: 1671 cells and 4075 um2 and setup +14.3 ps
+make_signoff_3,all,signoff,56.3,0.0,7.3,0,0,6738.3,04b4b97 (clean checkout),make signoff 10 of 10 steps pass; new top placement from the stage-stamp fix; core_clk 426.7 ps and 91.2 ps skew; idle 15.24%
+channel_release_1,clu_channel,signoff,17.0,0.0,8.9,0,0,4080.3,5ef073f and ce31fa3 (layout of aed640e),signoff run --release twice: SIGNOFF PASS 28 checks with lock; mutants 29 of 30 and 19 of 20
+top_release_1,clu_top,signoff,56.3,0.0,7.3,0,0,6738.3,ce31fa3 (layout of 04b4b97),signoff run --release: SIGNOFF PASS 30 checks with lock and levels; IR 0.97% VDD 1.28% VSS
+handoff_timing_2,clu_top,views,39.6,0.0,9.1,,,,04b4b97 layout,top timed from the hand-off alone after the unconnected-pin fix; sign-off +56.3 and +7.3; flow SPEF puts core_clk 25 ps later
