@@ -61,3 +61,4 @@ make_signoff_3,all,signoff,56.3,0.0,7.3,0,0,6738.3,04b4b97 (clean checkout),make
 channel_release_1,clu_channel,signoff,17.0,0.0,8.9,0,0,4080.3,5ef073f and ce31fa3 (layout of aed640e),signoff run --release twice: SIGNOFF PASS 28 checks with lock; mutants 29 of 30 and 19 of 20
 top_release_1,clu_top,signoff,56.3,0.0,7.3,0,0,6738.3,ce31fa3 (layout of 04b4b97),signoff run --release: SIGNOFF PASS 30 checks with lock and levels; IR 0.97% VDD 1.28% VSS
 handoff_timing_2,clu_top,views,39.6,0.0,9.1,,,,04b4b97 layout,top timed from the hand-off alone after the unconnected-pin fix; sign-off +56.3 and +7.3; flow SPEF puts core_clk 25 ps later
+make_signoff_4,all,signoff,56.3,0.0,7.3,0,0,6738.3,ffae533 (clean checkout),release 1.0: make signoff 12 of 12 steps pass with the hand-off timing; same DEFs and figures as make_signoff_3

@@ -26,16 +26,16 @@ clu_top,bench_idle_start_ns,1480.7
 clu_top,bench_lookups_per_kcycle,500
 clu_top,bench_workload_end_ns,6720.9
 clu_top,bench_workload_start_ns,4057.8
-clu_top,cell_area_um2,6723.41
+clu_top,cell_area_um2,6738.29
 clu_top,core_area_um2,87403
 clu_top,die_area_um2,88842
 clu_top,excepted_endpoints,3882
 clu_top,exceptions,16
-clu_top,hold_slack_ns,0.0085
+clu_top,hold_slack_ns,0.007301
 clu_top,max_delays_ns,10.8888
 clu_top,period_ns,0.8888
-clu_top,power_mw,128.212
-clu_top,setup_slack_ns,0.069088
+clu_top,power_mw,128.343
+clu_top,setup_slack_ns,0.056304
 clu_top,synth_cells,22725
 clu_top,timed_endpoints,31397
-clu_top,wire_length_um,642098
+clu_top,wire_length_um,647988

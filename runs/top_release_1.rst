@@ -29,8 +29,9 @@ What the run notes as left out or estimated, and the project does not check eith
   two levels together.
 * The netlist is compared with the RTL with ``scan_en`` and ``test_mode`` at 0; scan shift is flushed by
   ``make scan-check``.
-* The record check compares against runs/signoff.csv, which holds the figures of run ``top_signoff_6``; every
-  figure lies within 2%.
+* The record check compared against runs/signoff.csv, which then held the figures of run ``top_signoff_6``;
+  every figure lay within 2%. The record was renewed afterwards with this layout's figures (``--record`` on the
+  checks that give them, bench, size, placement, routing, power, slack, exceptions and constrained).
 
 The files that the sign-off command reads for the top are the same at ``ce31fa3`` and the release commit
 ``ffae533``, which changes only the hand-off timing script, the sign-off driver and a test input. The run was
