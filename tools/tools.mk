@@ -11,6 +11,8 @@ NUM_CORES ?= 4
 PNR_FLAGS = -exit -no_init -no_splash -threads $(NUM_CORES)
 PNR_RUN = $(PNR) $(PNR_FLAGS)
 VIEW_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash -threads $(NUM_CORES)
+# EXTRACT_RUN extracts the hand-off's parasitics; see README.rst, Hand-off parasitics.
+EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 # LAYOUT_HOOKS holds the few options and checks that the flow's scripts reach through procs.
 LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
 export LAYOUT_HOOKS
