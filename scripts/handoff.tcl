@@ -1,4 +1,4 @@
-lassign $argv handoff build
+lassign $argv handoff build parasitics
 set levels {clu_channel clu_top}
 set corners {SS TT FF}
 
@@ -16,7 +16,7 @@ foreach level $levels {
   lappend rows [list $level netlist - $build/$level/views/$level.v $level.v]
   foreach corner $corners {
     set suffix [string tolower $corner]
-    lappend rows [list $level spef $corner $build/$level/views/${level}_$suffix.spef ${level}_$suffix.spef]
+    lappend rows [list $level spef $corner $parasitics/$level/${level}_$suffix.spef ${level}_$suffix.spef]
   }
   lappend rows [list $level sdc func {} $level.func.sdc]
   lappend rows [list $level sdc shift {} $level.shift.sdc]

@@ -43,7 +43,14 @@ foreach line [split $annotation \n] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  # An input port that no cell uses has no wire, and is listed by its port name. Its net has the same name.
+  if {[llength [get_pins -quiet $name]]} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    error "unannotated driver $name is neither a pin nor a port"
+  }
   # An output pin left unconnected (an adder's carry) is listed too, with no net to look up.
   if {$net eq "" || $net eq "NULL"} {
     continue
