@@ -88,8 +88,9 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
-all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed)
+all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco
 
 # SYNTHESIS
 synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl

@@ -40,6 +40,12 @@ set targets(clu_top) {
 }
 
 set design $::env(DESIGN_NAME)
+
+# A layout after its placement stage, such as an ECO's, is held to the utilization of the layout it started
+# from, given as planned figure and tolerance.
+if {[info exists ::env(FLOORPLAN_UTILIZATION)]} {
+  dict set targets($design) utilization $::env(FLOORPLAN_UTILIZATION)
+}
 set target $targets($design)
 source $::env(DESIGN_CONFIG)
 

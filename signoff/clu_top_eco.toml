@@ -1,0 +1,162 @@
+include = "signoff/clu_top.limits.toml"
+name = "clu_top_eco"
+design = "build/eco/src/design.json"
+patience = 3
+
+[files]
+synth = "build/eco/clu_top/synth/clu_top.v"
+def = "build/eco/clu_top/final.def"
+gds = "build/eco/clu_top/final.gds"
+
+
+# RELEASE 1.1 ECO
+# The routed release 1.0 top with the command ready, the AXI master's valids and readies and the AHB front end
+# changed for the reset rules of release 1.1, as a scripted stage on its database (eco/eco.mk). Ports, pins,
+# their order and the outline are kept; placement and the clock tree are kept but for the cells that the change
+# names.
+[frozen]
+start = "build/clu_top/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    # registers whose reset became asynchronous, replaced by their new cells on the same clock nets
+    "u_axi.ar_valid_q$_SDFFE_PP0P_", "u_axi.ar_valid_q$_DFFE_PN0P_",
+    "u_axi.aw_valid_q$_SDFFE_PP0P_", "u_axi.aw_valid_q$_DFFE_PN0P_",
+    "u_axi.w_valid_q$_SDFFE_PP0P_", "u_axi.w_valid_q$_DFFE_PN0P_",
+    "u_insert.ready_q$_SDFF_PP0_", "u_insert.ready_q$_DFF_PN0_",
+    "u_regs.fab_state_q[0]$_SDFFE_PP0P_", "u_regs.fab_state_q[0]$_DFFE_PN0P_",
+    "u_regs.fab_state_q[1]$_SDFFE_PP0P_", "u_regs.fab_state_q[1]$_DFFE_PN0P_",
+    "u_regs.hreadyout_q$_SDFFE_PP1P_", "u_regs.hreadyout_q$_DFFE_PN1P_",
+    "u_regs.hresp_q$_SDFFE_PP0P_", "u_regs.hresp_q$_DFFE_PN0P_",
+    # gates of those registers' old next state and of the old AXI readies, which nothing else read
+    "_24183_", "_24186_", "_39588_", "_39589_", "_39591_", "_39592_", "_39593_", "_39594_", "_39595_", "_39596_",
+    "_39597_", "_39598_", "_39643_", "_39770_", "_39771_", "_39772_", "_39773_", "_40016_", "_40017_", "_40018_",
+    "_40019_", "_40020_", "_40021_", "_40022_", "_40023_",
+    # hold, slew and timing buffers that sat on those gates' nets alone
+    "hold20059", "hold20060", "hold20061", "hold20118", "hold20119", "hold20140", "hold20141", "hold32354",
+    "hold32850", "hold32944", "hold32970", "hold34158", "load_slew23360", "rebuffer9565",
+]
+reason = "the change replaces eight registers whose reset became asynchronous and one whose input changed (in place), brings their new fan-in and the AXI readies' new gating, removes the gates and buffers that fed only their old logic, and adds the buffers that the new fab_rst_n paths to the AHB front end need for recovery and removal; every other cell keeps its place and clock"
+
+# ECO TARGETS
+# Set from the change's size: the patch brings 9 registers and 73 gates of fan-in (eco/cone_patch.py). The
+# raw fab_rst_n now reaches the AHB front end on the west edge from its pin on the south edge, some 270 um away,
+# which takes a buffered wire for recovery and hold delay for removal, and the new fan-in replaces gates that
+# carried hold buffers: up to about as many buffers again. The old fan-in of the nine registers and two readies
+# was some 50 gates and buffers, and no cell outside the change may move or change size.
+[[goal]]
+figure = "cells_added"
+max = 170
+
+[[goal]]
+figure = "cells_removed"
+max = 60
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/clu_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/clu_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "clu_channel"
+lef = "build/eco/clu_channel/views/clu_channel.lef"
+gds = "build/eco/clu_channel/final.gds"
+lib = { slow = "build/eco/clu_channel/views/clu_channel_ss.lib", typical = "build/eco/clu_channel/views/clu_channel_tt.lib", fast = "build/eco/clu_channel/views/clu_channel_ff.lib" }
+report = "build/signoff/clu_channel_eco/report.json"
+
+# Scan ports are timed in func only for their hold check; shift budgets are a third of the 10 ns period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; in function mode scan_en and test_mode are 0, so a change seen only with a clock gate's test pin raised is left to the scan shift simulation of the final netlists"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]"]
+reason = "every transfer is one 16-byte bucket, so address bits 3:0 are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "axi_bid"]
+reason = "SEQ and NONSEQ transfers are served alike; one write is outstanding at a time, so its response needs no ID"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.fab_quiet_q", "u_axi.u_ar_fifo.rd_done_q", "u_axi.u_ar_fifo.rd_gray_q", "u_axi.u_ar_fifo.rd_stop_q", "u_axi.u_ar_fifo.wr_done_q", "u_axi.u_ar_fifo.wr_gray_q", "u_axi.u_ar_fifo.wr_stop_q", "u_axi.u_b_fifo.rd_done_q", "u_axi.u_b_fifo.rd_gray_q", "u_axi.u_b_fifo.rd_stop_q", "u_axi.u_b_fifo.wr_done_q", "u_axi.u_b_fifo.wr_gray_q", "u_axi.u_b_fifo.wr_stop_q", "u_axi.u_r_fifo.rd_done_q", "u_axi.u_r_fifo.rd_gray_q", "u_axi.u_r_fifo.rd_stop_q", "u_axi.u_r_fifo.wr_done_q", "u_axi.u_r_fifo.wr_gray_q", "u_axi.u_r_fifo.wr_stop_q", "u_axi.u_w_fifo.rd_done_q", "u_axi.u_w_fifo.rd_gray_q", "u_axi.u_w_fifo.rd_stop_q", "u_axi.u_w_fifo.wr_done_q", "u_axi.u_w_fifo.wr_gray_q", "u_axi.u_w_fifo.wr_stop_q", "u_regs.ack_q", "u_regs.req_q"]
+reason = "Gray pointers and clear-handshake flags of the AXI FIFOs, the drain flag, and the register request and acknowledge toggles, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.u_ar_fifo.storage_entry[*].data_q", "u_axi.u_w_fifo.storage_entry[*].data_q", "u_axi.u_r_fifo.storage_entry[*].data_q", "u_axi.u_b_fifo.storage_entry[*].data_q"]
+reason = "AXI FIFO words, read only where the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.addr_q", "u_regs.write_q", "u_regs.wdata_q", "u_regs.rdata_q"]
+reason = "register access fields held stable from the request toggle until its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_chan*.core_rst_n", "u_chan*.port_rst_n"]
+modes = ["func"]
+reason = "raw resets of the partitions, synchronized inside each partition, whose own sign-off checks that crossing"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "raw core reset, asserted asynchronously and released through its synchronizers in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_axi.u_fab_rst_core.meta_q", "u_axi.u_fab_rst_core.sync_q"]
+modes = ["func"]
+reason = "fab_rst_n is released on fab_clk and timed there; into core_clk it is asserted asynchronously and released through the core side's reset synchronizer"
+
+# POWER
+# Static IR drop is fed at the chip's bumps: a 40 um fine-pitch copper-pillar array over the die, VDD and VSS in a
+# checkerboard, each bump feeding the M9 straps of its net under its 20 um pad at three points. The lists are
+# generated from the routed top by scripts/power_sources.tcl (make ir-estimate POWER_STAGE=final).
+[power]
+sources.VDD = [["M9", 28.080, 13.833], ["M9", 28.080, 20.500], ["M9", 28.080, 27.167], ["M9", 22.080, 13.833], ["M9", 22.080, 20.500], ["M9", 22.080, 27.167], ["M9", 16.080, 13.833], ["M9", 16.080, 20.500], ["M9", 16.080, 27.167], ["M9", 28.080, 93.833], ["M9", 28.080, 100.500], ["M9", 28.080, 107.167], ["M9", 22.080, 93.833], ["M9", 22.080, 100.500], ["M9", 22.080, 107.167], ["M9", 16.080, 93.833], ["M9", 16.080, 100.500], ["M9", 16.080, 107.167], ["M9", 28.080, 173.833], ["M9", 28.080, 180.500], ["M9", 28.080, 187.167], ["M9", 22.080, 173.833], ["M9", 22.080, 180.500], ["M9", 22.080, 187.167], ["M9", 16.080, 173.833], ["M9", 16.080, 180.500], ["M9", 16.080, 187.167], ["M9", 70.080, 53.833], ["M9", 70.080, 60.500], ["M9", 70.080, 67.167], ["M9", 64.080, 53.833], ["M9", 64.080, 60.500], ["M9", 64.080, 67.167], ["M9", 58.080, 53.833], ["M9", 58.080, 60.500], ["M9", 58.080, 67.167], ["M9", 52.080, 53.833], ["M9", 52.080, 60.500], ["M9", 52.080, 67.167], ["M9", 70.080, 133.833], ["M9", 70.080, 140.500], ["M9", 70.080, 147.167], ["M9", 64.080, 133.833], ["M9", 64.080, 140.500], ["M9", 64.080, 147.167], ["M9", 58.080, 133.833], ["M9", 58.080, 140.500], ["M9", 58.080, 147.167], ["M9", 52.080, 133.833], ["M9", 52.080, 140.500], ["M9", 52.080, 147.167], ["M9", 106.080, 13.833], ["M9", 106.080, 20.500], ["M9", 106.080, 27.167], ["M9", 100.080, 13.833], ["M9", 100.080, 20.500], ["M9", 100.080, 27.167], ["M9", 94.080, 13.833], ["M9", 94.080, 20.500], ["M9", 94.080, 27.167], ["M9", 106.080, 93.833], ["M9", 106.080, 100.500], ["M9", 106.080, 107.167], ["M9", 100.080, 93.833], ["M9", 100.080, 100.500], ["M9", 100.080, 107.167], ["M9", 94.080, 93.833], ["M9", 94.080, 100.500], ["M9", 94.080, 107.167], ["M9", 106.080, 173.833], ["M9", 106.080, 180.500], ["M9", 106.080, 187.167], ["M9", 100.080, 173.833], ["M9", 100.080, 180.500], ["M9", 100.080, 187.167], ["M9", 94.080, 173.833], ["M9", 94.080, 180.500], ["M9", 94.080, 187.167], ["M9", 148.080, 53.833], ["M9", 148.080, 60.500], ["M9", 148.080, 67.167], ["M9", 142.080, 53.833], ["M9", 142.080, 60.500], ["M9", 142.080, 67.167], ["M9", 136.080, 53.833], ["M9", 136.080, 60.500], ["M9", 136.080, 67.167], ["M9", 148.080, 133.833], ["M9", 148.080, 140.500], ["M9", 148.080, 147.167], ["M9", 142.080, 133.833], ["M9", 142.080, 140.500], ["M9", 142.080, 147.167], ["M9", 136.080, 133.833], ["M9", 136.080, 140.500], ["M9", 136.080, 147.167], ["M9", 190.080, 13.833], ["M9", 190.080, 20.500], ["M9", 190.080, 27.167], ["M9", 184.080, 13.833], ["M9", 184.080, 20.500], ["M9", 184.080, 27.167], ["M9", 178.080, 13.833], ["M9", 178.080, 20.500], ["M9", 178.080, 27.167], ["M9", 172.080, 13.833], ["M9", 172.080, 20.500], ["M9", 172.080, 27.167], ["M9", 190.080, 93.833], ["M9", 190.080, 100.500], ["M9", 190.080, 107.167], ["M9", 184.080, 93.833], ["M9", 184.080, 100.500], ["M9", 184.080, 107.167], ["M9", 178.080, 93.833], ["M9", 178.080, 100.500], ["M9", 178.080, 107.167], ["M9", 172.080, 93.833], ["M9", 172.080, 100.500], ["M9", 172.080, 107.167], ["M9", 190.080, 173.833], ["M9", 190.080, 180.500], ["M9", 190.080, 187.167], ["M9", 184.080, 173.833], ["M9", 184.080, 180.500], ["M9", 184.080, 187.167], ["M9", 178.080, 173.833], ["M9", 178.080, 180.500], ["M9", 178.080, 187.167], ["M9", 172.080, 173.833], ["M9", 172.080, 180.500], ["M9", 172.080, 187.167], ["M9", 226.080, 53.833], ["M9", 226.080, 60.500], ["M9", 226.080, 67.167], ["M9", 220.080, 53.833], ["M9", 220.080, 60.500], ["M9", 220.080, 67.167], ["M9", 214.080, 53.833], ["M9", 214.080, 60.500], ["M9", 214.080, 67.167], ["M9", 226.080, 133.833], ["M9", 226.080, 140.500], ["M9", 226.080, 147.167], ["M9", 220.080, 133.833], ["M9", 220.080, 140.500], ["M9", 220.080, 147.167], ["M9", 214.080, 133.833], ["M9", 214.080, 140.500], ["M9", 214.080, 147.167], ["M9", 268.080, 13.833], ["M9", 268.080, 20.500], ["M9", 268.080, 27.167], ["M9", 262.080, 13.833], ["M9", 262.080, 20.500], ["M9", 262.080, 27.167], ["M9", 256.080, 13.833], ["M9", 256.080, 20.500], ["M9", 256.080, 27.167], ["M9", 268.080, 93.833], ["M9", 268.080, 100.500], ["M9", 268.080, 107.167], ["M9", 262.080, 93.833], ["M9", 262.080, 100.500], ["M9", 262.080, 107.167], ["M9", 256.080, 93.833], ["M9", 256.080, 100.500], ["M9", 256.080, 107.167], ["M9", 268.080, 173.833], ["M9", 268.080, 180.500], ["M9", 268.080, 187.167], ["M9", 262.080, 173.833], ["M9", 262.080, 180.500], ["M9", 262.080, 187.167], ["M9", 256.080, 173.833], ["M9", 256.080, 180.500], ["M9", 256.080, 187.167], ["M9", 310.080, 53.833], ["M9", 310.080, 60.500], ["M9", 310.080, 67.167], ["M9", 304.080, 53.833], ["M9", 304.080, 60.500], ["M9", 304.080, 67.167], ["M9", 298.080, 53.833], ["M9", 298.080, 60.500], ["M9", 298.080, 67.167], ["M9", 292.080, 53.833], ["M9", 292.080, 60.500], ["M9", 292.080, 67.167], ["M9", 310.080, 133.833], ["M9", 310.080, 140.500], ["M9", 310.080, 147.167], ["M9", 304.080, 133.833], ["M9", 304.080, 140.500], ["M9", 304.080, 147.167], ["M9", 298.080, 133.833], ["M9", 298.080, 140.500], ["M9", 298.080, 147.167], ["M9", 292.080, 133.833], ["M9", 292.080, 140.500], ["M9", 292.080, 147.167], ["M9", 346.080, 13.833], ["M9", 346.080, 20.500], ["M9", 346.080, 27.167], ["M9", 340.080, 13.833], ["M9", 340.080, 20.500], ["M9", 340.080, 27.167], ["M9", 334.080, 13.833], ["M9", 334.080, 20.500], ["M9", 334.080, 27.167], ["M9", 346.080, 93.833], ["M9", 346.080, 100.500], ["M9", 346.080, 107.167], ["M9", 340.080, 93.833], ["M9", 340.080, 100.500], ["M9", 340.080, 107.167], ["M9", 334.080, 93.833], ["M9", 334.080, 100.500], ["M9", 334.080, 107.167], ["M9", 346.080, 173.833], ["M9", 346.080, 180.500], ["M9", 346.080, 187.167], ["M9", 340.080, 173.833], ["M9", 340.080, 180.500], ["M9", 340.080, 187.167], ["M9", 334.080, 173.833], ["M9", 334.080, 180.500], ["M9", 334.080, 187.167], ["M9", 388.080, 53.833], ["M9", 388.080, 60.500], ["M9", 388.080, 67.167], ["M9", 382.080, 53.833], ["M9", 382.080, 60.500], ["M9", 382.080, 67.167], ["M9", 376.080, 53.833], ["M9", 376.080, 60.500], ["M9", 376.080, 67.167], ["M9", 388.080, 133.833], ["M9", 388.080, 140.500], ["M9", 388.080, 147.167], ["M9", 382.080, 133.833], ["M9", 382.080, 140.500], ["M9", 382.080, 147.167], ["M9", 376.080, 133.833], ["M9", 376.080, 140.500], ["M9", 376.080, 147.167], ["M9", 430.080, 13.833], ["M9", 430.080, 20.500], ["M9", 430.080, 27.167], ["M9", 424.080, 13.833], ["M9", 424.080, 20.500], ["M9", 424.080, 27.167], ["M9", 418.080, 13.833], ["M9", 418.080, 20.500], ["M9", 418.080, 27.167], ["M9", 412.080, 13.833], ["M9", 412.080, 20.500], ["M9", 412.080, 27.167], ["M9", 430.080, 93.833], ["M9", 430.080, 100.500], ["M9", 430.080, 107.167], ["M9", 424.080, 93.833], ["M9", 424.080, 100.500], ["M9", 424.080, 107.167], ["M9", 418.080, 93.833], ["M9", 418.080, 100.500], ["M9", 418.080, 107.167], ["M9", 412.080, 93.833], ["M9", 412.080, 100.500], ["M9", 412.080, 107.167], ["M9", 430.080, 173.833], ["M9", 430.080, 180.500], ["M9", 430.080, 187.167], ["M9", 424.080, 173.833], ["M9", 424.080, 180.500], ["M9", 424.080, 187.167], ["M9", 418.080, 173.833], ["M9", 418.080, 180.500], ["M9", 418.080, 187.167], ["M9", 412.080, 173.833], ["M9", 412.080, 180.500], ["M9", 412.080, 187.167]]
+sources.VSS = [["M9", 25.080, 53.833], ["M9", 25.080, 60.500], ["M9", 25.080, 67.167], ["M9", 19.080, 53.833], ["M9", 19.080, 60.500], ["M9", 19.080, 67.167], ["M9", 13.080, 53.833], ["M9", 13.080, 60.500], ["M9", 13.080, 67.167], ["M9", 25.080, 133.833], ["M9", 25.080, 140.500], ["M9", 25.080, 147.167], ["M9", 19.080, 133.833], ["M9", 19.080, 140.500], ["M9", 19.080, 147.167], ["M9", 13.080, 133.833], ["M9", 13.080, 140.500], ["M9", 13.080, 147.167], ["M9", 67.080, 13.833], ["M9", 67.080, 20.500], ["M9", 67.080, 27.167], ["M9", 61.080, 13.833], ["M9", 61.080, 20.500], ["M9", 61.080, 27.167], ["M9", 55.080, 13.833], ["M9", 55.080, 20.500], ["M9", 55.080, 27.167], ["M9", 67.080, 93.833], ["M9", 67.080, 100.500], ["M9", 67.080, 107.167], ["M9", 61.080, 93.833], ["M9", 61.080, 100.500], ["M9", 61.080, 107.167], ["M9", 55.080, 93.833], ["M9", 55.080, 100.500], ["M9", 55.080, 107.167], ["M9", 67.080, 173.833], ["M9", 67.080, 180.500], ["M9", 67.080, 187.167], ["M9", 61.080, 173.833], ["M9", 61.080, 180.500], ["M9", 61.080, 187.167], ["M9", 55.080, 173.833], ["M9", 55.080, 180.500], ["M9", 55.080, 187.167], ["M9", 109.080, 53.833], ["M9", 109.080, 60.500], ["M9", 109.080, 67.167], ["M9", 103.080, 53.833], ["M9", 103.080, 60.500], ["M9", 103.080, 67.167], ["M9", 97.080, 53.833], ["M9", 97.080, 60.500], ["M9", 97.080, 67.167], ["M9", 91.080, 53.833], ["M9", 91.080, 60.500], ["M9", 91.080, 67.167], ["M9", 109.080, 133.833], ["M9", 109.080, 140.500], ["M9", 109.080, 147.167], ["M9", 103.080, 133.833], ["M9", 103.080, 140.500], ["M9", 103.080, 147.167], ["M9", 97.080, 133.833], ["M9", 97.080, 140.500], ["M9", 97.080, 147.167], ["M9", 91.080, 133.833], ["M9", 91.080, 140.500], ["M9", 91.080, 147.167], ["M9", 145.080, 13.833], ["M9", 145.080, 20.500], ["M9", 145.080, 27.167], ["M9", 139.080, 13.833], ["M9", 139.080, 20.500], ["M9", 139.080, 27.167], ["M9", 133.080, 13.833], ["M9", 133.080, 20.500], ["M9", 133.080, 27.167], ["M9", 145.080, 93.833], ["M9", 145.080, 100.500], ["M9", 145.080, 107.167], ["M9", 139.080, 93.833], ["M9", 139.080, 100.500], ["M9", 139.080, 107.167], ["M9", 133.080, 93.833], ["M9", 133.080, 100.500], ["M9", 133.080, 107.167], ["M9", 145.080, 173.833], ["M9", 145.080, 180.500], ["M9", 145.080, 187.167], ["M9", 139.080, 173.833], ["M9", 139.080, 180.500], ["M9", 139.080, 187.167], ["M9", 133.080, 173.833], ["M9", 133.080, 180.500], ["M9", 133.080, 187.167], ["M9", 187.080, 53.833], ["M9", 187.080, 60.500], ["M9", 187.080, 67.167], ["M9", 181.080, 53.833], ["M9", 181.080, 60.500], ["M9", 181.080, 67.167], ["M9", 175.080, 53.833], ["M9", 175.080, 60.500], ["M9", 175.080, 67.167], ["M9", 187.080, 133.833], ["M9", 187.080, 140.500], ["M9", 187.080, 147.167], ["M9", 181.080, 133.833], ["M9", 181.080, 140.500], ["M9", 181.080, 147.167], ["M9", 175.080, 133.833], ["M9", 175.080, 140.500], ["M9", 175.080, 147.167], ["M9", 229.080, 13.833], ["M9", 229.080, 20.500], ["M9", 229.080, 27.167], ["M9", 223.080, 13.833], ["M9", 223.080, 20.500], ["M9", 223.080, 27.167], ["M9", 217.080, 13.833], ["M9", 217.080, 20.500], ["M9", 217.080, 27.167], ["M9", 211.080, 13.833], ["M9", 211.080, 20.500], ["M9", 211.080, 27.167], ["M9", 229.080, 93.833], ["M9", 229.080, 100.500], ["M9", 229.080, 107.167], ["M9", 223.080, 93.833], ["M9", 223.080, 100.500], ["M9", 223.080, 107.167], ["M9", 217.080, 93.833], ["M9", 217.080, 100.500], ["M9", 217.080, 107.167], ["M9", 211.080, 93.833], ["M9", 211.080, 100.500], ["M9", 211.080, 107.167], ["M9", 229.080, 173.833], ["M9", 229.080, 180.500], ["M9", 229.080, 187.167], ["M9", 223.080, 173.833], ["M9", 223.080, 180.500], ["M9", 223.080, 187.167], ["M9", 217.080, 173.833], ["M9", 217.080, 180.500], ["M9", 217.080, 187.167], ["M9", 211.080, 173.833], ["M9", 211.080, 180.500], ["M9", 211.080, 187.167], ["M9", 265.080, 53.833], ["M9", 265.080, 60.500], ["M9", 265.080, 67.167], ["M9", 259.080, 53.833], ["M9", 259.080, 60.500], ["M9", 259.080, 67.167], ["M9", 253.080, 53.833], ["M9", 253.080, 60.500], ["M9", 253.080, 67.167], ["M9", 265.080, 133.833], ["M9", 265.080, 140.500], ["M9", 265.080, 147.167], ["M9", 259.080, 133.833], ["M9", 259.080, 140.500], ["M9", 259.080, 147.167], ["M9", 253.080, 133.833], ["M9", 253.080, 140.500], ["M9", 253.080, 147.167], ["M9", 307.080, 13.833], ["M9", 307.080, 20.500], ["M9", 307.080, 27.167], ["M9", 301.080, 13.833], ["M9", 301.080, 20.500], ["M9", 301.080, 27.167], ["M9", 295.080, 13.833], ["M9", 295.080, 20.500], ["M9", 295.080, 27.167], ["M9", 307.080, 93.833], ["M9", 307.080, 100.500], ["M9", 307.080, 107.167], ["M9", 301.080, 93.833], ["M9", 301.080, 100.500], ["M9", 301.080, 107.167], ["M9", 295.080, 93.833], ["M9", 295.080, 100.500], ["M9", 295.080, 107.167], ["M9", 307.080, 173.833], ["M9", 307.080, 180.500], ["M9", 307.080, 187.167], ["M9", 301.080, 173.833], ["M9", 301.080, 180.500], ["M9", 301.080, 187.167], ["M9", 295.080, 173.833], ["M9", 295.080, 180.500], ["M9", 295.080, 187.167], ["M9", 349.080, 53.833], ["M9", 349.080, 60.500], ["M9", 349.080, 67.167], ["M9", 343.080, 53.833], ["M9", 343.080, 60.500], ["M9", 343.080, 67.167], ["M9", 337.080, 53.833], ["M9", 337.080, 60.500], ["M9", 337.080, 67.167], ["M9", 331.080, 53.833], ["M9", 331.080, 60.500], ["M9", 331.080, 67.167], ["M9", 349.080, 133.833], ["M9", 349.080, 140.500], ["M9", 349.080, 147.167], ["M9", 343.080, 133.833], ["M9", 343.080, 140.500], ["M9", 343.080, 147.167], ["M9", 337.080, 133.833], ["M9", 337.080, 140.500], ["M9", 337.080, 147.167], ["M9", 331.080, 133.833], ["M9", 331.080, 140.500], ["M9", 331.080, 147.167], ["M9", 385.080, 13.833], ["M9", 385.080, 20.500], ["M9", 385.080, 27.167], ["M9", 379.080, 13.833], ["M9", 379.080, 20.500], ["M9", 379.080, 27.167], ["M9", 373.080, 13.833], ["M9", 373.080, 20.500], ["M9", 373.080, 27.167], ["M9", 385.080, 93.833], ["M9", 385.080, 100.500], ["M9", 385.080, 107.167], ["M9", 379.080, 93.833], ["M9", 379.080, 100.500], ["M9", 379.080, 107.167], ["M9", 373.080, 93.833], ["M9", 373.080, 100.500], ["M9", 373.080, 107.167], ["M9", 385.080, 173.833], ["M9", 385.080, 180.500], ["M9", 385.080, 187.167], ["M9", 379.080, 173.833], ["M9", 379.080, 180.500], ["M9", 379.080, 187.167], ["M9", 373.080, 173.833], ["M9", 373.080, 180.500], ["M9", 373.080, 187.167], ["M9", 427.080, 53.833], ["M9", 427.080, 60.500], ["M9", 427.080, 67.167], ["M9", 421.080, 53.833], ["M9", 421.080, 60.500], ["M9", 421.080, 67.167], ["M9", 415.080, 53.833], ["M9", 415.080, 60.500], ["M9", 415.080, 67.167], ["M9", 427.080, 133.833], ["M9", 427.080, 140.500], ["M9", 427.080, 147.167], ["M9", 421.080, 133.833], ["M9", 421.080, 140.500], ["M9", 421.080, 147.167], ["M9", 415.080, 133.833], ["M9", 415.080, 140.500], ["M9", 415.080, 147.167]]
