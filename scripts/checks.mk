@@ -180,6 +180,37 @@ flat-timing-test: $(netlists_clu_top_placed) $(flat_spef_clu_channel_placed_FF) 
 	grep 'FLAT TIMING FAIL' $(CHECKS_DIR)/flat_placed/bad.out
 	@echo "flat timing refuses the bad constraints"
 
+# RESET ASSERTION
+# The readies and valids that a reset clears must fall within the interface specification's window after the
+# reset pin falls (section Resets), in flat timing of the routed levels at SS. Release 1.0 clears them at a clock
+# edge, so the check applies from release 1.1 on.
+RESET_LIMITS := port_rst_n0 req0_ready 0.8 port_rst_n1 req1_ready 0.8 port_rst_n2 req2_ready 0.8 \
+	port_rst_n3 req3_ready 0.8 core_rst_n {req0_ready req1_ready req2_ready req3_ready ins_cmd_ready} 1.2 \
+	fab_rst_n {axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready} 1.5
+
+# $(call reset_assertion,REPORT,LIMITS)
+reset_assertion = mkdir -p $(dir $(1)); \
+	FLAT_CORNER=SS FLAT_SDC=$(TOP_SDC_FUNC) FLAT_LIBS='$(flat_libs_SS)' \
+	  FLAT_CHANNEL_NETLIST=$(word 1,$(netlists_clu_top_final)) FLAT_TOP_NETLIST=$(word 2,$(netlists_clu_top_final)) \
+	  FLAT_CHANNEL_SPEF=$(flat_spef_clu_channel_final_SS) FLAT_TOP_SPEF=$(flat_spef_clu_top_final_SS) \
+	  RESET_LIMITS='$(2)' RESET_REPORT=$(1) NUM_CORES=$(NUM_CORES) \
+	  $(PNR_RUN) scripts/reset_assertion.tcl > $(1:.txt=.log) 2>&1; status=$$?; \
+	cat $(1) 2>/dev/null || tail -5 $(1:.txt=.log); exit $$status
+
+.PHONY: reset-assertion reset-assertion-test
+reset-assertion: $(netlists_clu_top_final) $(flat_spef_clu_channel_final_SS) $(flat_spef_clu_top_final_SS) \
+    $(flat_libs_SS) scripts/reset_assertion.tcl
+	@$(call reset_assertion,$(CHECKS_DIR)/reset_assertion/report.txt,$(RESET_LIMITS))
+
+# The check must refuse windows of 0.3 ns, which no reset meets through its synchronizer and the die.
+reset-assertion-test: $(netlists_clu_top_final) $(flat_spef_clu_channel_final_SS) $(flat_spef_clu_top_final_SS) \
+    $(flat_libs_SS) scripts/reset_assertion.tcl
+	! ( $(call reset_assertion,$(CHECKS_DIR)/reset_assertion_test/report.txt,\
+	  $(subst 0.8,0.3,$(subst 1.2,0.3,$(subst 1.5,0.3,$(RESET_LIMITS))))) ) > /dev/null
+	grep -q '^RESET ASSERTION FAIL' $(CHECKS_DIR)/reset_assertion_test/report.txt
+	@grep -c ' FAIL$$' $(CHECKS_DIR)/reset_assertion_test/report.txt
+	@echo "reset assertion check refuses the tight windows"
+
 # HIT LATENCY
 # The bench counts a hit from the request handshake, which adds the crossing's two synchronizer edges and the FIFO
 # read edge to the ten edges from the FIFO read register to the result register. The limit counts from the FIFO read.
