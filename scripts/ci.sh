@@ -77,11 +77,20 @@ step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slv
 
 finish_step signoff-channel-function
 
+# RELEASE 1.1 ECO: SPECIFICATION, BENCH AND MUTANTS ON THE PATCHED RTL
+step eco-source make eco-src
+background_step signoff-channel-eco-function signoff run signoff/clu_channel_eco.toml --only lock,design,bench,mutants \
+    -j "$jobs" --out build/signoff/ci/clu_channel_eco
+step signoff-top-eco-function signoff run signoff/clu_top_eco.toml --only lock,design,bench,mutants -j "$jobs" \
+    --out build/signoff/ci/clu_top_eco
+
 # EARLY SIGN-OFF OF BOTH LEVELS
 step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_channel.early
 step early-top signoff run signoff/clu_top.toml --early build/clu_top/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_top.early
+
+finish_step signoff-channel-eco-function
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
