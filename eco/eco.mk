@@ -3,7 +3,7 @@
 # release 1.0 built them. The ECO levels are built by a second make run in which the build folder, the netlists,
 # the RTL and the constraints are the ECO's, and the layout stages of the frozen flow are switched off, so that
 # each level starts from the routed 1.0 database and only the ECO stage, fill, the final checks, GDS and views run.
-.PHONY: eco eco-src eco-synth eco-layout eco-checks
+.PHONY: eco eco-src eco-synth eco-layout eco-checks eco-handoff
 
 ECO_PATCH := eco/release_1_1.patch
 ECO_SDC_PATCH := eco/constraints.patch
@@ -50,6 +50,10 @@ eco: eco-src final-clu_channel final-clu_top
 
 eco-synth: eco-src
 	$(ECO_MAKE) eco-netlists
+
+# The hand-off of release 1.1, in build/eco/handoff.
+eco-handoff: eco
+	$(ECO_MAKE) handoff
 
 # The project's own checks on the ECO levels, as make signoff runs them on release 1.0. eco-checks-only takes the
 # ECO levels as built, so that it can run beside other make runs on release 1.0.
