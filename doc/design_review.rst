@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through
 it. R1 to R14 are from the first review of the architecture, S1 to S5 from a second review of the plan, and N1 to
 N7 were found while writing the specification and running the protocol models, N8 to N10 in the bench and
-idle-power work after them. Test names are testbench runs
+idle-power work after them. E1 and E2 are from the review of the release 1.1 change to the ports' reset
+behaviour, by a reviewer who had the interface specification and the change alone. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
@@ -196,20 +197,24 @@ idle-power work after them. Test names are testbench runs
        The AHB front end is still held by its reset synchronizer for two edges, answers OKAY and drops the
        transfer: a write is lost and a read returns old data
      - high
-     - none in hardware, since AHB gives a slave no way to hold off an address phase and a slave in reset keeps
-       HREADYOUT high. The interface specification and the integration notes require the host's AHB master to
-       leave a fab reset through its own two-flop synchronizer, so that its first address phase is sampled on
-       the third edge. A master without one would still lose that transfer
-     - ``test=reset_fab`` and ``test=reset_all``: a read or a write at the earliest edge the rule allows, after
-       every fab reset
+     - release 1.1: ``fab_rst_n`` is released synchronously to ``fab_clk`` and timed so (recovery and removal),
+       the front end's state is released by the pin itself and holds the access with wait states until the
+       handshake behind it is out of reset. In release 1.0 the host needed a synchronizer of its own
+     - ``test=reset_fab``, ``test=reset_all`` and ``test=random``: an AHB read and write on the first edge after
+       every fab reset, released 0.10, 0.25 and 0.45 ns after an edge; they fail on the release 1.0 RTL (run
+       ``eco_bench_1``)
    * - N9
      - A request offered at the first ``port_clkN`` edge after ``port_rst_nN`` falls is taken, because
        ``reqN_ready`` comes from a register and falls only at that edge, and it is then dropped with the port's
-       other unread requests
+       other unread requests. The same holds for ``core_rst_n`` and ``ins_cmd_ready``, and for the AXI master's
+       valids in a fab reset
      - low
-     - none: the partition's outputs come from registers, and the port's sender is reset by the same pin. The
-       interface specification lists the request as dropped with no result
-     - ``test=reset_port``: ready low from the second edge, and no result without a request
+     - release 1.1: the ready and valid registers are cleared asynchronously by the reset's assertion (the port
+       ready by either reset, through a new synchronizer of ``core_rst_n`` in ``port_clk``), so they stay
+       register outputs. ``axi_bready`` and ``axi_rready`` are gated by the synchronized fab reset
+     - ``test=reset_port``, ``test=reset_core``, ``test=reset_fab``, ``test=reset_all``: a transfer offered at the
+       first edge after each reset falls, at 10%, 50% and 90% of the period; they fail on the release 1.0 RTL
+       (run ``eco_bench_1``)
    * - N10
      - The asynchronous FIFOs' entries and the AXI master's data registers load through enable multiplexers on
        free-running clocks, so an idle chip clocks about 2,200 flops of the top and 256 in each partition every
@@ -221,3 +226,20 @@ idle-power work after them. Test names are testbench runs
        15.24% on the release layout, commit ``04b4b97`` (run ``make_signoff_3``)
      - ``test=idle`` and ``test=workload`` on the routed netlists (``make idle-power``); bench and mutants on
        the FIFOs' contents
+   * - E1
+     - The readies and valids fall through asynchronous clears, whose arcs static timing does not follow, so
+       nothing bounds the time from a reset pin's fall to the output's fall. With 0.6 ns more wire to the
+       synchronizers, which the reset pins' 888.8 ps bound allows, a request and a command offered at the first
+       edge 0.13 to 0.57 ns after the fall were taken and then lost
+     - medium
+     - the interface specification gives each reset a window after its fall (0.8 ns for a port reset, 1.2 ns for
+       the core reset at the request and command ports, 1.5 ns for the fab reset at the AXI master) within which
+       a transfer has no defined outcome, and a check of our own times the fall through the clears on the routed
+       levels at SS
+     - ``make reset-assertion`` in ``make signoff`` (fails on windows of 0.3 ns, ``make reset-assertion-test``)
+   * - E2
+     - ``axi_rready`` and ``axi_bready`` made to follow the raw ``fab_rst_n`` rise one edge early, while the
+       read-data register and FIFO are still in reset, and every test still passed
+     - low
+     - the bench checks that neither ready is high at the first or second ``fab_clk`` edge after the pin rises
+     - every bench run: the host model checks each release; the mutant fails all of them

@@ -11,11 +11,34 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
+Changes since release 1.0
+=========================
+
+Release 1.1 is a functional ECO on the routed databases of release 1.0 (commit ``ffae533``). It changes only
+what the ports do around resets, and keeps the outline, the pins and their order, and every cell and wire that
+the change does not name. The chip sees these differences:
+
+* A ready or valid that is low in a reset now falls when the reset pin falls, not at the next clock edge:
+  ``reqN_ready`` under ``port_rst_nN`` and ``core_rst_n``, ``ins_cmd_ready`` under ``core_rst_n``, and the AXI
+  master's ``awvalid``, ``wvalid``, ``arvalid``, ``bready`` and ``rready`` under ``fab_rst_n``. In release 1.0
+  a request offered at the first ``port_clkN`` edge after its reset fell was taken and then dropped.
+* ``fab_rst_n`` must now be released synchronously to ``fab_clk`` (section Resets), and the host's AHB master
+  no longer needs a reset synchronizer of its own. The AHB front end takes an address phase on the first
+  ``fab_clk`` edge after the release and holds it with wait states until it can serve it. In release 1.0 such
+  an access was answered OKAY and lost.
+* ``axi_bready`` and ``axi_rready`` are now gated by the synchronized fab reset, so they are low in a fab reset.
+  In release 1.0 they could be high in it.
+* The hand-off's SPEF is now extracted as sign-off extracts it (section Hand-off views and constraints).
+
+The RTL and bench of release 1.1 are those of release 1.0 with the patch in ``eco/``. The ECO's layout stage and
+its sign-off are described in the README.
+
 Hand-off views and constraints
 ==============================
 
-``make handoff`` builds one folder a level, ``build/handoff/clu_top/`` and ``build/handoff/clu_channel/``. The
-chip needs only the first. Each folder contains:
+``make eco-handoff`` builds the hand-off of release 1.1 from the ECO's databases, one folder a level,
+``build/eco/handoff/clu_top/`` and ``build/eco/handoff/clu_channel/`` (``make handoff`` builds that of release
+1.0 in ``build/handoff/``). The chip needs only the top's folder. Each folder contains:
 
 .. list-table::
    :header-rows: 1
@@ -33,12 +56,13 @@ chip needs only the first. Each folder contains:
    * - netlist
      - routed Verilog netlist, scan chains stitched
    * - SPEF
-     - parasitics of the routed block, one file a corner. The kit has one set of wire models, so the three
+     - parasitics of the routed block, one file a corner, extracted from the routed DEF as the sign-off command
+       extracts them (the kit's rules and via resistances). The kit has one set of wire models, so the three
        files are alike
    * - SDC
      - one file a mode, ``func`` and ``shift``
 
-A manifest beside the two folders (``build/handoff/MANIFEST.tsv``) lists every file with its checksum and the
+A manifest beside the two folders (``MANIFEST.tsv``) lists every file with its checksum and the
 commit that built it.
 
 The chip uses the SDC of the hand-off folder. OpenROAD's ``write_sdc`` writes it from the routed database, so it
@@ -75,7 +99,7 @@ Clocks
      - south edge, x = 178.0 um
      - the host fabric clock that carries AXI4 and AHB-Lite, asynchronous to the others
 
-Every clock must run while any reset is asserted and afterwards, because the registers reset synchronously and
+Every clock must run while any reset is asserted and afterwards, because most registers reset synchronously and
 the clear handshakes between domains need both clocks. In scan shift every clock pin runs at 10 ns.
 
 Insertion delay
@@ -325,8 +349,12 @@ the top's real grant path, reads +9.1 ps of hold at FF for the whole core domain
 Resets
 ======
 
-``core_rst_n``, ``port_rst_n0``..``3`` and ``fab_rst_n`` are active low. Each is asserted asynchronously,
-released through a synchronizer in its own domain, and resets its own domain alone. The resets may be asserted
+``core_rst_n``, ``port_rst_n0``..``3`` and ``fab_rst_n`` are active low. Each is asserted asynchronously and
+resets its own domain alone. ``core_rst_n`` and ``port_rst_nN`` are released through a synchronizer in each
+domain that they reach. ``fab_rst_n`` must be released synchronously to ``fab_clk``, as AMBA systems release
+HRESETn, between 0 and 500 ps after a ``fab_clk`` edge at the pin (the budget of the AHB inputs, which the same
+host drives). The AHB front end leaves reset on the next edge, and the rest of the fab domain two edges later,
+through its synchronizer. The resets may be asserted
 and released in any order and overlap in any way. At power-up all of them must be asserted with the clocks
 running. What each does at the ports is given in the interface specification, section Resets, and why 8 cycles
 are enough in the specification, section Clocks, resets and modes.
@@ -341,26 +369,32 @@ are enough in the specification, section Clocks, resets and modes.
      - first transfer after release
    * - ``port_rst_nN``
      - 8 cycles of ``port_clkN`` (10.24 ns)
-     - ``reqN_ready`` low from the second ``port_clkN`` edge. Unread requests are dropped
+     - ``reqN_ready`` low from the fall of the pin, so a request offered on the first edge after it is not
+       taken. Unread requests are dropped
      - on the first edge with ``reqN_ready`` high, which rises when the core side has confirmed the FIFO
        clear and RUN is 1
    * - ``core_rst_n``
      - 8 cycles of ``core_clk`` (7.1 ns)
-     - every ``reqN_ready`` and ``ins_cmd_ready`` low. AHB accesses answered ERROR. Lookups and the command in
-       hand are lost with no result or done
+     - every ``reqN_ready`` and ``ins_cmd_ready`` low from the fall of the pin. AHB accesses answered ERROR.
+       Lookups and the command in hand are lost with no result or done
      - AHB accesses are answered normally once the fab side sees the release, and with ERROR before.
        ``ins_cmd_ready`` rises without software. Requests are taken only after software has set the block up
        again (below)
    * - ``fab_rst_n``
      - 8 cycles of ``fab_clk`` (8 ns)
-     - the AXI master drives no valid. RUN and ``ins_cmd_ready`` are low while the core side cleans up
-     - the AHB master's first address phase is sampled on the third ``fab_clk`` edge after the pin rises, or
-       later. Lookups and commands resume by themselves 32 core cycles after the core side sees the release
+     - the AXI master drives no valid and no ready from the fall of the pin. HREADYOUT is high and HRESP OKAY.
+       RUN and ``ins_cmd_ready`` are low while the core side cleans up
+     - the AHB master may start an address phase on the first ``fab_clk`` edge after the pin rises. The access
+       is held with wait states until the fab and core sides can serve it, and then completes. Lookups and
+       commands resume by themselves 32 core cycles after the core side sees the release
 
 Asserted together, the resets need 8 cycles of each one's own clock, so 10.24 ns covers all of them. The
 testbench runs every reset alone at its shortest length in mid-traffic, all of them together from a running
 state, each in every cycle of a crossing transfer, and an access in the first cycle after each
-(``test=reset_port``, ``test=reset_core``, ``test=reset_fab``, ``test=reset_all``).
+(``test=reset_port``, ``test=reset_core``, ``test=reset_fab``, ``test=reset_all``). In each of these runs a
+request, a command and the AXI master's handshakes are also checked at the first edge after the reset falls, with
+the fall at 10%, 50% and 90% of the period after an edge, and an AHB read and write go out on the first
+``fab_clk`` edge after a fab reset.
 
 After a core reset the registers are at their reset values. Software must:
 
@@ -387,9 +421,8 @@ these rules.
   ``8 * MISS_DEPTH`` reads, 296 at the built depth of 37, and one write can be outstanding.
 * A read accepted after the BRESP of a write to the same bytes must return the written data or newer. Reads and
   writes in flight together may be served in any order.
-* The host's AHB master is reset with ``fab_rst_n`` through a two-flop synchronizer of its own, so that its
-  first address phase is sampled on the third ``fab_clk`` edge after the pin rises, when the locator's AHB front
-  end has left reset. AHB gives the slave no way to hold off an earlier address phase.
+* ``fab_rst_n`` is released synchronously to ``fab_clk``, within 500 ps of an edge, and the host's AHB master
+  leaves reset with it. Its first address phase may be on the first ``fab_clk`` edge after the pin rises.
 * The AHB master must accept ERROR responses during a core reset. An access in flight when a core reset is seen
   ends with ERROR, and a write ended this way may or may not have been performed.
 
@@ -412,8 +445,10 @@ Scan
 
 The block has 20 chains, each inside one clock domain, so no chain needs a lockup latch. Chains 4c to 4c+3
 belong to channel c and chains 16 to 19 to the top. The lengths and polarities below are from the scan shift
-check on the routed netlists (``make scan-shift``, run ``make_signoff_3``), which shifts a random pattern
-through every chain.
+check on the routed netlists of release 1.1 (``make scan-shift`` on the ECO levels, run ``eco_layout_1``), which
+shifts a random pattern through every chain. The release 1.1 ECO took the registers that it made asynchronous
+out of their chains (one a channel, eight in the top), so four chains are shorter than in release 1.0 and some
+changed polarity.
 
 .. list-table::
    :header-rows: 1
@@ -433,18 +468,22 @@ through every chain.
      - inverted
    * - 4c+3
      - ``port_clkc``
-     - 351
-     - inverted
-   * - 16, 17, 18
+     - 350 (351 in release 1.0)
+     - same (inverted in release 1.0)
+   * - 16, 17
      - ``core_clk``
      - 1,622
      - same
+   * - 18
+     - ``core_clk``
+     - 1,621 (1,622 in release 1.0)
+     - inverted (same in release 1.0)
    * - 19
      - ``fab_clk``
-     - 1,653
-     - inverted
+     - 1,646 (1,653 in release 1.0)
+     - same (inverted in release 1.0)
 
-In all 28,255 flops. The longest chain takes 1,695 shifts, 16.95 us at 100 MHz.
+In all 28,243 flops (28,255 in release 1.0). The longest chain takes 1,695 shifts, 16.95 us at 100 MHz.
 
 In shift, ``scan_en`` and ``test_mode`` are 1 and every clock pin runs at 10 ns (100 MHz), each chain on its own
 clock pin. ``test_mode`` opens every clock gate and takes the raw resets past their synchronizers, so the resets
@@ -511,13 +550,11 @@ Estimates and what was not checked
 * Only the shift mode is timed. No capture mode is constrained and no test patterns were made.
 * Static IR drop only. Dynamic drop was not analysed, and sign-off does not judge current density.
 * Idle power was computed at SS only, standard cells only.
-* Timed from the hand-off folder alone (``make handoff-timing``, run ``handoff_timing_2``), the release top
-  reads +39.6 ps of setup at SS and +9.1 ps of hold at FF, against sign-off's +56.3 and +7.3 ps (run
-  ``top_release_1``). The worst setup path is the same, an ``ins_`` input into the insert engine. The
-  hand-off's SPEF is the flow's extraction, on which the core_clk tree arrives about 25 ps later than on
-  sign-off's, and its SDC takes a later register as the reference of the ``ins_`` budgets. The hand-off is
-  therefore pessimistic by 16.7 ps on that setup path and 1.8 ps optimistic on hold. The figures here come from
-  sign-off and flat timing with the repository's constraints.
+* Timed from the hand-off folder alone (``make handoff-timing``), the release 1.0 top reads sign-off's +56.3 ps
+  of setup at SS and +7.3 ps of hold at FF (runs ``handoff_timing_3`` and ``top_release_1``), since the hand-off's
+  parasitics are now extracted as sign-off extracts them. Before, the flow's own extraction put the core clock
+  about 20 ps later and the hand-off read +39.6 ps (run ``handoff_timing_2``). Setup at FF reads 2.8 ps more
+  than sign-off, because each hand-off constraint file takes its port references at SS alone.
 * The partition's worst hold at FF is +8.9 ps, on a scan link inside the request stage (run
   ``channel_signoff_11``). Trials of a smaller internal hold margin and of the kit's delay cells as hold cells
   were taken only to global route (run ``channel_hold_cells_1``).

@@ -49,7 +49,8 @@ Clocks, resets and test
    * - ``fab_rst_n``
      - in
      - 1
-     - fab domain reset, active low; must also reset the host's AXI and AHB ports
+     - fab domain reset, active low, asynchronous assertion, release synchronous to ``fab_clk``; must also reset
+       the host's AXI and AHB ports
    * - ``scan_en``
      - in
      - 1
@@ -577,19 +578,54 @@ Where requests meet
 Resets
 ======
 
-Each reset is asserted asynchronously, released through a synchronizer in its own domain, and resets its own
-domain alone. The minimum assertion is 8 cycles of the reset's own clock. That is enough because every
+Each reset is asserted asynchronously and resets its own domain alone. ``core_rst_n`` and ``port_rst_nN`` are
+released through a synchronizer in each domain that they reach. ``fab_rst_n`` must be released synchronously to
+``fab_clk``, as AMBA systems release HRESETn: it rises within the AHB inputs' budget after a ``fab_clk`` edge (at
+most 500 ps after the edge, as the functional constraints give it), so that the host's masters and the AHB front
+end leave reset on the same edge. The rest of the fab domain still takes it through its synchronizer. The minimum assertion is 8 cycles of the reset's own clock. That is enough because every
 synchronizer that carries a reset into another domain asserts asynchronously and so sees any pulse, the domain's
 own registers see at least two edges of their synchronized reset, and everything that must finish after release
 (the FIFO clear handshake, the tag clear, the host drain and the fab-reset cleanup) is held by state that the
 reset sets, not by its length. The resets may be asserted in any order and overlap in any way.
 
-No port accepts a transfer while the logic behind it is in reset:
+No port accepts or offers a transfer while the logic behind it is in reset, from the moment the reset pin is
+asserted. The readies and valids below are cleared asynchronously by the assertion, so they are low at every edge
+of the port's clock after the pin falls, but for the window given below:
 
-* ``reqN_ready`` is low while the port side or the core side of that FIFO is in reset or clearing,
-* ``ins_cmd_ready`` is low in a core reset,
+* ``reqN_ready`` is low while the port side or the core side of that FIFO is in reset or clearing. It falls when
+  ``port_rst_nN`` or ``core_rst_n`` falls,
+* ``ins_cmd_ready`` is low in a core reset and falls with ``core_rst_n``,
 * the AHB slave answers ERROR in a core reset,
-* in a fab reset the AXI master drives no valid, and the host's ports are in reset with it.
+* in a fab reset the AXI master drives no valid and no ready (``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
+  ``axi_bready``, ``axi_rready``), from the fall of ``fab_rst_n``, and the host's ports are in reset with it.
+  The readies rise when the fab domain's synchronizer releases it, two ``fab_clk`` edges after the pin rises.
+
+The fall is asynchronous and takes time to cross the die, so a transfer at an edge within a window after the
+pin falls has no defined outcome. The window, measured from the pin's fall to the output's fall at the slow
+corner, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - reset
+     - outputs
+     - window
+   * - ``port_rst_nN``
+     - ``reqN_ready``
+     - 0.8 ns
+   * - ``core_rst_n``
+     - ``req0_ready``..``req3_ready``, ``ins_cmd_ready``
+     - 1.2 ns
+   * - ``fab_rst_n``
+     - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``
+     - 1.5 ns
+
+A request or command offered at a later edge is not taken, and the sender offers it again after the reset. The
+host's AXI port is in reset with ``fab_rst_n``, so it takes no transfer within that window either. A result or done that the block gives at the first edge after ``core_rst_n`` falls belongs to work
+finished before the reset and is valid. In a fab reset the core side is not in reset: ``ins_cmd_ready`` and
+``reqN_ready`` fall once the core side sees the fab reset (RUN is 0), and a command or request taken before then is
+answered (``ins_done_err``, or a result with ``err``) as the table below says.
 
 .. list-table::
    :header-rows: 1
@@ -619,12 +655,14 @@ No port accepts a transfer while the logic behind it is in reset:
      - lookups and commands resume by themselves 32 core cycles after the core side sees the release, with
        LOOKUP_EN still set
 
-A reset ends for the logic behind a port when that domain's synchronizer releases it on the second edge of the
-domain's clock after the reset pin rises, so the logic acts from the third edge on. The request ports and
-``ins_cmd_ready`` show this through their ready. The AHB slave cannot, because AHB has no way to hold off an
-address phase: the host's AHB master is reset with ``fab_rst_n`` through a synchronizer of its own, so its first
-address phase is sampled on the third ``fab_clk`` edge after the pin rises or later. The integration notes repeat
-this rule.
+A reset ends for the logic behind a request port or the command port when that domain's synchronizer releases
+it on the second edge of the domain's clock after the reset pin rises, so the logic acts from the third edge on.
+These ports show it through their ready. The AHB front end is released by ``fab_rst_n`` itself and samples every
+address phase from the first ``fab_clk`` edge after the pin rises. While the logic behind it is still leaving
+reset, it holds the access in its data phase with HREADYOUT low and then completes it normally: a write is
+performed and a read returns the register's current value, with OKAY. It answers ERROR only in a core reset or for
+a size other than 32 bits or an unaligned address, as above. While ``fab_rst_n`` is low, HREADYOUT is high and
+HRESP is OKAY.
 
 In the first cycle after any reset ends, a transfer offered on any port is either taken and served normally or
 held off by its ready (or, for AHB during a core reset, answered with ERROR). No transfer is lost once taken,

@@ -63,3 +63,4 @@ top_release_1,clu_top,signoff,56.3,0.0,7.3,0,0,6738.3,ce31fa3 (layout of 04b4b97
 handoff_timing_2,clu_top,views,39.6,0.0,9.1,,,,04b4b97 layout,top timed from the hand-off alone after the unconnected-pin fix; sign-off +56.3 and +7.3; flow SPEF puts core_clk 25 ps later
 make_signoff_4,all,signoff,56.3,0.0,7.3,0,0,6738.3,ffae533 (clean checkout),release 1.0: make signoff 12 of 12 steps pass with the hand-off timing; same DEFs and figures as make_signoff_3
 handoff_timing_3,clu_top,views,56.3,0.0,7.3,,,,ffae533 layout + hand-off extraction,top timed from the hand-off alone on parasitics extracted as sign-off extracts them; equal to sign-off +56.3 and +7.3 ps
+eco_bench_1,all,bench,,,,,,,release 1.1 patch on 1.0 and 1.1 RTL,bench of the patch: 12 of 12 runs and the 4 reset parts fail on 1.0 RTL and pass on 1.1; failing lines in the record
