@@ -661,7 +661,131 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
                                            limit, data));
              reg_write(REG_IDLE_LIMIT, idle_limit_now);
          end
-@@ -3034,6 +3099,7 @@
+@@ -2859,6 +2924,90 @@
+         reg_expect(REG_SEED_B + 16'(4 * (fab_resets % 24)), 32'hFFFF_FFFF, seed_b[fab_resets % 24], "SEED_B after fab reset");
+     endtask
+ 
++    // cached keys for a hit stream, looked up until a pass needs no host read
++    static task warm_stream(int c, bit [23:0] cached[$]);
++        int reads_before;
++        bit warm;
++        foreach (cached[i])
++            void'(place_key(cached[i], i % 2));
++        warm = 0;
++        for (int pass = 0; pass < 4 && !warm; pass++) begin
++            reads_before = host.reads_total;
++            gap_pct[c] = 80;
++            foreach (cached[i])
++                lookup(c, cached[i]);
++            wait_quiet(10000.0);
++            warm = host.reads_total == reads_before;
++        end
++        if (!warm)
++            fail($realtime, $sformatf("channel %0d: keys for the hit stream still fetched on the fourth pass", c));
++    endtask
++
++    // Every miss-table entry of channel 0 but entry 10 waits on the host, so a stream of hits runs through
++    // entry 10 alone and one of them is still in the bank pipeline when host_abort rises. That lookup is
++    // not ended by the cleanup and must free its entry at once, so CH_STATUS counts only the waiting ones.
++    static task case_one_free_entry();
++        localparam int ENTRIES = 37;
++        localparam int FREE_ENTRY = 10;
++        bit [23:0] waiting[$];
++        bit [23:0] cached[$];
++        bit [31:0] data;
++        realtime released;
++        realtime limit;
++        int results_before;
++        int fetches;
++        untouched_keys(cached, 6);
++        warm_stream(0, cached);
++
++        // hold every fetch, then let those of the free entry through (ARID names the entry)
++        untouched_keys(waiting, ENTRIES);
++        foreach (waiting[i]) begin
++            host.read_hold[int'(h3(waiting[i], 0))] = -1;
++            host.read_hold[int'(h3(waiting[i], 1))] = -1;
++        end
++        results_before = got_results[0];
++        gap_pct[0] = 0;
++        foreach (waiting[i])
++            lookup(0, waiting[i]);
++        limit = $realtime + 3000.0;
++        fetches = 0;
++        while (fetches < 2 * ENTRIES && $realtime < limit) begin
++            @(posedge fab_clk);
++            fetches = host.rd_id.size();
++        end
++        if (fetches != 2 * ENTRIES)
++            fail($realtime, $sformatf("channel 0: %0d fetches at the host for %0d lookups on distinct buckets", fetches, ENTRIES));
++        foreach (host.rd_id[i])
++            if (((host.rd_id[i] >> 1) & 63) == FREE_ENTRY)
++                host.read_hold[int'(host.rd_bucket[i])] = host.cycle;
++        limit = $realtime + 3000.0;
++        while (got_results[0] == results_before && $realtime < limit)
++            @(posedge core_clk);
++        if (got_results[0] != results_before + 1)
++            fail($realtime, $sformatf("channel 0: %0d results after the fetches of entry %0d were let through",
++                                      got_results[0] - results_before, FREE_ENTRY));
++
++        // Every result now comes from entry 10, whose next lookup is read on the following edge, so a reset
++        // started two cycles after a result raises host_abort while that lookup waits for the bank.
++        stream_keys[0] = cached;
++        stream_left[0] = 100000;
++        repeat (100) @(posedge core_clk);
++        @(posedge core_clk iff res_valid[0] === 1'b1);
++        repeat (2) @(posedge core_clk);
++        fab_reset_pulse(16);
++        released = $realtime;
++        reg_read(REG_CHANNEL + 16'h10, data);
++        if ($realtime - released > 28.0)
++            fail($realtime, $sformatf("CH_STATUS[0] read took until %0.1f ns after the fab reset, past the cleanup",
++                                      $realtime - released));
++        else if (data[5:0] != ENTRIES - 1)
++            fail($realtime, $sformatf("CH_STATUS[0] shows %0d live entries during the cleanup, %0d lookups were waiting on the host and hits used entry %0d",
++                                      data[5:0], ENTRIES - 1, FREE_ENTRY));
++        stop_streams();
++        recover(0);
++        wait_quiet(20000.0);
++    endtask
++
+     static task test_reset_fab();
+         bit [23:0] key;
+         bit [23:0] src;
+@@ -2956,22 +3105,8 @@
+             bit [23:0] cached[$];
+             bit [31:0] data;
+             realtime released;
+-            int reads_before;
+-            bit warm;
+             untouched_keys(cached, 6);
+-            foreach (cached[i])
+-                void'(place_key(cached[i], i % 2));
+-            warm = 0;
+-            for (int pass = 0; pass < 4 && !warm; pass++) begin
+-                reads_before = host.reads_total;
+-                gap_pct[c] = 80;
+-                foreach (cached[i])
+-                    lookup(c, cached[i]);
+-                wait_quiet(10000.0);
+-                warm = host.reads_total == reads_before;
+-            end
+-            if (!warm)
+-                fail($realtime, $sformatf("channel %0d: keys for the hit stream still fetched on the fourth pass", c));
++            warm_stream(c, cached);
+ 
+             host.r_lat_min = 600;
+             host.r_lat_max = 800;
+@@ -3000,6 +3135,8 @@
+             host.r_lat_max = 60;
+         end
+ 
++        case_one_free_entry();
++
+         // misses queued across the reset; afterwards other buckets of the same sets must hit right
+         for (int round = 0; round < 3; round++) begin
+             bit [23:0] missing [4];
+@@ -3034,6 +3171,7 @@
              end
              wait_quiet(10000.0);
          end
@@ -669,7 +793,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          check_counters();
      endtask
  
-@@ -3055,8 +3121,16 @@
+@@ -3055,8 +3193,16 @@
          // every reset together at its minimum length, from a running state
          random_command(pool);
          repeat (100 + $urandom_range(200)) @(posedge core_clk);
@@ -688,7 +812,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          stop_streams();
          recover(1);
          wait_quiet(20000.0);
-@@ -3102,7 +3176,7 @@
+@@ -3102,7 +3248,7 @@
                  fab_reset_assert();
                  repeat (8) @(posedge fab_clk);
                  #(fab_period * 0.43);
@@ -697,7 +821,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
                  recover(0);
              end else begin
                  core_reset_assert();
-@@ -3144,13 +3218,271 @@
+@@ -3144,13 +3290,271 @@
              fab_reset_assert();
              repeat (8) @(posedge fab_clk);
              #(fab_period * 0.43);
@@ -970,7 +1094,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          for (int c = 0; c < 4; c++)
              foreach (pool[i])
                  if (i % 4 == c)
-@@ -3224,6 +3556,7 @@
+@@ -3224,6 +3628,7 @@
          test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
          seed = 1;
@@ -978,7 +1102,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
      host.trace = $test$plusargs("trace");
      trace_ports = $test$plusargs("trace_ports");
      void'($urandom(seed));
-@@ -3247,6 +3580,10 @@
+@@ -3247,6 +3652,10 @@
          "reset_core": bench::test_reset_core();
          "reset_fab": bench::test_reset_fab();
          "reset_all": bench::test_reset_all();

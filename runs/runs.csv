@@ -64,3 +64,6 @@ handoff_timing_2,clu_top,views,39.6,0.0,9.1,,,,04b4b97 layout,top timed from the
 make_signoff_4,all,signoff,56.3,0.0,7.3,0,0,6738.3,ffae533 (clean checkout),release 1.0: make signoff 12 of 12 steps pass with the hand-off timing; same DEFs and figures as make_signoff_3
 handoff_timing_3,clu_top,views,56.3,0.0,7.3,,,,ffae533 layout + hand-off extraction,top timed from the hand-off alone on parasitics extracted as sign-off extracts them; equal to sign-off +56.3 and +7.3 ps
 eco_bench_1,all,bench,,,,,,,release 1.1 patch on 1.0 and 1.1 RTL,bench of the patch: 12 of 12 runs and the 4 reset parts fail on 1.0 RTL and pass on 1.1; failing lines in the record
+eco_layout_1,all,final,37.9,0.0,9.1,0,0,,release 1.1 ECO on ffae533 layout,ECO stage in six rounds: cones imported; port buffers; scan bypass; b_in_err_q; registers keep their sites (fab skew 80.5 to 45.3 ps); setup repair of changed nets (fab_rst_n recovery -30 to +124.7 ps; hold buffers 96 to 37)
+channel_eco_signoff_1,clu_channel,signoff,16.9,0.0,8.9,0,0,4082.2,3e5eda4 working build of the ECO,signoff run --record on the ECO partition: SIGNOFF PASS 28; first run failed electrical:port_buffers (cone before port buffers)
+top_eco_signoff_1,clu_top,signoff,50.0,0.0,7.3,0,0,6744.9,3e5eda4 working build of the ECO,signoff run --record on the ECO top: 29 passed; sdc failed on fab_rst_n budget missing in the configuration; fixed

@@ -19,6 +19,26 @@ clu_channel,setup_slack_ns,0.01703
 clu_channel,synth_cells,22359
 clu_channel,timed_endpoints,22112
 clu_channel,wire_length_um,167640
+clu_channel_eco,bench_cycles,7754
+clu_channel_eco,bench_hit_latency_edges,14
+clu_channel_eco,bench_idle_end_ns,4154.6
+clu_channel_eco,bench_idle_start_ns,1490.7
+clu_channel_eco,bench_lookups_per_kcycle,500
+clu_channel_eco,bench_workload_end_ns,6602.8
+clu_channel_eco,bench_workload_start_ns,3939.7
+clu_channel_eco,cell_area_um2,4082.18
+clu_channel_eco,core_area_um2,6673.15
+clu_channel_eco,die_area_um2,7056
+clu_channel_eco,excepted_endpoints,11188
+clu_channel_eco,exceptions,20
+clu_channel_eco,hold_slack_ns,0.008936
+clu_channel_eco,max_delays_ns,10.8888
+clu_channel_eco,period_ns,0.8888
+clu_channel_eco,power_mw,7.55392
+clu_channel_eco,setup_slack_ns,0.016884
+clu_channel_eco,synth_cells,22597
+clu_channel_eco,timed_endpoints,22119
+clu_channel_eco,wire_length_um,167921
 clu_top,bench_cycles,7885
 clu_top,bench_hit_latency_edges,14
 clu_top,bench_idle_end_ns,4143.9
@@ -39,3 +59,23 @@ clu_top,setup_slack_ns,0.056304
 clu_top,synth_cells,22725
 clu_top,timed_endpoints,31397
 clu_top,wire_length_um,647988
+clu_top_eco,bench_cycles,7754
+clu_top_eco,bench_hit_latency_edges,14
+clu_top_eco,bench_idle_end_ns,4154.6
+clu_top_eco,bench_idle_start_ns,1490.7
+clu_top_eco,bench_lookups_per_kcycle,500
+clu_top_eco,bench_workload_end_ns,6602.8
+clu_top_eco,bench_workload_start_ns,3939.7
+clu_top_eco,cell_area_um2,6744.94
+clu_top_eco,core_area_um2,87403
+clu_top_eco,die_area_um2,88842
+clu_top_eco,excepted_endpoints,3888
+clu_top_eco,exceptions,16
+clu_top_eco,hold_slack_ns,0.007331
+clu_top_eco,max_delays_ns,10.8888
+clu_top_eco,period_ns,0.8888
+clu_top_eco,power_mw,128.639
+clu_top_eco,setup_slack_ns,0.049957
+clu_top_eco,synth_cells,22348
+clu_top_eco,timed_endpoints,31395
+clu_top_eco,wire_length_um,650054

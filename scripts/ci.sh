@@ -51,9 +51,15 @@ finish_step() {
 }
 
 # SIGN-OFF: SPECIFICATION, BENCH, MUTANTS AND COVERAGE
-# The partition's run goes beside synthesis and placement, which use few threads of their own.
+# Release 1.0's partition and both ECO levels run beside the top's run and the flow steps below, which use few
+# threads of their own. The ECO configurations judge the patched RTL and bench of release 1.1.
+step eco-source make eco-src
 background_step signoff-channel-function signoff run signoff/clu_channel.toml --only lock,design,bench,mutants,coverage \
     -j "$jobs" --out build/signoff/ci/clu_channel
+background_step signoff-channel-eco-function signoff run signoff/clu_channel_eco.toml --only lock,design,bench,mutants \
+    -j "$jobs" --out build/signoff/ci/clu_channel_eco
+background_step signoff-top-eco-function signoff run signoff/clu_top_eco.toml --only lock,design,bench,mutants \
+    -j "$jobs" --out build/signoff/ci/clu_top_eco
 step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
     --out build/signoff/ci/clu_top
 
@@ -76,21 +82,14 @@ step floorplan-refuses-bad make floorplan-check-test
 step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slvt-check-test idle-power-test
 
 finish_step signoff-channel-function
-
-# RELEASE 1.1 ECO: SPECIFICATION, BENCH AND MUTANTS ON THE PATCHED RTL
-step eco-source make eco-src
-background_step signoff-channel-eco-function signoff run signoff/clu_channel_eco.toml --only lock,design,bench,mutants \
-    -j "$jobs" --out build/signoff/ci/clu_channel_eco
-step signoff-top-eco-function signoff run signoff/clu_top_eco.toml --only lock,design,bench,mutants -j "$jobs" \
-    --out build/signoff/ci/clu_top_eco
+finish_step signoff-channel-eco-function
+finish_step signoff-top-eco-function
 
 # EARLY SIGN-OFF OF BOTH LEVELS
 step early-channel signoff run signoff/clu_channel.toml --early build/clu_channel/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_channel.early
 step early-top signoff run signoff/clu_top.toml --early build/clu_top/08_detail_place.def -j "$jobs" \
     --out build/signoff/ci/clu_top.early
-
-finish_step signoff-channel-eco-function
 
 echo "failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"

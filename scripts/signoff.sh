@@ -60,7 +60,7 @@ checks_1_0=(clock-report scan-shift four-state flat-timing hit-latency slvt-shar
     step flat-timing make flat-timing
     step hit-latency make hit-latency
     step slvt-share make slvt-check $routed
-    step idle-power make idle-power $routed
+    step idle-power make -j 2 idle-power $routed
     step floorplan make floorplan-check
     step handoff-timing make handoff-timing
     step handoff-timing-test make handoff-timing-test
@@ -87,7 +87,7 @@ checks_1_1=(eco-clock-report eco-scan-shift eco-four-state eco-flat-timing eco-r
     step eco-reset-assertion-test make eco-checks-only ECO_CHECKS=reset-assertion-test
     step eco-hit-latency make eco-checks-only ECO_CHECKS=hit-latency
     step eco-slvt-share make eco-checks-only ECO_CHECKS=slvt-check ECO_CHECK_VARS="$eco_routed"
-    step eco-idle-power make eco-checks-only ECO_CHECKS=idle-power ECO_CHECK_VARS="$eco_routed"
+    step eco-idle-power make eco-checks-only ECO_CHECKS=idle-power ECO_CHECK_VARS="-j 2 $eco_routed"
     step eco-floorplan make eco-checks-only ECO_CHECKS=floorplan-check-final
     step eco-handoff-timing make eco-checks-only ECO_CHECKS=handoff-timing
     step eco-handoff-timing-test make eco-checks-only ECO_CHECKS=handoff-timing-test

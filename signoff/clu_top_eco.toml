@@ -93,6 +93,13 @@ modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
 
+# fab_rst_n is released on fab_clk by the host's reset flop, within the budget of the AHB inputs that the same
+# host drives (interface specification, Resets).
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
