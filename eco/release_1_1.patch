@@ -578,7 +578,69 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          $finish;
      endtask
  
-@@ -2374,7 +2421,7 @@
+@@ -2164,6 +2211,53 @@
+         host.r_lat_max = 160;
+     endtask
+ 
++    // A move of a key not yet in the table marks every lookup of it, and the retries are picked lowest entry
++    // first once the move ends. With exactly the given number of lookups the highest entry retries on its own
++    // at the end, so that entry's path through the retry pick is used with no other entry beside it.
++    static task case_retry_alone(int c, int lookups);
++        bit [23:0] key;
++        bit [21:0] a;
++        bit [21:0] b;
++        bit [31:0] data;
++        bit found;
++        found = 0;
++        while (!found) begin
++            key = fresh_key(-1, -1);
++            a = h3(key, 0);
++            b = h3(key, 1);
++            found = a[9:0] != b[9:0] && !set_used.exists(int'(a[9:0])) && !set_used.exists(int'(b[9:0])) &&
++                    table_read(a) == 0 && table_read(b) == 0;
++        end
++        mark_sets(key);
++        wait_quiet(10000.0);
++        host.r_lat_min = 4;
++        host.r_lat_max = 40;
++        host.b_lat_min = 300;
++        host.b_lat_max = 300;
++        send_command(OP_MOVE, key, {b, 2'($urandom_range(3))}, {a, 2'($urandom_range(3))});
++        while (cmd_op.size() == 0)
++            @(posedge core_clk);
++        gap_pct[c] = 0;
++        for (int i = 0; i < lookups; i++)
++            lookup(c, key);
++
++        // every lookup has been answered by the host and waits for the move, in entries 0 up
++        while (cmd_op.size() != 0 && cmd_writes_ok[0] == 0 && !cmd_bresp_err[0])
++            @(posedge fab_clk);
++        reg_read(REG_CHANNEL + 16'(32 * c) + 16'h10, data);
++        if (cmd_op.size() == 0)
++            fail($realtime, "bench: the move ended before the live entries were read, so the case shows nothing");
++        else if (data[5:0] != lookups)
++            fail($realtime, $sformatf("bench: CH_STATUS[%0d] shows %0d live entries while %0d lookups of a moved key wait",
++                                      c, data[5:0], lookups));
++        wait_commands(10000.0);
++        wait_quiet(20000.0);
++        host.b_lat_min = 2;
++        host.b_lat_max = 10;
++        host.r_lat_min = 30;
++        host.r_lat_max = 160;
++    endtask
++
+     static task test_insert();
+         bit [23:0] pool[$];
+         host.r_lat_min = 30;
+@@ -2198,6 +2292,7 @@
+         case_move_back_and_forth();
+         case_move_write_errors();
+         case_retry_after_done(2);
++        case_retry_alone(1, 29);
+         check_counters();
+     endtask
+ 
+@@ -2374,7 +2469,7 @@
          // power-up with the core domain held in reset
          #14.0;
          checks_on = 1;
@@ -587,7 +649,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          host.checks_on = 1;
          for (int c = 0; c < 4; c++)
              set_port_reset(c, 1);
-@@ -2691,6 +2738,7 @@
+@@ -2691,6 +2786,7 @@
                  lookup(c, pool[k]);
                  wait_quiet(10000.0);
              end
@@ -595,7 +657,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          for (int c = 0; c < 4; c++)
              foreach (pool[i])
                  if (i % 4 == c)
-@@ -2793,6 +2841,8 @@
+@@ -2793,6 +2889,8 @@
          host.b_lat_max = 10;
          host.r_lat_min = 4;
          host.r_lat_max = 40;
@@ -604,7 +666,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          for (int c = 0; c < 4; c++)
              foreach (pool[i])
                  if (i % 4 == c)
-@@ -2827,26 +2877,41 @@
+@@ -2827,26 +2925,41 @@
          end
      endtask
  
@@ -661,7 +723,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
                                            limit, data));
              reg_write(REG_IDLE_LIMIT, idle_limit_now);
          end
-@@ -2859,6 +2924,90 @@
+@@ -2859,6 +2972,90 @@
          reg_expect(REG_SEED_B + 16'(4 * (fab_resets % 24)), 32'hFFFF_FFFF, seed_b[fab_resets % 24], "SEED_B after fab reset");
      endtask
  
@@ -752,7 +814,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
      static task test_reset_fab();
          bit [23:0] key;
          bit [23:0] src;
-@@ -2956,22 +3105,8 @@
+@@ -2956,22 +3153,8 @@
              bit [23:0] cached[$];
              bit [31:0] data;
              realtime released;
@@ -776,7 +838,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
  
              host.r_lat_min = 600;
              host.r_lat_max = 800;
-@@ -3000,6 +3135,8 @@
+@@ -3000,6 +3183,8 @@
              host.r_lat_max = 60;
          end
  
@@ -785,7 +847,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          // misses queued across the reset; afterwards other buckets of the same sets must hit right
          for (int round = 0; round < 3; round++) begin
              bit [23:0] missing [4];
-@@ -3034,6 +3171,7 @@
+@@ -3034,6 +3219,7 @@
              end
              wait_quiet(10000.0);
          end
@@ -793,7 +855,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          check_counters();
      endtask
  
-@@ -3055,8 +3193,16 @@
+@@ -3055,8 +3241,16 @@
          // every reset together at its minimum length, from a running state
          random_command(pool);
          repeat (100 + $urandom_range(200)) @(posedge core_clk);
@@ -812,7 +874,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          stop_streams();
          recover(1);
          wait_quiet(20000.0);
-@@ -3102,7 +3248,7 @@
+@@ -3102,7 +3296,7 @@
                  fab_reset_assert();
                  repeat (8) @(posedge fab_clk);
                  #(fab_period * 0.43);
@@ -821,7 +883,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
                  recover(0);
              end else begin
                  core_reset_assert();
-@@ -3144,13 +3290,271 @@
+@@ -3144,13 +3338,271 @@
              fab_reset_assert();
              repeat (8) @(posedge fab_clk);
              #(fab_period * 0.43);
@@ -1094,7 +1156,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
          for (int c = 0; c < 4; c++)
              foreach (pool[i])
                  if (i % 4 == c)
-@@ -3224,6 +3628,7 @@
+@@ -3224,6 +3676,7 @@
          test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
          seed = 1;
@@ -1102,7 +1164,7 @@ diff -ruN a/tb/clu_tb.sv b/tb/clu_tb.sv
      host.trace = $test$plusargs("trace");
      trace_ports = $test$plusargs("trace_ports");
      void'($urandom(seed));
-@@ -3247,6 +3652,10 @@
+@@ -3247,6 +3700,10 @@
          "reset_core": bench::test_reset_core();
          "reset_fab": bench::test_reset_fab();
          "reset_all": bench::test_reset_all();

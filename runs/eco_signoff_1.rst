@@ -42,6 +42,15 @@ mutants, all / control     -                  100% / 95%         -              
 The top's worst setup path at SS is now the release of ``fab_rst_n`` into the core side's reset synchronizer, under the
 fab-to-core bound (+50.0 ps), ahead of the insert command's
 input budget (+53.6 ps, +56.3 ps in release 1.0). Surviving mutants: partition 106 (an extra FIFO entry
-write, listed since release 1.0); top 3 (a node of a miss-table retry pick tree stuck at 0), 97 and 109 (listed
-since release 1.0). The partition's mutant 99 (a miss-table entry's drain flag during the fab-reset cleanup)
-survived the first run and was caught by the second; the bench now catches it every time (test=reset_fab).
+write, listed since release 1.0); top 3, 97 and 109 (the last two listed since release 1.0). Two got better
+tests in the bench of the release:
+
+- The partition's mutant 99 (a miss-table entry's drain flag stuck in ``drain_q & host_abort``) survived the
+  first run and was caught by the second, since the old check caught it only when entry 10 was in the bank
+  pipeline as the fab reset came. The bench now frees one entry and times a fab reset from a result, which caught
+  the mutant at all 24 reset times tried (``test=reset_fab``).
+- The top's mutant 3 (node 91 of the retry pick tree stuck at 0 in ``any[2*node+1] | any[2*node+2]``) leaves
+  entry 28 unpicked when it alone waits for a retry, so its lookup never gets a result. Every move race of the
+  bench released all 37 entries together. The bench now fills exactly 29 entries behind a move
+  (``test=insert``); with it the mutant fails (``channel 1 ends with 1 requests unanswered``) and the twelve runs
+  pass without it.

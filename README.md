@@ -78,9 +78,10 @@ typical-only views are estimates and are marked so.
 - The hand-off of release 1.1 (`make eco-handoff`) times the top at +50.1 ps setup and +7.3 ps hold, against
   sign-off's +50.0 and +7.3 ps (`make handoff-timing` on the ECO levels, run `eco_layout_1`). On release 1.0 it now reads sign-off's
   figures exactly (run `handoff_timing_3`); before, its SPEF was the flow's and it read 16.7 ps worse.
-- The partition's surviving mutant in a miss-table entry's drain flag (`drain_q` during the fab-reset cleanup)
-  is now caught: the bench frees one entry and times a fab reset from a result, so the entry is always in the
-  window (`test=reset_fab`).
+- Two mutants that survived a draw of release 1.1 are now caught: a miss-table entry's drain flag during the
+  fab-reset cleanup (the bench frees one entry and times a fab reset from a result, `test=reset_fab`), and a
+  node of the retry pick tree stuck at 0, which left entry 28 unpicked when it alone waited for a retry (the
+  bench fills exactly 29 entries behind a move, `test=insert`).
 - `make signoff` runs the own checks of both releases beside the sign-off command, and the gate-level power runs
   two at a time.
 - Release 1.0 as declared before: clean `make signoff` of `ffae533` and `signoff run --release` on both levels
@@ -94,7 +95,7 @@ typical-only views are estimates and are marked so.
   die through buffer chains of release 1.0 that the ECO does not touch. A transfer within the window has no
   defined outcome (interface specification, Resets).
 - The kit's delay cells as hold cells were taken only to global route (run `channel_hold_cells_1`).
-- Surviving mutants that no specified behaviour reveals: on the top, a node of a miss-table retry pick tree stuck at 0 (new in this draw), a one-cycle shortcut in the B FIFO's clear handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port can see. Mutants seen only with a clock gate's
+- Surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the B FIFO's clear handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port can see. Mutants seen only with a clock gate's
   test pin raised are set aside, since both levels hold `test_mode` at 0 in function; scan shift covers that
   mode.
 - The partition's mutant 15 of release 1.0 (entry 31's `state_b_q[1]` stuck at 1) was proved equivalent once
