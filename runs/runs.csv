@@ -67,3 +67,4 @@ eco_bench_1,all,bench,,,,,,,release 1.1 patch on 1.0 and 1.1 RTL,bench of the pa
 eco_layout_1,all,final,37.9,0.0,9.1,0,0,,release 1.1 ECO on ffae533 layout,ECO stage in six rounds: cones imported; port buffers; scan bypass; b_in_err_q; registers keep their sites (fab skew 80.5 to 45.3 ps); setup repair of changed nets (fab_rst_n recovery -30 to +124.7 ps; hold buffers 96 to 37)
 channel_eco_signoff_1,clu_channel,signoff,16.9,0.0,8.9,0,0,4082.2,3e5eda4 working build of the ECO,signoff run --record on the ECO partition: SIGNOFF PASS 28; first run failed electrical:port_buffers (cone before port buffers)
 top_eco_signoff_1,clu_top,signoff,50.0,0.0,7.3,0,0,6744.9,3e5eda4 working build of the ECO,signoff run --record on the ECO top: 29 passed; sdc failed on fab_rst_n budget missing in the configuration; fixed
+make_signoff_5,all,signoff,50.0,0.0,7.3,0,0,6744.9,ea4de8f (clean checkout),release 1.1: make signoff 27 of 27 steps in 99 min; 1.0 levels PASS 28 and 30; ECO levels --release PASS 29 and 31; same DEFs as the working build

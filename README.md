@@ -17,13 +17,15 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
-**Release 1.1 is being signed off.** It is a functional ECO on the routed databases of release 1.0, done as the
+**Release 1.1 is commit `ea4de8f`.** It is a functional ECO on the routed databases of release 1.0, done as the
 specification asks of a change after freeze: the RTL, bench, constraints and flow of release 1.0 stay as they are,
 the RTL and bench change is one patch in [eco/](eco/), and each level's change is a scripted stage on its routed
 1.0 database with its own sign-off configuration (the same locked limits, a `[frozen]` table against 1.0 and the
-ECO's own targets). The release is declared once a `make signoff` from a clean checkout of its commit, with the
-locked limits beside it, passes every step; until then the figures below come from the working build of the ECO
-(runs `eco_signoff_1`, `eco_layout_1`).
+ECO's own targets). A `make signoff` from a clean checkout of `ea4de8f`, with the locked limits beside it and an
+empty HOME, passed all 27 steps in 99 minutes (run `make_signoff_5`): both levels of release 1.0 SIGNOFF PASS
+(28 and 30 checks), both ECO levels SIGNOFF PASS under `signoff run --release`, lock and record included
+(`clu_channel_eco` 29 checks, `clu_top_eco` 31 checks), and every own check of both releases. It gave the same
+DEFs of both releases as the working build. The commits after `ea4de8f` change only documents and run records.
 
 Release 1.1 changes what the ports do around resets, and nothing else (integration notes, Changes since release
 1.0):
@@ -41,29 +43,34 @@ Release 1.1 changes what the ports do around resets, and nothing else (integrati
 --release` on both levels (runs `channel_release_1`, `top_release_1`). `make` still builds it, into `build/`,
 and its sign-off runs in every `make signoff`.
 
-Figures below come from the runs named in the last column
+Figures below come from run `make_signoff_5` on the release 1.1 layout
 (records in [runs/](runs/), table in [runs/runs.csv](runs/runs.csv)). Figures that rest on the SRAMs'
 typical-only views are estimates and are marked so.
 
 | target (specification) | limit | measured, release 1.1 | run |
 |---|---|---|---|
-| partition sign-off (`signoff run`, both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 28 checks (ECO level) | eco_signoff_1 |
-| top sign-off | SIGNOFF PASS | 29 checks passed; `sdc` failed on the new `fab_rst_n` budget, since stated in the configuration | eco_signoff_1 |
-| setup at SS with 5% OCV, 1.125 GHz | slack >= 0 | partition +16.9 ps, top +50.0 ps (sign-off) | eco_signoff_1 |
-| hold at FF | slack >= 0 | partition +8.9 ps, top +7.3 ps (sign-off) | eco_signoff_1 |
-| flat timing, top with four partitions, both modes, SS and FF | no violation | pass | eco_layout_1 (`make eco-checks`) |
-| reset to ready or valid, pin fall to output fall at SS | 0.8 / 1.2 / 1.5 ns (port / core / fab reset) | 0.61 / 1.04 / 1.24 ns | eco_layout_1 (`reset-assertion`) |
-| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 426.7 ps, 91.0 ps derated | eco_layout_1 (`clock-report`) |
-| fab_clk tree | <= 350 ps, <= 80 ps skew | 216.9 ps, 45.3 ps derated | eco_layout_1 |
-| clock-pin slew at TT | <= 60 ps | partition 38.3 ps, top 30.6 ps | eco_signoff_1 |
-| SLVT share | <= 32% of cells | partition 2.57%, top 10.22% (routed) | eco_layout_1 (`slvt-check`) |
-| static IR drop at the bumps, partition / top | 3% per rail, shared 1% / 2% | 0.21% / 1.28% (estimate), sign-off at TT | eco_signoff_1 |
-| cache-hit latency, FIFO read to result | <= 12 core cycles | 11 | eco_layout_1 (`hit-latency`) |
-| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | eco_signoff_1 (bench test=workload) |
-| outline, partition / top | <= 7,056 / 88,842 um2 (locked goals) | 7,056 / 88,842 um2, unchanged | eco_signoff_1 |
-| hand-off timed alone against sign-off | within a few ps | +50.1 / +7.3 ps against +50.0 / +7.3 ps | eco_layout_1 (`handoff-timing`) |
-| power at TT, sign-off workload | (no limit) | 128.6 mW, estimate | eco_signoff_1 |
-| DRC and LVS | clean | pass at both levels | eco_signoff_1 |
+| partition sign-off (`signoff run --release`, both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 29 checks | make_signoff_5 |
+| top sign-off (`signoff run --release`) | SIGNOFF PASS | **PASS**, 31 checks | make_signoff_5 |
+| release 1.0 levels in the same run | SIGNOFF PASS | **PASS**, 28 and 30 checks | make_signoff_5 |
+| setup at SS with 5% OCV, 1.125 GHz | slack >= 0 | partition +16.9 ps, top +50.0 ps (sign-off) | make_signoff_5 |
+| hold at FF | slack >= 0 | partition +8.9 ps, top +7.3 ps (sign-off) | make_signoff_5 |
+| flat timing, top with four partitions, both modes, SS and FF | no violation | pass; core_clk setup +37.4 ps at SS, hold +9.1 ps at FF | make_signoff_5 (`flat-timing`) |
+| reset to ready or valid, pin fall to output fall at SS | 0.8 / 1.2 / 1.5 ns (port / core / fab reset) | 0.61 / 1.04 / 1.24 ns | make_signoff_5 (`reset-assertion`) |
+| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 426.7 ps, 91.0 ps derated | make_signoff_5 (`clock-report`) |
+| port_clk trees | <= 595 ps, <= 80 ps skew | 186.8 ps, 53.7 ps derated | make_signoff_5 |
+| fab_clk tree | <= 350 ps, <= 80 ps skew | 216.9 ps, 45.3 ps derated | make_signoff_5 |
+| clock-pin slew at TT | <= 60 ps | partition 38.3 ps, top 30.6 ps | make_signoff_5 |
+| SLVT share | <= 32% of cells | partition 2.57%, top 10.22% (routed) | make_signoff_5 (`slvt-check`) |
+| idle power, standard cells, gated | <= 18% of full load | 15.27% at SS (8.01 of 52.41 mW) | make_signoff_5 (`idle-power`) |
+| static IR drop at the bumps, partition / top | 3% per rail, shared 1% / 2% | 0.21% / 1.28% (estimate: SRAMs at their Liberty power plus 4 mW), sign-off at TT | make_signoff_5 |
+| cache-hit latency, FIFO read to result | <= 12 core cycles | 11 | make_signoff_5 (`hit-latency`) |
+| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | make_signoff_5 (bench test=workload) |
+| scan shift through every chain | all 20 chains | pass, 28,243 flops | make_signoff_5 (`scan-check`) |
+| outline, partition / top | <= 7,056 / 88,842 um2 (locked goals) | 7,056 / 88,842 um2, unchanged | make_signoff_5 |
+| ECO size, partition / top (own targets) | added <= 40 / 170, removed <= 10 / 60, none moved or resized | 22 and 3 / 118 and 47, none moved or resized, 42 / 276 nets rerouted | make_signoff_5 (`frozen`, `goals`) |
+| hand-off timed alone against sign-off | within a few ps | +50.1 / +7.3 ps against +50.0 / +7.3 ps | make_signoff_5 (`handoff-timing`) |
+| power at TT, sign-off workload | (no limit) | 128.6 mW, estimate | make_signoff_5 |
+| DRC and LVS | clean | pass at both levels | make_signoff_5 |
 
 ### Closed
 
@@ -72,18 +79,19 @@ typical-only views are estimates and are marked so.
   change, whose two findings are fixed (review rows E1, E2). The ECO stage was brought up in six rounds, among
   them registers kept at their sites and setup repair of the new `fab_rst_n` wire to the AHB front end (run
   `eco_layout_1`).
-- The ECO's size in sign-off: partition 22 cells added, 3 removed, none moved or resized, 42 nets rerouted; top
-  118 added, 47 removed, none moved or resized, 276 nets rerouted (figures of the `frozen` check, against the
-  targets set in the configurations from the patch's size; run `eco_signoff_1`).
+- Release 1.1 signed off: clean `make signoff` of `ea4de8f`, 27 of 27 steps, with both ECO levels under
+  `--release` (run `make_signoff_5`). The ECO's size stays within the targets set in its configurations from
+  the patch's size: partition 22 cells added, 3 removed, top 118 added, 47 removed, none moved or resized.
 - The hand-off of release 1.1 (`make eco-handoff`) times the top at +50.1 ps setup and +7.3 ps hold, against
-  sign-off's +50.0 and +7.3 ps (`make handoff-timing` on the ECO levels, run `eco_layout_1`). On release 1.0 it now reads sign-off's
+  sign-off's +50.0 and +7.3 ps (`make handoff-timing` on the ECO levels, run `make_signoff_5`). On release 1.0 it now reads sign-off's
   figures exactly (run `handoff_timing_3`); before, its SPEF was the flow's and it read 16.7 ps worse.
 - Two mutants that survived a draw of release 1.1 are now caught: a miss-table entry's drain flag during the
   fab-reset cleanup (the bench frees one entry and times a fab reset from a result, `test=reset_fab`), and a
   node of the retry pick tree stuck at 0, which left entry 28 unpicked when it alone waited for a retry (the
   bench fills exactly 29 entries behind a move, `test=insert`).
 - `make signoff` runs the own checks of both releases beside the sign-off command, and the gate-level power runs
-  two at a time.
+  two at a time: the clean run with four sign-off runs took 99 minutes, where one of release 1.0 with two took
+  76 to 148.
 - Release 1.0 as declared before: clean `make signoff` of `ffae533` and `signoff run --release` on both levels
   (runs `make_signoff_4`, `channel_release_1`, `top_release_1`), the floorplan, clock, power and IR work, the
   specification, interface, integration notes, review table, Murphi models and bench (see the records).
