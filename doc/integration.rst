@@ -554,7 +554,9 @@ Estimates and what was not checked
   of setup at SS and +7.3 ps of hold at FF (runs ``handoff_timing_3`` and ``top_release_1``), since the hand-off's
   parasitics are now extracted as sign-off extracts them. Before, the flow's own extraction put the core clock
   about 20 ps later and the hand-off read +39.6 ps (run ``handoff_timing_2``). Setup at FF reads 2.8 ps more
-  than sign-off, because each hand-off constraint file takes its port references at SS alone.
+  than sign-off, because each hand-off constraint file takes its port references at SS alone. The release 1.1
+  hand-off (``make eco-handoff``) reads +50.1 ps and +7.3 ps against sign-off's +50.0 and +7.3 ps (run
+  ``make_signoff_5``).
 * The partition's worst hold at FF is +8.9 ps, on a scan link inside the request stage (run
   ``channel_signoff_11``). Trials of a smaller internal hold margin and of the kit's delay cells as hold cells
   were taken only to global route (run ``channel_hold_cells_1``).

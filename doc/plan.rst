@@ -303,7 +303,10 @@ fab, the AHB request and acknowledge handshake, and the resets.
 
 Resets are ``core_rst_n``, ``port_rst_n0``..``3`` and ``fab_rst_n``, active low, asserted asynchronously and
 released through ``clu_reset_sync`` in their own domain. Each resets its own domain alone. Registers use
-synchronous reset from the synchronized reset, except the reset synchronizers. Every asynchronous FIFO and the
+synchronous reset from the synchronized reset, except the reset synchronizers and, from release 1.1, the
+registers behind a ready or valid that a reset clears: the port ready, the command ready and the AXI master's
+valids clear asynchronously from the synchronized reset, which asserts with the pin, and the AHB front end's
+state is reset and released by ``fab_rst_n`` itself, whose release the host times to ``fab_clk``. Every asynchronous FIFO and the
 AHB handshake take both resets: either side's reset clears both pointers and drops unread entries, and the
 write side keeps ready low until the read side has confirmed the clear. What each reset does at the ports is
 given in the interface specification, section Resets.
@@ -319,8 +322,9 @@ The minimum assertion is 8 cycles of the reset's own clock. That is enough becau
 Modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and every clock pin runs at
 10 ns. ``test_mode`` opens every clock gate and bypasses the reset synchronizers. ASAP7 has no scan flop with
 an asynchronous reset, which is why registers use synchronous reset, and the reset synchronizers stay out of
-the chains. Chains stay inside one clock domain, so no lockup latch is needed: a partition has four (three
-core, one port) and the top four of its own (three core, one fab), giving ``scan_in[19:0]`` and
+the chains, as do the registers that release 1.1 clears asynchronously (one in each channel, eight in the
+top). Chains stay inside one clock domain, so no lockup latch is needed: a partition has four (three core, one
+port) and the top four of its own (three core, one fab), giving ``scan_in[19:0]`` and
 ``scan_out[19:0]``.
 
 Clock trunk and gating
