@@ -564,7 +564,10 @@ Estimates and what was not checked
 Known weaknesses
 ================
 
-These rows of the design review stand without a hardware fix, and fall to the chip or its software.
+These rows of the design review stand without a hardware fix, and fall to the chip or its software. N8 and N9,
+listed here for release 1.0, are fixed in release 1.1 (section Changes since release 1.0). The reset windows of
+the interface specification (section Resets) are the chip's to respect: a transfer offered within 0.8 ns of a
+port reset's fall, 1.2 ns of a core reset's or 1.5 ns of a fab reset's has no defined outcome.
 
 .. list-table::
    :header-rows: 1
@@ -573,14 +576,6 @@ These rows of the design review stand without a hardware fix, and fall to the ch
    * - row
      - severity
      - what the chip must know
-   * - N8
-     - high
-     - an AHB master without its own reset synchronizer starts an address phase on the first ``fab_clk`` edge
-       after ``fab_rst_n`` rises, and that access is lost (a write dropped, a read with old data)
-   * - N9
-     - low
-     - a request offered at the first ``port_clkN`` edge after ``port_rst_nN`` falls is taken and then dropped
-       with the port's unread requests, without a result
    * - N6
      - low
      - after a done with ``ins_done_err`` every slot that the command wrote or tried to write is unknown, and
