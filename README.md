@@ -74,8 +74,8 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
-- Release 1.1: the ECO fixes N8 and N9, the bench cases that cover them failed on
-  the release 1.0 RTL and pass on 1.1 (run `eco_bench_1`), and the change had the review of an architecture
+- Release 1.1: the ECO fixes N8 and N9, the bench cases that cover them failed on the release 1.0 RTL and pass
+  on 1.1 (run `eco_bench_1`), and the change had the review of an architecture
   change, whose two findings are fixed (review rows E1, E2). The ECO stage was brought up in six rounds, among
   them registers kept at their sites and setup repair of the new `fab_rst_n` wire to the AHB front end (run
   `eco_layout_1`).
@@ -83,8 +83,9 @@ typical-only views are estimates and are marked so.
   `--release` (run `make_signoff_5`). The ECO's size stays within the targets set in its configurations from
   the patch's size: partition 22 cells added, 3 removed, top 118 added, 47 removed, none moved or resized.
 - The hand-off of release 1.1 (`make eco-handoff`) times the top at +50.1 ps setup and +7.3 ps hold, against
-  sign-off's +50.0 and +7.3 ps (`make handoff-timing` on the ECO levels, run `make_signoff_5`). On release 1.0 it now reads sign-off's
-  figures exactly (run `handoff_timing_3`); before, its SPEF was the flow's and it read 16.7 ps worse.
+  sign-off's +50.0 and +7.3 ps (`make handoff-timing` on the ECO levels, run `make_signoff_5`). On release 1.0
+  it now reads sign-off's figures exactly (run `handoff_timing_3`); before, its SPEF was the flow's and it read
+  16.7 ps worse.
 - Two mutants that survived a draw of release 1.1 are now caught: a miss-table entry's drain flag during the
   fab-reset cleanup (the bench frees one entry and times a fab reset from a result, `test=reset_fab`), and a
   node of the retry pick tree stuck at 0, which left entry 28 unpicked when it alone waited for a retry (the
@@ -103,9 +104,11 @@ typical-only views are estimates and are marked so.
   die through buffer chains of release 1.0 that the ECO does not touch. A transfer within the window has no
   defined outcome (interface specification, Resets).
 - The kit's delay cells as hold cells were taken only to global route (run `channel_hold_cells_1`).
-- Surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the B FIFO's clear handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port can see. Mutants seen only with a clock gate's
-  test pin raised are set aside, since both levels hold `test_mode` at 0 in function; scan shift covers that
-  mode.
+- Surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the B FIFO's clear
+  handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset
+  cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port
+  can see. Mutants seen only with a clock gate's test pin raised are set aside, since both levels hold
+  `test_mode` at 0 in function; scan shift covers that mode.
 - The partition's mutant 15 of release 1.0 (entry 31's `state_b_q[1]` stuck at 1) was proved equivalent once
   (run `channel_signoff_11`) but its proof usually ends at the sign-off command's CPU limit and counts as a
   survivor; the mutant check passes.
