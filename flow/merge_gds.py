@@ -54,8 +54,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
+    # Without the writer's clock in the headers, the same layout always gives the same bytes, which the release
+    # records' digests rely on.
     save_options = db.SaveLayoutOptions()
     save_options.format = "GDS2"
+    save_options.gds2_write_timestamps = False
     layout.write(arguments.out, save_options)
     print(f"wrote {arguments.out}: {len(placed)} cell masters under {arguments.top}")
 

@@ -1,0 +1,3 @@
+VERSION 5.8 ;
+DESIGN bad ;
+END DESIGN
