@@ -8,8 +8,8 @@ SLVT_LIMIT_PCT := 32
 IDLE_LIMIT_PCT := 18
 SUPPLY_VOLTS := 0.63
 
-.PHONY: power-checks power-checks-test slvt-check slvt-check-test idle-power idle-power-rtl idle-power-test ir-estimate \
-  ir-estimate-test
+.PHONY: power-checks power-checks-test slvt-check slvt-check-test idle-power idle-power-tt idle-power-rtl idle-power-test \
+  ir-estimate ir-estimate-test
 
 power-checks: slvt-check idle-power ir-estimate
 power-checks-test: slvt-check-test idle-power-test ir-estimate-test
@@ -109,6 +109,20 @@ GATE_DIR := $(POWER_DIR)/gates/$(POWER_STAGE)
 GATE_SIM := $(GATE_DIR)/sim/power_trace
 GATE_NETLISTS := $(GATE_DIR)/clu_top.v $(GATE_DIR)/clu_channel.v
 
+# CORNERS
+# Every corner in POWER_CORNERS reads the same dump. Results at SS stay in the window's folder, and another
+# corner's go to its own folder below GATE_DIR (tt/WINDOW, ff/WINDOW).
+POWER_CORNERS ?= SS
+ifneq ($(filter-out SS TT FF,$(POWER_CORNERS)),)
+$(error POWER_CORNERS takes SS, TT and FF, not $(filter-out SS TT FF,$(POWER_CORNERS)))
+endif
+GATE_CORNER_DIR_SS := $(GATE_DIR)
+GATE_CORNER_DIR_TT := $(GATE_DIR)/tt
+GATE_CORNER_DIR_FF := $(GATE_DIR)/ff
+SUPPLY_VOLTS_SS := $(SUPPLY_VOLTS)
+SUPPLY_VOLTS_TT := 0.70
+SUPPLY_VOLTS_FF := 0.77
+
 $(POWER_DIR)/gates/cells.v: $(LAYOUT_SLOW_LIBS)
 	@mkdir -p $(@D)
 	$(YOSYS) -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" \
@@ -133,18 +147,30 @@ $(GATE_SIM): $(GATE_DIR)/netlists.sha $(POWER_DIR)/gates/cells.v $(POWER_DIR)/si
 	  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" > $(GATE_DIR)/sim/build.log 2>&1 \
 	  || { tail -20 $(GATE_DIR)/sim/build.log; exit 1; }
 
+# window name, scope in the bench, result name, corner
+define gate_power_corner
+	$(call layout_env,$(if $(filter clu_top,$(3)),clu_top,clu_channel)) POWER_STAGE=$(POWER_STAGE) POWER_CORNER=$(4) \
+	  POWER_SCOPE=$(subst .,/,$(2)) POWER_VCD=$(GATE_DIR)/$(1)/$(3).vcd POWER_WINDOW="$$$$(cat $(GATE_DIR)/$(1)/window.txt)" \
+	  POWER_REPORT=$(GATE_CORNER_DIR_$(4))/$(1)/$(3).json POWER_SPEF=$(POWER_SPEF_$(if $(filter clu_top,$(3)),clu_top,clu_channel)) \
+	  SUPPLY_VOLTS=$(SUPPLY_VOLTS_$(4)) $(PNR_RUN) scripts/power_gates.tcl > $(GATE_CORNER_DIR_$(4))/$(1)/$(3).log 2>&1 \
+	  || { tail -20 $(GATE_CORNER_DIR_$(4))/$(1)/$(3).log; exit 1; }
+endef
+
 # window name, scope in the bench, result name
 define gate_power_run
 	read from to < $(GATE_DIR)/$(1)/window.txt; $(GATE_SIM) +test=$(1) +period_ns=$(CORE_PERIOD_NS) \
 	  +trace_file=$(GATE_DIR)/$(1)/$(3).vcd +trace_from_ns=$$$$from +trace_to_ns=$$$$to +trace_scope=$(2) +trace_levels=1 \
 	  > $(GATE_DIR)/$(1)/$(3).trace.log 2>&1 || { tail -20 $(GATE_DIR)/$(1)/$(3).trace.log; exit 1; }
-	$(call layout_env,$(if $(filter clu_top,$(3)),clu_top,clu_channel)) POWER_STAGE=$(POWER_STAGE) \
-	  POWER_SCOPE=$(subst .,/,$(2)) POWER_VCD=$(GATE_DIR)/$(1)/$(3).vcd POWER_WINDOW="$$$$(cat $(GATE_DIR)/$(1)/window.txt)" \
-	  POWER_REPORT=$(GATE_DIR)/$(1)/$(3).json POWER_SPEF=$(POWER_SPEF_$(if $(filter clu_top,$(3)),clu_top,clu_channel)) \
-	  SUPPLY_VOLTS=$(SUPPLY_VOLTS) $(PNR_RUN) scripts/power_gates.tcl > $(GATE_DIR)/$(1)/$(3).log 2>&1 \
-	  || { tail -20 $(GATE_DIR)/$(1)/$(3).log; exit 1; }
+	$(foreach corner,$(POWER_CORNERS),$(call gate_power_corner,$(1),$(2),$(3),$(corner))
+	)
 	@rm -f $(GATE_DIR)/$(1)/$(3).vcd
 endef
+
+# The corners are an input of the results, so that a change of POWER_CORNERS runs the windows again.
+$(GATE_DIR)/corners.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(sort $(POWER_CORNERS))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Each level is dumped on its own (its nets only; cells' pins take their nets' signals), so that no dump holds
 # the whole chip.
@@ -159,8 +185,10 @@ $(GATE_DIR)/$(1)/window.txt: $(GATE_SIM)
 	  END { if (from == "" || to == "" || to <= from) exit 1; print from, to }' $(GATE_DIR)/$(1)/bench.log > $$@ \
 	  || { rm -f $$@; echo "POWER FAIL: test=$(1) prints no window from $(2) to $(3)"; exit 1; }
 
-$(GATE_DIR)/$(1)/done: $(GATE_DIR)/$(1)/window.txt scripts/power_gates.tcl
+$(GATE_DIR)/$(1)/done: $(GATE_DIR)/$(1)/window.txt scripts/power_gates.tcl $(GATE_DIR)/corners.txt
 	@rm -f $$@ $(GATE_DIR)/$(1)/*.json
+	@rm -rf $(GATE_CORNER_DIR_TT)/$(1) $(GATE_CORNER_DIR_FF)/$(1)
+	@mkdir -p $(foreach corner,$(POWER_CORNERS),$(GATE_CORNER_DIR_$(corner))/$(1))
 	$(call gate_power_run,$(1),clu_tb.dut,clu_top)
 	$(foreach instance,$(PARTITIONS),$(call gate_power_run,$(1),clu_tb.dut.$(instance),$(instance))
 	)
@@ -173,6 +201,13 @@ $(eval $(call gate_power_window,idle,idle_start_ns,idle_end_ns))
 idle-power: $(GATE_DIR)/workload/done $(GATE_DIR)/idle/done
 	@tclsh scripts/idle_power.tcl $(IDLE_LIMIT_PCT) $(GATE_DIR)/workload $(GATE_DIR)/idle "clu_top $(PARTITIONS)" \
 	  > $(POWER_DIR)/idle_power_$(POWER_STAGE).txt; status=$$?; cat $(POWER_DIR)/idle_power_$(POWER_STAGE).txt; exit $$status
+
+# The same check on the results at TT, which exist only where POWER_CORNERS holds TT.
+idle-power-tt: $(if $(filter TT,$(POWER_CORNERS)),$(GATE_DIR)/workload/done $(GATE_DIR)/idle/done)
+	@$(if $(filter TT,$(POWER_CORNERS)),,echo "IDLE POWER FAIL: POWER_CORNERS ($(POWER_CORNERS)) has no TT"; exit 1)
+	@tclsh scripts/idle_power.tcl $(IDLE_LIMIT_PCT) $(GATE_CORNER_DIR_TT)/workload $(GATE_CORNER_DIR_TT)/idle \
+	  "clu_top $(PARTITIONS)" > $(POWER_DIR)/idle_power_tt_$(POWER_STAGE).txt; status=$$?; \
+	  cat $(POWER_DIR)/idle_power_tt_$(POWER_STAGE).txt; exit $$status
 
 # The bad case keeps the top alone, with the clock of a gated region still counted in its idle window.
 idle-power-test:

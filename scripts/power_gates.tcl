@@ -1,7 +1,27 @@
 source [file dirname [info script]]/../flow/common.tcl
 
 # DATABASE
-load_stage $::env(POWER_STAGE)
+# SS is the corner of the flow's own load. Another corner reads the same database with that corner's views of
+# the standard cells, and at the top of the SRAMs and the partition.
+set corner SS
+if {[info exists ::env(POWER_CORNER)] && $::env(POWER_CORNER) ne ""} {
+  set corner $::env(POWER_CORNER)
+}
+if {$corner ni {SS TT FF}} {
+  error "power: POWER_CORNER is $corner, not SS, TT or FF"
+}
+if {$corner eq "SS"} {
+  load_stage $::env(POWER_STAGE)
+} else {
+  source [file dirname [info script]]/../flow/scenes.tcl
+  read_kit_lefs
+  foreach lib [scene_lib_files $corner] {
+    read_liberty $lib
+  }
+  read_db [stage_path $::env(POWER_STAGE) odb]
+  read_sdc $::env(SDC_FILE)
+  source $::platform/setRC.tcl
+}
 if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   read_spef $::env(POWER_SPEF)
 } else {
