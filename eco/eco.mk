@@ -130,29 +130,35 @@ eco-netlists: $(CHANNEL_NETLIST) $(TOP_NETLIST)
 
 eco-layout: final-clu_channel views-clu_channel final-clu_top views-clu_top
 
+build/eco/sim/bench.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+endif
+
+ifneq ($(ECO_LEVELS)$(LP_LEVELS),)
+
 # FLOORPLAN CHECK
 # On the final databases, since the ECO levels have no placement stage of their own. The plan's utilization is
-# that of the placed 1.0 layout, so the ECO's final layout is held to the 1.0 final layout's utilization within
-# half a point; the other targets are the plan's.
+# that of the placed 1.0 layout, so the ECO's final layout is held to its start's final utilization within
+# half a point; the other targets are the plan's. START_BUILD holds the release that the run starts from.
 .PHONY: floorplan-check-final
 floorplan-check-final: $(foreach level,clu_channel clu_top,$(BUILD_DIR)/$(level)/reports/floorplan_check_final.txt)
 
-$(BUILD_DIR)/%/reports/floorplan_check_final.txt: $(BUILD_DIR)/%/final.def $(FROZEN_BUILD)/%/final.def \
+START_BUILD ?= $(FROZEN_BUILD)
+
+$(BUILD_DIR)/%/reports/floorplan_check_final.txt: $(BUILD_DIR)/%/final.def $(START_BUILD)/%/final.def \
     $(REPO_DIR)/scripts/check_floorplan.tcl
 	@mkdir -p $(@D)
 	rm -f $@.start
-	$(call layout_env,$*) LAYOUT_DEF=$(FROZEN_BUILD)/$*/final.def CHECK_REPORT=$@.start \
+	$(call layout_env,$*) LAYOUT_DEF=$(START_BUILD)/$*/final.def CHECK_REPORT=$@.start \
 	  $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl > $(BUILD_DIR)/$*/logs/check_floorplan_start.log 2>&1 || true
-	@grep -E '^(PASS|FAIL) utilization +[0-9.]+ %' $@.start || { echo "the 1.0 layout gave no utilization"; exit 1; }
+	@grep -E '^(PASS|FAIL) utilization +[0-9.]+ %' $@.start || { echo "the start layout gave no utilization"; exit 1; }
 	$(call layout_env,$*) FLOORPLAN_UTILIZATION="$$(awk '$$2 == "utilization" { print $$3 }' $@.start) 0.5" \
 	  LAYOUT_DEF=$< CHECK_REPORT=$@.new $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/logs/check_floorplan_final.log 2>&1 || { tail -30 $(BUILD_DIR)/$*/logs/check_floorplan_final.log; exit 1; }
 	mv $@.new $@
 	@cat $@
-
-build/eco/sim/bench.f: FORCE
-	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_FILES) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 endif

@@ -62,7 +62,9 @@ stage_env_04_global_place_initial := GPL_TIMING_DRIVEN=0
 stage_env_06_global_place := GPL_TIMING_DRIVEN=1
 
 # level
-layout_env = DESIGN_NAME=$(1) DESIGN_CONFIG=$(FLOW_DIR)/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+# A later release may read the levels' settings from a folder of its own.
+LAYOUT_CONFIG_DIR ?= $(FLOW_DIR)
+layout_env = DESIGN_NAME=$(1) DESIGN_CONFIG=$(LAYOUT_CONFIG_DIR)/$(1).cfg.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
   RESULTS_DIR=$(BUILD_DIR)/$(1) REPORTS_DIR=$(BUILD_DIR)/$(1)/reports NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES="$(NETLIST_$(1))" SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) BUILD_DIR=$(BUILD_DIR)
 level_settings = $(FLOW_DIR)/common.tcl $(wildcard $(FLOW_DIR)/$(1).*.tcl) $(SDC_$(1))

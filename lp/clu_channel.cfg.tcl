@@ -1,0 +1,3 @@
+# Release 1.2 settings of clu_channel: release 1.0's, with RVT among the flavours that the levels may use.
+source [file join [file dirname [file normalize [info script]]] .. flow clu_channel.cfg.tcl]
+set ASAP7_USE_VT {LVT SLVT RVT}
