@@ -89,8 +89,19 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include scripts/power.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
+-include lp/lp.mk
+-include scripts/footprints.mk
 
-all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco
+# Release 1.2's standard-cell leakage by flavour against release 1.1's, over the whole block
+LEAKAGE_BEFORE_TOP := build/eco/clu_top/final.def
+LEAKAGE_BEFORE_BLOCK := build/eco/clu_channel/final.def
+LEAKAGE_AFTER_TOP := build/lp/clu_top/final.def
+LEAKAGE_AFTER_BLOCK := build/lp/clu_channel/final.def
+LEAKAGE_LIBS_SS := $(call kit_libs,SS,R L SL)
+LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
+-include scripts/leakage.mk
+
+all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp
 
 # SYNTHESIS
 synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl
@@ -208,10 +219,32 @@ ci:
 	bash scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds every level to GDS, then runs the sign-off command on both levels and the project's own checks.
-.PHONY: signoff
+# Rebuilds every release to GDS. signoff then runs the sign-off command and the project's own checks on the
+# release being made and holds the earlier releases' final layouts to their recorded digests; signoff-all signs
+# off and checks every release's levels.
+.PHONY: signoff signoff-all release-digests
 signoff: all
-	bash scripts/signoff.sh
+	bash scripts/signoff.sh release
+
+signoff-all: all
+	bash scripts/signoff.sh all
+
+# The final DEF and GDS of each earlier release, as its release record gives their SHA-256.
+.PHONY: release-digests-test
+release-digests:
+	python3 scripts/release_digests.py runs/releases.csv
+
+release-digests-test:
+	! python3 scripts/release_digests.py tests/cases/release_digests_bad/records.csv
+	@echo "digest check refuses a changed and a missing layout"
+
+# RELEASE 1.2 FOOTPRINTS
+# Each swapped level against its release 1.1 start.
+FOOTPRINT_LEVELS := clu_channel clu_top
+FOOTPRINT_START_clu_channel := build/eco/clu_channel/final.def
+FOOTPRINT_FINAL_clu_channel := build/lp/clu_channel/final.def
+FOOTPRINT_START_clu_top := build/eco/clu_top/final.def
+FOOTPRINT_FINAL_clu_top := build/lp/clu_top/final.def
 
 # PICTURES
 # The routed levels as committed in doc/images. The viewer writes each level's shapes by class from its final DEF

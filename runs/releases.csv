@@ -1,0 +1,9 @@
+release,level,file,sha256
+1.0,clu_channel,build/clu_channel/final.def,a7dd8cda30c6a262700fb68b86066d06213bce4b965628a644a8abae6e4b523a
+1.0,clu_channel,build/clu_channel/final.gds,e9a994fadae8aee2a034d350d489aedb37e4d1837a4b4fded3fd69d3e2b7afa5
+1.0,clu_top,build/clu_top/final.def,8d7032481d914017126319e0ede13a0757536f56b8610aeaca3ab207666581a9
+1.0,clu_top,build/clu_top/final.gds,3ebbcbf516a3de8c2e74365d92c73e03699b00505e3aba64d2540727e72d0670
+1.1,clu_channel,build/eco/clu_channel/final.def,a6c5892c42c8805b4e08aed4d458623670607d3c16424fa354b507088a4c51f2
+1.1,clu_channel,build/eco/clu_channel/final.gds,f205d6b3ed644c4caf3f75530d47de5ff1e67d4ec32dfa1bfdc118f8ce5be4d3
+1.1,clu_top,build/eco/clu_top/final.def,3ec8a8e640bc9098421b6d11b9c96a60ec95ec5a9ed8832767da67751014a1fd
+1.1,clu_top,build/eco/clu_top/final.gds,33b42058b248a0a984bf1ae58c39472274021ff887859cfa869d155af8259d80
