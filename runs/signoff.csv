@@ -39,6 +39,26 @@ clu_channel_eco,setup_slack_ns,0.016884
 clu_channel_eco,synth_cells,22597
 clu_channel_eco,timed_endpoints,22119
 clu_channel_eco,wire_length_um,167921
+clu_channel_lp,bench_cycles,7754
+clu_channel_lp,bench_hit_latency_edges,14
+clu_channel_lp,bench_idle_end_ns,4154.6
+clu_channel_lp,bench_idle_start_ns,1490.7
+clu_channel_lp,bench_lookups_per_kcycle,500
+clu_channel_lp,bench_workload_end_ns,6602.8
+clu_channel_lp,bench_workload_start_ns,3939.7
+clu_channel_lp,cell_area_um2,4082.18
+clu_channel_lp,core_area_um2,6673.15
+clu_channel_lp,die_area_um2,7056
+clu_channel_lp,excepted_endpoints,11188
+clu_channel_lp,exceptions,20
+clu_channel_lp,hold_slack_ns,0.008612
+clu_channel_lp,max_delays_ns,10.8888
+clu_channel_lp,period_ns,0.8888
+clu_channel_lp,power_mw,7.47731
+clu_channel_lp,setup_slack_ns,0.016929
+clu_channel_lp,synth_cells,25874
+clu_channel_lp,timed_endpoints,22119
+clu_channel_lp,wire_length_um,167921
 clu_top,bench_cycles,7885
 clu_top,bench_hit_latency_edges,14
 clu_top,bench_idle_end_ns,4143.9
