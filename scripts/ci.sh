@@ -63,6 +63,16 @@ background_step signoff-top-eco-function signoff run signoff/clu_top_eco.toml --
 step signoff-top-function signoff run signoff/clu_top.toml --only lock,design,bench,mutants,coverage -j "$jobs" \
     --out build/signoff/ci/clu_top
 
+# Release 1.2 changes no function: its configurations judge the same design, bench and models as the ECO's,
+# file for file, so the ECO runs above stand for their bench and mutants.
+step swap-same-bench bash -c "python3 scripts/same_bench.py signoff/clu_channel_lp.toml signoff/clu_channel_eco.toml \
+    && python3 scripts/same_bench.py signoff/clu_top_lp.toml signoff/clu_top_eco.toml \
+    && ! python3 scripts/same_bench.py signoff/clu_channel_lp.toml signoff/clu_channel.toml"
+step signoff-channel-lp-design signoff run signoff/clu_channel_lp.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_channel_lp
+step signoff-top-lp-design signoff run signoff/clu_top_lp.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_top_lp
+
 # PARTITION THROUGH PLACEMENT
 step synthesis make synth-channel synth-top
 step equivalence-synthesis make eq-channel
@@ -79,7 +89,8 @@ step partition-views make views-clu_channel
 # OWN CHECKS REFUSE THEIR BAD CASES
 step gate-refuses-bad make place-gate-test
 step floorplan-refuses-bad make floorplan-check-test
-step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slvt-check-test idle-power-test
+step own-checks-refuse-bad make scan-check-test xcheck-test hit-latency-test slvt-check-test idle-power-test \
+    footprint-check-test release-digests-test leakage-check-test
 
 finish_step signoff-channel-function
 finish_step signoff-channel-eco-function

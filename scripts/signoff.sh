@@ -2,8 +2,15 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks of release 1.0
-# and of the ECO levels run beside it, each group in order, with CHECK_CORES threads.
+# The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks run beside it,
+# each group in order, with CHECK_CORES threads. By default the release being made, 1.2, is signed off, and the
+# final layouts of releases 1.0 and 1.1 are held to their recorded digests; with "all", every release's levels
+# are signed off and checked.
+scope="${1:-release}"
+case "$scope" in
+    release|all) ;;
+    *) echo "usage: $0 [release|all]" >&2; exit 2 ;;
+esac
 jobs="${SIGNOFF_JOBS:-4}"
 check_cores="${CHECK_CORES:-3}"
 logs=build/signoff_logs
@@ -43,9 +50,12 @@ report() {
     grep -E '^(SIGNOFF|FAIL|OPEN|PASS|CHECK|RESET|.*(PASS|FAIL)$)' "$logs/$name.log" | head -40 | sed 's/^/        /' || true
 }
 
-# ECO LEVELS
-# Release 1.1 is built on the routed databases of release 1.0, which make signoff has just built.
+# ECO AND SWAP LEVELS
+# Release 1.1 is built on the routed databases of release 1.0, which make signoff has just built, and release
+# 1.2 on those of release 1.1.
 step eco make eco NUM_CORES="$jobs"
+step lp make lp NUM_CORES="$jobs"
+step release-digests make release-digests
 
 # OWN CHECKS OF RELEASE 1.0
 routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/clu_top/views/clu_top_ss.spef"
@@ -54,6 +64,9 @@ checks_1_0=(clock-report scan-shift four-state flat-timing hit-latency slvt-shar
     handoff-timing handoff-timing-test)
 (
     export NUM_CORES="$check_cores"
+    if [ "$scope" != all ]; then
+        exit 0
+    fi
     step clock-report make clock-report
     step scan-shift make scan-check
     step four-state make xcheck
@@ -76,7 +89,7 @@ checks_1_1=(eco-clock-report eco-scan-shift eco-four-state eco-flat-timing eco-r
     eco-handoff-timing-test)
 (
     export NUM_CORES="$check_cores"
-    if [ "$(cut -d' ' -f1 "$logs/eco.status")" -ne 0 ]; then
+    if [ "$scope" != all ] || [ "$(cut -d' ' -f1 "$logs/eco.status")" -ne 0 ]; then
         exit 0
     fi
     step eco-clock-report make eco-checks-only ECO_CHECKS=clock-report
@@ -94,27 +107,85 @@ checks_1_1=(eco-clock-report eco-scan-shift eco-four-state eco-flat-timing eco-r
 ) &
 checks_1_1_pid=$!
 
-# SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASE 1.0 BEFORE THE ECO
-# The ECO levels are the release being made, so they are judged at the release bars.
-step signoff-clu_channel signoff run signoff/clu_channel.toml -j "$jobs" --out build/signoff/clu_channel
-step signoff-clu_top signoff run signoff/clu_top.toml -j "$jobs" --out build/signoff/clu_top
-if [ "$(cut -d' ' -f1 "$logs/eco.status")" -eq 0 ]; then
-    step signoff-clu_channel_eco signoff run signoff/clu_channel_eco.toml --release -j "$jobs" \
-        --out build/signoff/clu_channel_eco
-    step signoff-clu_top_eco signoff run signoff/clu_top_eco.toml --release -j "$jobs" --out build/signoff/clu_top_eco
+# OWN CHECKS OF RELEASE 1.2
+# The swap run reads only its own folder and release 1.1's final databases and parasitics. Idle power runs in
+# a group of its own, since its netlist simulation is the longest step.
+lp_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/lp/clu_top/views/clu_top_ss.spef"
+lp_routed="$lp_routed POWER_SPEF_clu_channel=$PWD/build/lp/clu_channel/views/clu_channel_ss.spef"
+checks_1_2=(lp-footprints lp-footprints-test lp-leakage lp-leakage-test lp-clock-report lp-scan-shift
+    lp-four-state lp-flat-timing lp-reset-assertion lp-reset-assertion-test lp-hit-latency lp-slvt-share
+    lp-floorplan lp-handoff-timing lp-handoff-timing-test lp-idle-power lp-idle-power-tt)
+lp_built() {
+    [ "$(cut -d' ' -f1 "$logs/lp.status")" -eq 0 ]
+}
+(
+    export NUM_CORES="$check_cores"
+    lp_built || exit 0
+    step lp-footprints make lp-checks-only LP_CHECKS=footprint-check
+    step lp-footprints-test make lp-checks-only LP_CHECKS=footprint-check-test
+    step lp-leakage make lp-checks-only LP_CHECKS=leakage-check
+    step lp-leakage-test make lp-checks-only LP_CHECKS=leakage-check-test
+    step lp-clock-report make lp-checks-only LP_CHECKS=clock-report
+    step lp-scan-shift make lp-checks-only LP_CHECKS=scan-check
+    step lp-four-state make lp-checks-only LP_CHECKS=xcheck
+    step lp-flat-timing make lp-checks-only LP_CHECKS=flat-timing
+    step lp-reset-assertion make lp-checks-only LP_CHECKS=reset-assertion
+    step lp-reset-assertion-test make lp-checks-only LP_CHECKS=reset-assertion-test
+    step lp-hit-latency make lp-checks-only LP_CHECKS=hit-latency
+    step lp-slvt-share make lp-checks-only LP_CHECKS=slvt-check LP_CHECK_VARS="$lp_routed"
+    step lp-floorplan make lp-checks-only LP_CHECKS=floorplan-check-final
+    step lp-handoff-timing make lp-checks-only LP_CHECKS=handoff-timing
+    step lp-handoff-timing-test make lp-checks-only LP_CHECKS=handoff-timing-test
+) &
+checks_1_2_pid=$!
+(
+    export NUM_CORES="$check_cores"
+    lp_built || exit 0
+    step lp-idle-power make lp-checks-only LP_CHECKS=idle-power LP_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $lp_routed"
+    step lp-idle-power-tt make lp-checks-only LP_CHECKS=idle-power-tt LP_CHECK_VARS="POWER_CORNERS='SS TT' $lp_routed"
+) &
+idle_1_2_pid=$!
+
+# SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASES IN ORDER
+# The release being made is judged at the release bars; releases 1.0 and 1.1 as they were signed off.
+if [ "$scope" = all ]; then
+    step signoff-clu_channel signoff run signoff/clu_channel.toml -j "$jobs" --out build/signoff/clu_channel
+    step signoff-clu_top signoff run signoff/clu_top.toml -j "$jobs" --out build/signoff/clu_top
+    if [ "$(cut -d' ' -f1 "$logs/eco.status")" -eq 0 ]; then
+        step signoff-clu_channel_eco signoff run signoff/clu_channel_eco.toml --release -j "$jobs" \
+            --out build/signoff/clu_channel_eco
+        step signoff-clu_top_eco signoff run signoff/clu_top_eco.toml --release -j "$jobs" \
+            --out build/signoff/clu_top_eco
+    fi
+fi
+if lp_built; then
+    step signoff-clu_channel_lp signoff run signoff/clu_channel_lp.toml --release -j "$jobs" \
+        --out build/signoff/clu_channel_lp
+    step signoff-clu_top_lp signoff run signoff/clu_top_lp.toml --release -j "$jobs" --out build/signoff/clu_top_lp
 fi
 
-wait "$checks_1_0_pid" "$checks_1_1_pid"
+wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid"
 
 passed=0
 failed=0
 failures=()
-echo "release 1.0"
-for name in signoff-clu_channel signoff-clu_top "${checks_1_0[@]}"; do
-    report "$name"
-done
-echo "release 1.1"
-for name in eco signoff-clu_channel_eco signoff-clu_top_eco "${checks_1_1[@]}"; do
+if [ "$scope" = all ]; then
+    echo "release 1.0"
+    for name in signoff-clu_channel signoff-clu_top "${checks_1_0[@]}"; do
+        report "$name"
+    done
+    echo "release 1.1"
+    for name in eco signoff-clu_channel_eco signoff-clu_top_eco "${checks_1_1[@]}"; do
+        report "$name"
+    done
+else
+    echo "releases 1.0 and 1.1"
+    for name in eco release-digests; do
+        report "$name"
+    done
+fi
+echo "release 1.2"
+for name in lp signoff-clu_channel_lp signoff-clu_top_lp "${checks_1_2[@]}"; do
     report "$name"
 done
 
