@@ -4,21 +4,10 @@
 # lies above the guard band, and leaves the rest to the top's own swap.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
+source [file dirname [info script]]/timing.tcl
 
 read_db $::env(LP_TOP_DB)
-set ::clock_tree_built 1
-define_corners {*}[dict keys $SCENES]
-dict for {scene corner} $SCENES {
-  foreach lib [scene_lib_files $corner] {
-    read_liberty -corner $scene $lib
-  }
-}
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-dict for {scene corner} $SHIFT_SCENES {
-  define_scene $scene -mode shift -liberty [scene_lib_files $corner]
-}
-read_spef $::env(LP_SPEF)
+load_swap_timing
 
 # SLACK BY PORT
 set block [ord::get_db_block]

@@ -15,8 +15,10 @@ LP_MAKE = $(ECO_MAKE) ECO_LEVELS= LP_LEVELS=1 BUILD_DIR=$(LP_BUILD) LAYOUT_CONFI
 	LAYOUT_VT_FLAVOURS='$(LP_FLAVOURS)' KIT_GDS='$(LP_KIT_GDS)' KIT_LEFS='$(LP_KIT_LEFS)' START_BUILD=$(ECO_BUILD) \
 	BENCH_LIST=build/lp/sim/bench.f
 
-# The partition first: the top's swap times the partitions by the swapped partition's views.
+# The partition first: the top's swap times the partitions by the swapped partition's views. The swaps read
+# release 1.1's parasitics as the hand-off extracts them, beside the router's.
 lp: eco
+	$(ECO_MAKE) $(foreach level,clu_channel clu_top,$(ECO_BUILD)/handoff_spef/$(level)/$(level)_ss.spef)
 	$(LP_MAKE) lp-layout
 
 lp-handoff: lp
@@ -34,14 +36,15 @@ ifneq ($(LP_LEVELS),)
 
 # GUARD BAND
 # A path may not fall below the lesser of its release 1.1 slack and the guard. The partition's worst path is
-# +16.9 ps at sign-off and stays; the top and flat timing keep at least +20 ps. Both levels are timed on the
-# router's extraction, which flat timing reads, and which gives the top 13% more capacitance than sign-off's
-# extraction. RVT cells feel that load more than LVT ones: timed on sign-off's parasitics, a first round left a
-# partition path at +3.6 ps in flat timing. The setup guard of 25 ps leaves 5 ps over the +20 ps. Hold is held
-# at +8 ps at FF, 1 ps above the +7 ps that every level keeps.
+# +16.9 ps at sign-off and stays; the top and flat timing keep at least +20 ps. Each level is timed on two
+# extractions of its release 1.1 layout: the hand-off's, which sign-off makes the same way, and the router's,
+# which flat timing reads and which gives the top 13% more capacitance. Neither is the worse on every path. On
+# the hand-off's alone a partition path read +3.6 ps in flat timing, and on the router's alone a top path read
+# +18.9 ps at sign-off, where the two extractions put the clock branches apart differently. The setup guard of
+# 25 ps leaves 5 ps over the +20 ps. Hold is held at +8 ps at FF, 1 ps above the +7 ps that every level keeps.
 LP_SETUP_GUARD := 25
 LP_HOLD_GUARD := 8
-LP_SPEF = $(START_BUILD)/$(1)/views/$(1)_ss.spef
+LP_SPEF = $(START_BUILD)/handoff_spef/$(1)/$(1)_ss.spef $(START_BUILD)/$(1)/views/$(1)_ss.spef
 
 # PARTITION PORTS
 # The top was built and routed on the partition's timing views, and its paths through a partition's ports rely
@@ -55,6 +58,7 @@ LP_BOUNDARY := $(BUILD_DIR)/clu_channel/boundary.tsv
 
 lp_boundary_inputs := $(START_BUILD)/clu_top/final.odb $(START_BUILD)/clu_channel/views/clu_channel_ss.lib \
     $(START_BUILD)/clu_channel/views/clu_channel_ff.lib $(call LP_SPEF,clu_top) $(REPO_DIR)/lp/boundary.tcl \
+    $(REPO_DIR)/lp/timing.tcl \
     $(SDC_clu_top) $(SHIFT_SDC_clu_top)
 
 $(LP_BOUNDARY:.tsv=.sha): FORCE | $(lp_boundary_inputs)
@@ -63,7 +67,7 @@ $(LP_BOUNDARY:.tsv=.sha): FORCE | $(lp_boundary_inputs)
 $(LP_BOUNDARY): $(LP_BOUNDARY:.tsv=.sha)
 	@mkdir -p $(@D)/logs
 	$(call layout_env,clu_top) BUILD_DIR=$(START_BUILD) FLOW_DIR=$(FLOW_DIR) LP_TOP_DB=$(START_BUILD)/clu_top/final.odb \
-	  LP_SPEF=$(call LP_SPEF,clu_top) LP_BOUNDARY=$@.new $(PNR_RUN) $(REPO_DIR)/lp/boundary.tcl \
+	  LP_SPEF='$(call LP_SPEF,clu_top)' LP_BOUNDARY=$@.new $(PNR_RUN) $(REPO_DIR)/lp/boundary.tcl \
 	  > $(@D)/logs/boundary.log 2>&1 || { tail -20 $(@D)/logs/boundary.log; exit 1; }
 	mv $@.new $@
 
@@ -84,12 +88,12 @@ $(BUILD_DIR)/$(1)/00_start.odb: $(START_BUILD)/$(1)/final.odb
 $(BUILD_DIR)/$(1)/13_fill.sha: FORCE | $(BUILD_DIR)/$(1)/00_start.odb $(call LP_SPEF,$(1)) \
     $(level_views_$(1)) $(lp_inputs_$(1))
 	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/00_start.odb $(call LP_SPEF,$(1)) \
-	  $(REPO_DIR)/lp/swap.tcl $(REPO_DIR)/lp/$(1).cfg.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) \
+	  $(REPO_DIR)/lp/swap.tcl $(REPO_DIR)/lp/timing.tcl $(REPO_DIR)/lp/$(1).cfg.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) \
 	  $(call level_settings,$(1)) $(level_views_$(1)) $(lp_inputs_$(1)),$(LP_SETUP_GUARD) $(LP_HOLD_GUARD) $(LP_KEEP_PORTS_$(1)) $(lp_env_$(1)))
 
 $(BUILD_DIR)/$(1)/13_fill.odb: $(BUILD_DIR)/$(1)/13_fill.sha
 	@mkdir -p $(BUILD_DIR)/$(1)/logs
-	$(call layout_env,$(1)) FLOW_DIR=$(FLOW_DIR) LP_SPEF=$(call LP_SPEF,$(1)) \
+	$(call layout_env,$(1)) FLOW_DIR=$(FLOW_DIR) LP_SPEF='$(call LP_SPEF,$(1))' \
 	  LP_SETUP_GUARD=$(LP_SETUP_GUARD) LP_HOLD_GUARD=$(LP_HOLD_GUARD) LP_KEEP_PORTS=$(LP_KEEP_PORTS_$(1)) $(lp_env_$(1)) \
 	  $(PNR_RUN) $(REPO_DIR)/lp/swap.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/vt_swap.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/vt_swap.log; exit 1; }

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scenes.tcl
+source [file dirname [info script]]/timing.tcl
 
 set db [ord::get_db]
 set block_name $::env(DESIGN_NAME)
@@ -28,21 +29,7 @@ foreach vt $ASAP7_USE_VT {
   }
 }
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-define_corners {*}[dict keys $SCENES]
-dict for {scene corner} $SCENES {
-  foreach lib [scene_lib_files $corner] {
-    read_liberty -corner $scene $lib
-  }
-}
-read_sdc -mode func $::env(SDC_FILE)
-read_sdc -mode shift $::env(SHIFT_SDC_FILE)
-dict for {scene corner} $SHIFT_SCENES {
-  define_scene $scene -mode shift -liberty [scene_lib_files $corner]
-}
-read_spef $::env(LP_SPEF)
-set setup_scenes [list func_ss shift_ss]
-set hold_scenes [list func_ff shift_ff]
+load_swap_timing
 
 # FLAVOURS
 # Rank 0 is RVT, the least leaky; 2 is SLVT.
