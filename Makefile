@@ -91,6 +91,7 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include eco/eco.mk
 -include lp/lp.mk
 -include scripts/footprints.mk
+-include flow/pictures_vt.mk
 
 # Release 1.2's standard-cell leakage by flavour against release 1.1's, over the whole block
 LEAKAGE_BEFORE_TOP := build/eco/clu_top/final.def
