@@ -6,7 +6,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 it. R1 to R14 are from the first review of the architecture, S1 to S5 from a second review of the plan, and N1 to
 N7 were found while writing the specification and running the protocol models, N8 to N10 in the bench and
 idle-power work after them. E1 and E2 are from the review of the release 1.1 change to the ports' reset
-behaviour, by a reviewer who had the interface specification and the change alone. Test names are testbench runs
+behaviour, by a reviewer who had the interface specification and the change alone, and E3 is a test weakness
+that the same change left. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
@@ -243,3 +244,16 @@ behaviour, by a reviewer who had the interface specification and the change alon
      - low
      - the bench checks that neither ready is high at the first or second ``fab_clk`` edge after the pin rises
      - every bench run: the host model checks each release; the mutant fails all of them
+   * - E3
+     - Release 1.1 took the nine registers that it made asynchronously cleared out of the scan chains, since no
+       scan flop of the kit has an asynchronous clear: each channel's port ready (``u_port.ready_q``), and in
+       the top the command ready (``u_insert.ready_q``), the AXI master's three valids (``u_axi.ar_valid_q``,
+       ``aw_valid_q``, ``w_valid_q``) and the AHB front end's state and response (``u_regs.fab_state_q[1:0]``,
+       ``hreadyout_q``, ``hresp_q``). A scan test can neither load nor observe them, so faults in their
+       next-state logic, and in logic that only they drive, are not reached by scan patterns
+     - low
+     - none in the layout, which release 1.2 keeps as it is. The integration notes list what each register
+       leaves to the chip's functional test: the request, command and AXI handshakes and the AHB wait states
+       around a reset
+     - not covered by scan; the testbench covers their function (``test=reset_port``, ``test=reset_core``,
+       ``test=reset_fab``)

@@ -11,6 +11,24 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
+Changes since release 1.1
+=========================
+
+Release 1.2 recovers leakage on the routed databases of release 1.1 (commit ``ea4de8f``). It changes only the
+threshold flavour of standard cells, each to the variant with the same footprint, so the placement, every wire,
+via and fill shape, the pins, the outline and the function are release 1.1's. Only the threshold implant layers
+of the GDS differ, and the chip sees these differences:
+
+* The Liberty views are new: most cells are now RVT, so arcs are slower and leakage is lower. The LEF abstracts,
+  the SPEF and the constraints are those of release 1.1. The netlists differ in the cells' masters only, and
+  the chip's timing must read the kit's RVT libraries as well as the LVT and SLVT ones.
+* Clock-tree cells and clock gates keep their flavour. The partition's registers do too, so its trees and
+  port budgets stand as they were. The top's registers are mostly RVT now, whose clock pins are 3% smaller,
+  which moves the top's register arrivals by 0.2 ps at most (section Insertion delay).
+* Cells on the paths by which a reset pin clears a ready or valid keep their flavour, so the reset windows are
+  those of release 1.1 (section Resets).
+* Leakage falls as the table in section Power gives, and idle power with it.
+
 Changes since release 1.0
 =========================
 
@@ -36,9 +54,10 @@ its sign-off are described in the README.
 Hand-off views and constraints
 ==============================
 
-``make eco-handoff`` builds the hand-off of release 1.1 from the ECO's databases, one folder a level,
-``build/eco/handoff/clu_top/`` and ``build/eco/handoff/clu_channel/`` (``make handoff`` builds that of release
-1.0 in ``build/handoff/``). The chip needs only the top's folder. Each folder contains:
+``make lp-handoff`` builds the hand-off of release 1.2 from its databases, one folder a level,
+``build/lp/handoff/clu_top/`` and ``build/lp/handoff/clu_channel/`` (``make eco-handoff`` builds that of
+release 1.1 in ``build/eco/handoff/``, and ``make handoff`` that of release 1.0 in ``build/handoff/``). The chip
+needs only the top's folder. Each folder contains:
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +180,10 @@ layout (commit ``04b4b97``).
      - 150.5, 169.7 to 170.1, 178.2
      - 133.0 to 187.1
      - 53.7
+
+Release 1.2 leaves every figure of the table within 0.2 ps: the partitions' trees and registers are
+unchanged, and the top's registers, mostly RVT now, load their leaves a little less (bank array registers mean
+388.0 ps, ``fab_clk`` 200.8 ps and 45.4 ps of skew, run ``lp_signoff_1``).
 
 The chip balances its ``core_clk`` tree against the mean of the whole domain: the edge must reach the block's
 ``core_clk`` pin about 389 ps (SS, nominal) before it reaches the registers of the transport engine and the
@@ -485,6 +508,26 @@ changed polarity.
 
 In all 28,243 flops (28,255 in release 1.0). The longest chain takes 1,695 shifts, 16.95 us at 100 MHz.
 
+The nine registers outside the chains since release 1.1 are a test weakness (review row E3). No scan flop of
+the kit has an asynchronous clear, so scan patterns can neither load nor observe them, and the logic below is
+reached only by the chip's functional test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - register
+     - left to functional test
+   * - ``u_port.ready_q`` in each channel
+     - ``reqN_ready``: its set and clear by the request FIFO's space and by either reset
+   * - ``u_insert.ready_q``
+     - ``ins_cmd_ready``: its handshake with the insert engine and its clear by the core reset
+   * - ``u_axi.ar_valid_q``, ``u_axi.aw_valid_q``, ``u_axi.w_valid_q``
+     - ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``: their set from the request FIFOs, their hold until
+       ready, and their clear by the fab reset
+   * - ``u_regs.fab_state_q[1:0]``, ``u_regs.hreadyout_q``, ``u_regs.hresp_q``
+     - the AHB front end's address, data and error states, its wait states and its two-cycle ERROR response
+
 In shift, ``scan_en`` and ``test_mode`` are 1 and every clock pin runs at 10 ns (100 MHz), each chain on its own
 clock pin. ``test_mode`` opens every clock gate and takes the raw resets past their synchronizers, so the resets
 must be held high while the chains shift. The reset synchronizers are not in the chains. The tester drives
@@ -539,6 +582,40 @@ full load, 15.24% at SS against the limit of 18%, leakage 42% of it (run ``make_
 close by themselves after IDLE_LIMIT idle cycles (16 after reset) and open on traffic, so the chip does nothing
 for it.
 
+Release 1.2 puts most standard cells in RVT (section Changes since release 1.1). The sign-off figures at TT are
+the timer's, on the sign-off workload. The whole block's figures at SS and TT are our estimate from the kit's
+Liberty, each cell at the mean of its state-dependent leakage (``make leakage-check``), since sign-off reports
+power at TT alone. The SRAMs' 1.547 mW at TT comes from their typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - standard-cell leakage
+     - release 1.1
+     - release 1.2
+     - change
+   * - ``clu_channel``, sign-off at TT
+     - 45.4 uW
+     - 21.0 uW
+     - -53.8%
+   * - ``clu_top`` own cells, sign-off at TT
+     - 166.1 uW
+     - 40.3 uW
+     - -75.7%
+   * - whole block at TT, estimate
+     - 389.1 uW
+     - 132.9 uW
+     - -65.8%
+   * - whole block at SS, estimate
+     - 3,233 uW
+     - 1,266 uW
+     - -60.8%
+
+Standard-cell idle power of release 1.2 is 11.98% of full load at SS (5.91 of 49.29 mW, leakage 22% of the
+idle figure) and 9.82% at TT (5.83 of 59.34 mW), against release 1.1's 15.27% and 10.10%, limit 18% (run
+``lp_signoff_1``).
+
 Estimates and what was not checked
 ==================================
 
@@ -549,14 +626,15 @@ Estimates and what was not checked
   the same estimate.
 * Only the shift mode is timed. No capture mode is constrained and no test patterns were made.
 * Static IR drop only. Dynamic drop was not analysed, and sign-off does not judge current density.
-* Idle power was computed at SS only, standard cells only.
+* Idle power is computed for standard cells only, at SS and, since release 1.2, at TT.
 * Timed from the hand-off folder alone (``make handoff-timing``), the release 1.0 top reads sign-off's +56.3 ps
   of setup at SS and +7.3 ps of hold at FF (runs ``handoff_timing_3`` and ``top_release_1``), since the hand-off's
   parasitics are now extracted as sign-off extracts them. Before, the flow's own extraction put the core clock
   about 20 ps later and the hand-off read +39.6 ps (run ``handoff_timing_2``). Setup at FF reads 2.8 ps more
   than sign-off, because each hand-off constraint file takes its port references at SS alone. The release 1.1
   hand-off (``make eco-handoff``) reads +50.1 ps and +7.3 ps against sign-off's +50.0 and +7.3 ps (run
-  ``make_signoff_5``).
+  ``make_signoff_5``), and the release 1.2 hand-off (``make lp-handoff``) +26.9 ps and +8.6 ps, equal to
+  sign-off's (run ``lp_signoff_1``).
 * The partition's worst hold at FF is +8.9 ps, on a scan link inside the request stage (run
   ``channel_signoff_11``). Trials of a smaller internal hold margin and of the kit's delay cells as hold cells
   were taken only to global route (run ``channel_hold_cells_1``).
@@ -584,6 +662,10 @@ port reset's fall, 1.2 ns of a core reset's or 1.5 ns of a fab reset's has no de
      - low
      - seed rows may be changed only with LOOKUP_EN = 0 and no lookup in flight (STATUS.RUN = 0 and every
        CH_STATUS live count 0), or present keys can be reported missing
+   * - E3
+     - low
+     - the nine registers outside the scan chains (section Scan) and the logic that they alone load or drive
+       are reached only by the chip's functional test
 
 The top's own logic is 22,725 cells (run ``top_signoff_6``) against the first estimate of 18,000, which grew the
 die from 430 x 196 um to 442 x 201 um (specification, Top size).

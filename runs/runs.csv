@@ -68,3 +68,8 @@ eco_layout_1,all,final,37.9,0.0,9.1,0,0,,release 1.1 ECO on ffae533 layout,ECO s
 channel_eco_signoff_1,clu_channel,signoff,16.9,0.0,8.9,0,0,4082.2,3e5eda4 working build of the ECO,signoff run --record on the ECO partition: SIGNOFF PASS 28; first run failed electrical:port_buffers (cone before port buffers)
 top_eco_signoff_1,clu_top,signoff,50.0,0.0,7.3,0,0,6744.9,3e5eda4 working build of the ECO,signoff run --record on the ECO top: 29 passed; sdc failed on fab_rst_n budget missing in the configuration; fixed
 make_signoff_5,all,signoff,50.0,0.0,7.3,0,0,6744.9,ea4de8f (clean checkout),release 1.1: make signoff 27 of 27 steps in 99 min; 1.0 levels PASS 28 and 30; ECO levels --release PASS 29 and 31; same DEFs as the working build
+lp_swap_1,clu_channel,final,15.8,0.0,7.9,,,4082.2,release 1.2 swap round 3,23258 cells swapped incl. registers; sign-off setup below release 1.1's 16.9 ps by a moved port reference
+lp_swap_1,clu_channel,final,16.9,0.0,8.6,,,4082.2,release 1.2 swap round 5,18184 cells swapped; registers and reset assertion paths kept; leakage 0.0210 mW at TT
+lp_swap_1,clu_top,final,18.9,0.0,8.6,,,6745,release 1.2 swap round 5,44557 cells swapped on the router's extraction alone; setup under the 20 ps guard
+lp_signoff_1,clu_channel,final,16.9,0.0,8.6,0,0,4082.2,release 1.2 working build,SIGNOFF PASS 28; 18183 cells swapped; leakage 0.0210 mW at TT (-53.8%)
+lp_signoff_1,clu_top,final,26.9,0.0,8.6,0,0,6745,release 1.2 working build,SIGNOFF PASS 30; 44523 cells swapped; leakage 1.587 mW at TT with the SRAMs' 1.547; flat +25.3/+8.8 ps; idle 11.98% SS 9.82% TT

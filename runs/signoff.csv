@@ -54,7 +54,7 @@ clu_channel_lp,exceptions,20
 clu_channel_lp,hold_slack_ns,0.008612
 clu_channel_lp,max_delays_ns,10.8888
 clu_channel_lp,period_ns,0.8888
-clu_channel_lp,power_mw,7.47731
+clu_channel_lp,power_mw,7.47734
 clu_channel_lp,setup_slack_ns,0.016929
 clu_channel_lp,synth_cells,25874
 clu_channel_lp,timed_endpoints,22119
@@ -99,3 +99,23 @@ clu_top_eco,setup_slack_ns,0.049957
 clu_top_eco,synth_cells,22348
 clu_top_eco,timed_endpoints,31395
 clu_top_eco,wire_length_um,650054
+clu_top_lp,bench_cycles,7754
+clu_top_lp,bench_hit_latency_edges,14
+clu_top_lp,bench_idle_end_ns,4154.6
+clu_top_lp,bench_idle_start_ns,1490.7
+clu_top_lp,bench_lookups_per_kcycle,500
+clu_top_lp,bench_workload_end_ns,6602.8
+clu_top_lp,bench_workload_start_ns,3939.7
+clu_top_lp,cell_area_um2,6744.94
+clu_top_lp,core_area_um2,87403
+clu_top_lp,die_area_um2,88842
+clu_top_lp,excepted_endpoints,3888
+clu_top_lp,exceptions,16
+clu_top_lp,hold_slack_ns,0.008649
+clu_top_lp,max_delays_ns,10.8888
+clu_top_lp,period_ns,0.8888
+clu_top_lp,power_mw,127.901
+clu_top_lp,setup_slack_ns,0.026881
+clu_top_lp,synth_cells,52533
+clu_top_lp,timed_endpoints,31395
+clu_top_lp,wire_length_um,650054

@@ -22,7 +22,7 @@ reason = "release 1.2 changes the threshold implants and nothing else: no cell i
 # LEAKAGE AND SWAP TARGETS
 # No cell may be added, removed or moved and no net rerouted. Of the partition's 25,874 cells, the clock network
 # (376), the registers (5,440) and the 14 cells on the reset assertion paths keep their flavour; the swap changed
-# that of 18,184 of the other 20,044, the bound for cells_resized. Leakage at TT must fall at least 40% below
+# that of 18,183 of the other 20,044, the bound for cells_resized. Leakage at TT must fall at least 40% below
 # release 1.1's 0.0454 mW, all of it standard cells.
 [[goal]]
 figure = "cells_added"
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 18184
+max = 18183
 
 [[goal]]
 figure = "leakage_power_mw"

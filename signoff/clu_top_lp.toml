@@ -22,7 +22,7 @@ reason = "release 1.2 changes the threshold implants and nothing else: no cell i
 
 # LEAKAGE AND SWAP TARGETS
 # No cell may be added, removed or moved and no net rerouted. Of the top's 52,533 cells, the clock network (640)
-# and the 685 cells on the reset assertion paths keep their flavour; the swap changed that of 44,557 of the other
+# and the 685 cells on the reset assertion paths keep their flavour; the swap changed that of 44,523 of the other
 # 51,208, the bound for cells_resized. Of release 1.1's 1.713 mW of leakage at TT, the SRAMs' Liberty leakage is
 # 1.547 mW, which no swap touches; the top's own standard cells leak 0.166 mW and must fall at least 40%, to
 # 0.0997 mW, so the top may leak 1.6467 mW.
@@ -44,7 +44,7 @@ max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 44557
+max = 44523
 
 [[goal]]
 figure = "leakage_power_mw"

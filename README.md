@@ -17,6 +17,25 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
+**Release 1.2 recovers leakage by a threshold-voltage swap on the routed databases of release 1.1.** Each
+standard cell outside the clock network takes the least leaky flavour that timing allows (RVT where its paths
+keep the guard band), on a scripted stage that changes only cells' masters, each to its own footprint in another
+flavour (scripts in [lp/](lp/)). Placement, every wire, via and fill shape, the pins, the outline and the function
+are release 1.1's; only the threshold implants of the GDS and the Liberty views differ. The sign-off
+configurations `clu_channel_lp` and `clu_top_lp` include the locked limits unchanged, freeze ports, pins,
+placement, clock tree, logic and every routing and via layer against release 1.1, and allow no cell added,
+removed or moved and no net rerouted. In the working build both pass (run `lp_signoff_1`):
+
+- standard-cell leakage at TT, sign-off: partition 45.4 to 21.0 uW (-53.8%), top's own cells 166.1 to 40.3 uW
+  (-75.7%); whole block at SS, our estimate, -60.8% (limit -40%);
+- setup at SS: partition +16.9 ps (kept), top +26.9 ps, flat timing +25.3 ps (guard +20 ps); hold at FF +8.6,
+  +8.6 and +8.8 ps (limit +7 ps);
+- reset windows and clock insertion as in release 1.1; idle power 11.98% at SS and 9.82% at TT.
+
+The swap took six rounds (run `lp_swap_1`): the partition's ports keep half of the top's slack through them,
+its registers and the cells of the reset assertion paths keep their flavour, and both levels are timed on two
+extractions. Release 1.2 is declared once a clean `make signoff` of its commit passes.
+
 **Release 1.1 is commit `ea4de8f`.** It is a functional ECO on the routed databases of release 1.0, done as the
 specification asks of a change after freeze: the RTL, bench, constraints and flow of release 1.0 stay as they are,
 the RTL and bench change is one patch in [eco/](eco/), and each level's change is a scripted stage on its routed
@@ -112,9 +131,14 @@ typical-only views are estimates and are marked so.
 - The partition's mutant 15 of release 1.0 (entry 31's `state_b_q[1]` stuck at 1) was proved equivalent once
   (run `channel_signoff_11`) but its proof usually ends at the sign-off command's CPU limit and counts as a
   survivor; the mutant check passes.
-- Known weaknesses N6 and N7 (review table) stand, and fall to the software.
-- Not checked: capture-mode timing and test patterns, dynamic IR drop, current density, idle power at TT, and
-  any corner of the SRAMs but their typical view (integration notes, Estimates and what was not checked).
+- Known weaknesses N6 and N7 (review table) stand, and fall to the software. The nine registers that release
+  1.1 took out of the scan chains are a test weakness (review row E3): scan can't reach them or the logic that
+  they alone load or drive, which the integration notes list for the chip's functional test.
+- The partition's registers keep their flavour in release 1.2, since RVT registers move the port budgets'
+  reference register and cost its worst path 1.1 ps; swapping them while holding the tree's loads was not
+  tried (run `lp_swap_1`).
+- Not checked: capture-mode timing and test patterns, dynamic IR drop, current density, and any corner of the
+  SRAMs but their typical view (integration notes, Estimates and what was not checked).
 
 ## Building and testing
 
@@ -124,23 +148,31 @@ The test command, which continuous integration runs on every landing, is
 
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels of release 1.0, and
 the lock, design, bench and mutant checks on both ECO levels of release 1.1 (on the patched RTL and bench), all but
-the top's beside the next steps, synthesizes both levels, takes the partition through placement with the placement gate
-(unconstrained endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed
-partition equal to its RTL, routes the partition and places the top on its views, holds both placed levels to
-their floorplan and scan targets, shows that the project's own checks refuse their bad cases, and runs the early
-sign-off of both levels on their placed DEFs. It takes about 15 minutes on 15 cores and ends with one line,
+the top's beside the next steps. It shows that the release 1.2 configurations name the same design, bench and
+model files as release 1.1's, so those runs stand for theirs, and runs their lock and design checks. It then
+synthesizes both levels, takes the partition through placement with the placement gate (unconstrained
+endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed partition equal
+to its RTL, routes the partition and places the top on its views, holds both placed levels to their floorplan
+and scan targets, shows that the project's own checks refuse their bad cases, and runs the early sign-off of
+both levels on their placed DEFs. It takes about 15 minutes on 15 cores and ends with one line,
 `ci: N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, then the release 1.1 ECO on them in `build/eco/` |
-| `make signoff` | `make`, then `signoff run` on both levels of both releases (the ECO levels with `--release`), and the project's own checks of each release, the hand-off timing among them |
+| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, and the release 1.2 swap on those in `build/lp/` |
+| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.2 and its own checks, and the digests of the final DEF and GDS of releases 1.0 and 1.1 against [runs/releases.csv](runs/releases.csv) |
+| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 and 1.2 with `--release`) |
+| `make lp` | the release 1.2 swap: each level's routed 1.1 database with its cells' flavours changed, then final checks, GDS and views |
+| `make lp-checks` | the project's own checks on the release 1.2 levels (`LP_CHECKS` picks some) |
+| `make lp-handoff` | the hand-off of release 1.2 in `build/lp/handoff/` |
+| `make footprint-check`, `make leakage-check` | on the release 1.2 levels (`make lp-checks LP_CHECKS=...`): every swapped pair of masters has one footprint in the kit's LEFs; the whole block's standard-cell leakage by flavour at SS and TT against release 1.1's |
+| `make vt-pictures` | the pictures of the release 1.2 levels with cells coloured by flavour, in doc/images |
 | `make eco` | the release 1.1 ECO: the patched copy in `build/eco/src`, its synthesis, and the ECO stage, fill, GDS and views of both levels on the routed 1.0 databases |
 | `make eco-checks` | the project's own checks on the ECO levels (`ECO_CHECKS` picks some) |
 | `make eco-handoff` | the hand-off of release 1.1 in `build/eco/handoff/` |
-| `make reset-assertion` | on the ECO levels (`make eco-checks ECO_CHECKS=reset-assertion`): each ready and valid's fall after its reset pin, against the specification's window |
+| `make reset-assertion` | on the ECO or swap levels (`make lp-checks LP_CHECKS=reset-assertion`): each ready and valid's fall after its reset pin, against the specification's window |
 | `make model` | the two Murphi models of the coherence and relocation protocol (needs Debian's `rumur`; outside CI) |
 | `make sim` | the testbench in the project's simulator |
 | `make clock-report` | the trunk plan's measured insertion delay and skew per region, from the routed levels |
@@ -165,6 +197,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 |---|---|
 | `rtl/` | Verilog, one module per file (release 1.0) |
 | `eco/` | the release 1.1 patch of the RTL, bench and constraints, the ECO's points per level, its stage scripts and make rules |
+| `lp/` | the release 1.2 threshold swap: its stage, timing set-up, partition boundary script, level settings and make rules |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
