@@ -19,9 +19,12 @@ threshold flavour of standard cells, each to the variant with the same footprint
 via and fill shape, the pins, the outline and the function are release 1.1's. Only the threshold implant layers
 of the GDS differ, and the chip sees these differences:
 
-* The Liberty views are new: most cells are now RVT, so arcs are slower and leakage is lower. The LEF abstracts,
-  the SPEF and the constraints are those of release 1.1. The netlists differ in the cells' masters only, and
-  the chip's timing must read the kit's RVT libraries as well as the LVT and SLVT ones.
+* The Liberty views are new: most cells are now RVT, so arcs are slower and leakage is lower. The netlists
+  differ in the cells' masters only, and so do the SPEF files, in the masters that they name. The LEF
+  abstracts gain the RVT implant layers among their obstructions. The chip's timing must read the kit's RVT
+  libraries as well as the LVT and SLVT ones.
+* In the top's SDC each port budget counts from the register nearest the mean clock arrival, and that register
+  has changed, since the RVT registers moved the mean by a fraction of a ps.
 * Clock-tree cells and clock gates keep their flavour. The partition's registers do too, so its trees and
   port budgets stand as they were. The top's registers are mostly RVT now, whose clock pins are 3% smaller,
   which moves the top's register arrivals by 0.2 ps at most (section Insertion delay).
