@@ -7,3 +7,7 @@ release,level,file,sha256
 1.1,clu_channel,build/eco/clu_channel/final.gds,f205d6b3ed644c4caf3f75530d47de5ff1e67d4ec32dfa1bfdc118f8ce5be4d3
 1.1,clu_top,build/eco/clu_top/final.def,3ec8a8e640bc9098421b6d11b9c96a60ec95ec5a9ed8832767da67751014a1fd
 1.1,clu_top,build/eco/clu_top/final.gds,33b42058b248a0a984bf1ae58c39472274021ff887859cfa869d155af8259d80
+1.2,clu_channel,build/lp/clu_channel/final.def,322986ff72c9947215f8c1c57840ae57ffe43871824c7a83530af717c07357e0
+1.2,clu_channel,build/lp/clu_channel/final.gds,2c46cbf2d22408c985221635d507f252c34c76c94896a22ede643367170d3bc6
+1.2,clu_top,build/lp/clu_top/final.def,9bd39812103495318883ba3d8b74aa5965056e76fb3aba1bfa551dfbc66f421d
+1.2,clu_top,build/lp/clu_top/final.gds,68cf60f393bf1b6d087612a88724ce23c66f4391ca5b3f5408c6c37808041c9a

@@ -73,3 +73,4 @@ lp_swap_1,clu_channel,final,16.9,0.0,8.6,,,4082.2,release 1.2 swap round 5,18184
 lp_swap_1,clu_top,final,18.9,0.0,8.6,,,6745,release 1.2 swap round 5,44557 cells swapped on the router's extraction alone; setup under the 20 ps guard
 lp_signoff_1,clu_channel,final,16.9,0.0,8.6,0,0,4082.2,release 1.2 working build,SIGNOFF PASS 28; 18183 cells swapped; leakage 0.0210 mW at TT (-53.8%)
 lp_signoff_1,clu_top,final,26.9,0.0,8.6,0,0,6745,release 1.2 working build,SIGNOFF PASS 30; 44523 cells swapped; leakage 1.587 mW at TT with the SRAMs' 1.547; flat +25.3/+8.8 ps; idle 11.98% SS 9.82% TT
+make_signoff_6,all,signoff,26.9,0.0,8.6,0,0,6744.9,85cd70b (clean checkout),release 1.2: make signoff 22 of 22 steps in 65 min; both swapped levels --release PASS 29 and 31; 1.0 and 1.1 DEF and GDS equal their digests; same DEFs and GDS as the working build

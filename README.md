@@ -17,27 +17,35 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
-**Release 1.2 recovers leakage by a threshold-voltage swap on the routed databases of release 1.1.** Each
-standard cell outside the clock network takes the least leaky flavour that timing allows (RVT where its paths
-keep the guard band), on a scripted stage that changes only cells' masters, each to its own footprint in another
-flavour (scripts in [lp/](lp/)). Placement, every wire, via and fill shape, the pins, the outline and the function
-are release 1.1's; only the threshold implants of the GDS and the Liberty views differ. The sign-off
-configurations `clu_channel_lp` and `clu_top_lp` include the locked limits unchanged, freeze ports, pins,
-placement, clock tree, logic and every routing and via layer against release 1.1, and allow no cell added,
-removed or moved and no net rerouted. In the working build both pass (run `lp_signoff_1`):
+**Release 1.2 is commit `85cd70b`.** It recovers leakage by a threshold-voltage swap on the routed databases of
+release 1.1: each standard cell outside the clock network takes the least leaky flavour that timing allows, on
+a scripted stage that changes only cells' masters, each to its own footprint in another flavour (scripts in
+[lp/](lp/)). Placement, every wire, via and fill shape, the pins, the outline and the function are release
+1.1's; only the threshold implants of the GDS and the Liberty views differ. The sign-off configurations
+`clu_channel_lp` and `clu_top_lp` include the locked limits unchanged, freeze ports, pins, placement, clock
+tree, logic and every routing and via layer against release 1.1, and allow no cell added, removed or moved and
+no net rerouted. A `make signoff` from a clean checkout of `85cd70b`, with the locked files beside it and an
+empty HOME, passed all 22 steps in 65 minutes (run `make_signoff_6`): both release 1.2 levels SIGNOFF
+PASS under `signoff run --release`, lock and record included (29 and 31 checks), every own check of release
+1.2, and the final DEF and GDS of releases 1.0 and 1.1 equal to their recorded digests. It gave the same DEFs
+and GDS of all three releases as the working build. The commits after `85cd70b` change only documents and run
+records.
 
-- standard-cell leakage at TT, sign-off: partition 45.4 to 21.0 uW (-53.8%), top's own cells 166.1 to 40.3 uW
-  (-75.7%); whole block at SS, our estimate, -60.8% (limit -40%);
-- setup at SS: partition +16.9 ps (kept), top +26.9 ps, flat timing +25.3 ps (guard +20 ps); hold at FF +8.6,
-  +8.6 and +8.8 ps (limit +7 ps);
-- reset windows and clock insertion as in release 1.1; idle power 11.98% at SS and 9.82% at TT.
+Release 1.2 changes, against release 1.1 (integration notes, Changes since release 1.1):
+
+- standard-cell leakage at TT, sign-off: partition 45.4 to 21.0 uW (-53.8%), the top's own cells 166.1 to
+  40.3 uW (-75.7%); the whole block at SS, our estimate, 3,233 to 1,266 uW (-60.8%, limit -40%);
+- idle power 15.27% to 11.98% at SS and 10.10% to 9.82% at TT;
+- setup at SS +16.9 ps in the partition (kept), +26.9 ps at the top and +25.3 ps in flat timing (guard +20 ps),
+  where release 1.1 had +50.0 and +37.4 ps; hold, reset windows and clock figures as in release 1.1.
 
 The swap took six rounds (run `lp_swap_1`): the partition's ports keep half of the top's slack through them,
 its registers and the cells of the reset assertion paths keep their flavour, and both levels are timed on two
-extractions. Release 1.2 is declared once a clean `make signoff` of its commit passes.
+extractions.
 
-**Release 1.1 is commit `ea4de8f`.** It is a functional ECO on the routed databases of release 1.0, done as the
-specification asks of a change after freeze: the RTL, bench, constraints and flow of release 1.0 stay as they are,
+**Release 1.1 is commit `ea4de8f`**, still built by `make` into `build/eco/`. It is a functional ECO on the
+routed databases of release 1.0, done as the specification asks of a change after freeze: the RTL, bench,
+constraints and flow of release 1.0 stay as they are,
 the RTL and bench change is one patch in [eco/](eco/), and each level's change is a scripted stage on its routed
 1.0 database with its own sign-off configuration (the same locked limits, a `[frozen]` table against 1.0 and the
 ECO's own targets). A `make signoff` from a clean checkout of `ea4de8f`, with the locked limits beside it and an
@@ -60,38 +68,52 @@ Release 1.1 changes what the ports do around resets, and nothing else (integrati
 
 **Release 1.0 is commit `ffae533`**, signed off by a clean `make signoff` (run `make_signoff_4`) and `signoff run
 --release` on both levels (runs `channel_release_1`, `top_release_1`). `make` still builds it, into `build/`,
-and its sign-off runs in every `make signoff`.
+and `make signoff-all` signs off every release's levels as `make signoff` did up to release 1.1.
 
-Figures below come from run `make_signoff_5` on the release 1.1 layout
+Figures below come from run `make_signoff_6` on the release 1.2 layout
 (records in [runs/](runs/), table in [runs/runs.csv](runs/runs.csv)). Figures that rest on the SRAMs'
 typical-only views are estimates and are marked so.
 
-| target (specification) | limit | measured, release 1.1 | run |
+![Release 1.2 cells by threshold flavour](doc/images/clu_top_vt.png)
+
+| target (specification) | limit | measured, release 1.2 | run |
 |---|---|---|---|
-| partition sign-off (`signoff run --release`, both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 29 checks | make_signoff_5 |
-| top sign-off (`signoff run --release`) | SIGNOFF PASS | **PASS**, 31 checks | make_signoff_5 |
-| release 1.0 levels in the same run | SIGNOFF PASS | **PASS**, 28 and 30 checks | make_signoff_5 |
-| setup at SS with 5% OCV, 1.125 GHz | slack >= 0 | partition +16.9 ps, top +50.0 ps (sign-off) | make_signoff_5 |
-| hold at FF | slack >= 0 | partition +8.9 ps, top +7.3 ps (sign-off) | make_signoff_5 |
-| flat timing, top with four partitions, both modes, SS and FF | no violation | pass; core_clk setup +37.4 ps at SS, hold +9.1 ps at FF | make_signoff_5 (`flat-timing`) |
-| reset to ready or valid, pin fall to output fall at SS | 0.8 / 1.2 / 1.5 ns (port / core / fab reset) | 0.61 / 1.04 / 1.24 ns | make_signoff_5 (`reset-assertion`) |
-| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 426.7 ps, 91.0 ps derated | make_signoff_5 (`clock-report`) |
-| port_clk trees | <= 595 ps, <= 80 ps skew | 186.8 ps, 53.7 ps derated | make_signoff_5 |
-| fab_clk tree | <= 350 ps, <= 80 ps skew | 216.9 ps, 45.3 ps derated | make_signoff_5 |
-| clock-pin slew at TT | <= 60 ps | partition 38.3 ps, top 30.6 ps | make_signoff_5 |
-| SLVT share | <= 32% of cells | partition 2.57%, top 10.22% (routed) | make_signoff_5 (`slvt-check`) |
-| idle power, standard cells, gated | <= 18% of full load | 15.27% at SS (8.01 of 52.41 mW) | make_signoff_5 (`idle-power`) |
-| static IR drop at the bumps, partition / top | 3% per rail, shared 1% / 2% | 0.21% / 1.28% (estimate: SRAMs at their Liberty power plus 4 mW), sign-off at TT | make_signoff_5 |
-| cache-hit latency, FIFO read to result | <= 12 core cycles | 11 | make_signoff_5 (`hit-latency`) |
-| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | make_signoff_5 (bench test=workload) |
-| scan shift through every chain | all 20 chains | pass, 28,243 flops | make_signoff_5 (`scan-check`) |
-| outline, partition / top | <= 7,056 / 88,842 um2 (locked goals) | 7,056 / 88,842 um2, unchanged | make_signoff_5 |
-| ECO size, partition / top (own targets) | added <= 40 / 170, removed <= 10 / 60, none moved or resized | 22 and 3 / 118 and 47, none moved or resized, 42 / 276 nets rerouted | make_signoff_5 (`frozen`, `goals`) |
-| hand-off timed alone against sign-off | within a few ps | +50.1 / +7.3 ps against +50.0 / +7.3 ps | make_signoff_5 (`handoff-timing`) |
-| power at TT, sign-off workload | (no limit) | 128.6 mW, estimate | make_signoff_5 |
-| DRC and LVS | clean | pass at both levels | make_signoff_5 |
+| partition sign-off (`signoff run --release`, both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 29 checks | make_signoff_6 |
+| top sign-off (`signoff run --release`) | SIGNOFF PASS | **PASS**, 31 checks | make_signoff_6 |
+| setup at SS with 5% OCV, 1.125 GHz | slack >= 0; swap guard: lesser of the release 1.1 figure and +20 ps | partition +16.9 ps, top +26.9 ps (sign-off) | make_signoff_6 |
+| hold at FF | slack >= 0; swap guard +7 ps | partition +8.6 ps, top +8.6 ps (sign-off) | make_signoff_6 |
+| flat timing, top with four partitions, both modes, SS and FF | no violation; swap guard +20 ps / +7 ps | pass; core_clk setup +25.3 ps at SS, hold +8.8 ps at FF | make_signoff_6 (`flat-timing`) |
+| standard-cell leakage at TT, partition / top's own cells (sign-off) | 40% below release 1.1 | 21.0 / 40.3 uW, -53.8% / -75.7% | make_signoff_6 (`goals`) |
+| standard-cell leakage at SS, whole block | 40% below release 1.1 | 1,266 against 3,233 uW, -60.8% (estimate from Liberty) | make_signoff_6 (`leakage-check`) |
+| swap size, partition / top | none added, removed or moved, no net rerouted | 18,183 / 44,523 cells swapped, frozen placement, clock tree, logic and layers pass | make_signoff_6 (`frozen`, `goals`) |
+| reset to ready or valid, pin fall to output fall at SS | 0.8 / 1.2 / 1.5 ns (port / core / fab reset) | 0.61 / 1.04 / 1.24 ns | make_signoff_6 (`reset-assertion`) |
+| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 426.7 ps, 91.0 ps derated | make_signoff_6 (`clock-report`) |
+| port_clk trees | <= 595 ps, <= 80 ps skew | 186.8 ps, 53.7 ps derated | make_signoff_6 |
+| fab_clk tree | <= 350 ps, <= 80 ps skew | 216.7 ps, 45.4 ps derated | make_signoff_6 |
+| clock-pin slew at TT | <= 60 ps | partition 38.3 ps, top 30.2 ps | make_signoff_6 |
+| SLVT share | <= 32% of cells | partition 0.31%, top 2.21% (routed) | make_signoff_6 (`slvt-check`) |
+| idle power, standard cells, gated | <= 18% of full load | 11.98% at SS (5.91 of 49.29 mW), 9.82% at TT | make_signoff_6 (`idle-power`, `idle-power-tt`) |
+| static IR drop at the bumps, partition / top | 3% per rail, shared 1% / 2% | 0.21% / 1.28% (estimate: SRAMs at their Liberty power plus 4 mW), sign-off at TT | make_signoff_6 |
+| cache-hit latency, FIFO read to result | <= 12 core cycles | 11 | make_signoff_6 (`hit-latency`) |
+| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | make_signoff_6 (bench test=workload) |
+| scan shift through every chain | all 20 chains | pass, 28,243 flops | make_signoff_6 (`scan-check`) |
+| outline, partition / top | <= 7,056 / 88,842 um2 (locked goals) | 7,056 / 88,842 um2, unchanged | make_signoff_6 |
+| releases 1.0 and 1.1 | final DEF and GDS as recorded | equal to [runs/releases.csv](runs/releases.csv) | make_signoff_6 (`release-digests`) |
+| hand-off timed alone against sign-off | within a few ps | +26.9 / +8.6 ps against +26.9 / +8.6 ps | make_signoff_6 (`handoff-timing`) |
+| power at TT, sign-off workload | (no limit) | 127.9 mW, estimate | make_signoff_6 |
+| DRC and LVS | clean | pass at both levels | make_signoff_6 |
 
 ### Closed
+
+- Release 1.2: the threshold-voltage swap on the routed release 1.1 databases, signed off by a clean
+  `make signoff` of `85cd70b`, 22 of 22 steps, both levels under `--release` (run `make_signoff_6`), with every
+  target of the specification held and leakage 54% and 76% below release 1.1's at TT. The method was judged on
+  one round and brought up in six (run `lp_swap_1`). New own checks: footprints of every swapped pair (refuses
+  a moved pin, a lost instance, a missing DEF), leakage by flavour (refuses a small saving, a cell without
+  Liberty, a missing DEF), idle power at TT, and the earlier releases' digests (GDS now written without
+  timestamps, so a layout always gives the same bytes).
+- CI shows that the release 1.2 configurations judge the same design, bench and model files as release 1.1's
+  and runs their lock and design checks: 22 of 22 steps in 17 minutes on a clean clone of `85cd70b`.
 
 - Release 1.1: the ECO fixes N8 and N9, the bench cases that cover them failed on the release 1.0 RTL and pass
   on 1.1 (run `eco_bench_1`), and the change had the review of an architecture
