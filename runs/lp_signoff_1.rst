@@ -61,3 +61,60 @@ the release 1.1 levels; at SS it equals that of run ``make_signoff_5``.
 Idle power falls less than leakage, since at SS leakage was 42% of the idle figure: it is 22% now. The whole
 block's leakage is our estimate from the kit's Liberty (``make leakage-check``), at the mean of each cell's
 state-dependent values; at TT it reads 11 to 13% above the timer's figures for release 1.1.
+
+Cells by flavour
+----------------
+
+The swap's moves of the cells it could change (clock network, the partition's registers and the reset
+assertion paths aside), from ``reports/vt_swap.txt`` of each level:
+
+=================== =========== =========== =========== =========== ===========
+level               L to R      SL to R     SL to L     L kept      SL kept
+=================== =========== =========== =========== =========== ===========
+partition           17,597      383         203         1,782       79
+top                 40,316      2,932       1,275       5,738       947
+=================== =========== =========== =========== =========== ===========
+
+Every cell left in LVT or SLVT was raised back by a path under its target: in the partition 2,030 cells for
+paths to registers and 33 for the port budgets, in the top 5,322 path cells and 1,658 capturing registers for
+their setup time (``reports/vt_swap_cells.tsv`` gives each cell's reason).
+
+Standard-cell leakage at SS by flavour, our estimate (``make leakage-check``, uW):
+
+=================== ============ ============ ============ ============
+                    RVT          LVT          SLVT         total
+=================== ============ ============ ============ ============
+partition, 1.1      0            383.9        64.0         448.0
+partition, 1.2      31.4         178.7        5.7          215.8
+top's own, 1.1      0            815.0        626.4        1,441.5
+top's own, 1.2      106.4        166.3        130.3        402.9
+whole block, 1.1    0            2,350.7      882.6        3,233.3
+whole block, 1.2    231.9        881.2        152.9        1,266.1
+=================== ============ ============ ============ ============
+
+The partition's LVT leakage after the swap is mostly its registers, which keep their flavour.
+
+Slack at SS
+-----------
+
+Endpoints by setup slack at SS in the swap's own timing, each endpoint at the worse of the two extractions:
+
+=========== ============== ============== ============== ==============
+slack (ps)  partition 1.1  partition 1.2  top 1.1        top 1.2
+=========== ============== ============== ============== ==============
+10 .. 20    19             19             0              0
+20 .. 30    28             66             0              53
+30 .. 50    14             693            9              641
+50 .. 75    2              954            37             971
+75 .. 100   14             358            49             706
+100 .. 150  181            972            1,113          917
+150 .. 200  1,356          574            1,172          623
+200 .. 300  2,056          341            1,828          1,275
+300 .. 500  573            1,092          1,968          1,887
+>= 500      6,819          5,993          9,525          8,628
+=========== ============== ============== ============== ==============
+
+The partition's 19 endpoints under 20 ps are its port budgets of release 1.1, kept as they were; its worst
+sign-off path is still the grant input into the bucket registers (+16.9 ps). The top's worst sign-off path is
+``u_axi.hb_q[136]`` to ``u_xbar.hold_tag[1]`` (+26.9 ps), and its worst hold a scan link from the crossbar into
+the AXI master (+8.6 ps at FF).
