@@ -116,5 +116,6 @@ slack (ps)  partition 1.1  partition 1.2  top 1.1        top 1.2
 
 The partition's 19 endpoints under 20 ps are its port budgets of release 1.1, kept as they were; its worst
 sign-off path is still the grant input into the bucket registers (+16.9 ps). The top's worst sign-off path is
-``u_axi.hb_q[136]`` to ``u_xbar.hold_tag[1]`` (+26.9 ps), and its worst hold a scan link from the crossbar into
-the AXI master (+8.6 ps at FF).
+``u_axi.hb_q[136]`` to ``u_xbar.hold_tag[1]`` (+26.9 ps). The worst hold at FF is a scan link at both levels,
+inside the AXI master's fetch slots at the top and inside the request stage's bucket registers in the partition
+(+8.6 ps each).
