@@ -724,6 +724,131 @@ Timing budgets
   partition's mean, so they keep a minimum of 0. The shift constraints use the same minimums, since the top's
   paths and trees are the same in shift.
 
+1.25 GHz grade
+==============
+
+Release 1.3 is a faster speed grade of the same block: ``core_clk`` at 1.25 GHz (0.8 ns) from the same pin,
+with the function, memories, interfaces, outline and top pins of release 1.2, so that it drops into the chip
+where release 1.2 sits. ``port_clk0``..``3`` (1.28 ns) and ``fab_clk`` (1.0 ns) are set by their interfaces
+and stay, as do scan shift at 10 ns, the uncertainties, the 5% derate, the corners and every top port budget.
+The source is release 1.1's RTL and bench. Everything inside the outline is built again at 0.8 ns from
+synthesis on: placement, trees, partition pins where a report gives a reason, and the SRAMs' sites. The levels
+are ``clu_channel_1250`` and ``clu_top_1250``.
+
+Core stage
+----------
+
+A core stage has 775 ps after the 25 ps uncertainty. With about 110 ps of scan-flop clock-to-output and setup
+and the 5% derate on data and the unshared clock, that leaves about 630 ps of logic and wire within a region
+and about 550 ps between regions, against 700 and 620 ps at 888.8 ps. Every path loses the same 88.8 ps, so
+the paths that release 1.1 closed with less than that need work. Release 1.1 closed the partition at +16.9 ps
+and the top at +50.0 ps, and its routed top had 86 ps through ``bkq_grant`` and 95 to 98 ps through
+``bkq_valid`` and ``cfg_ack``.
+
+Partition port budgets
+----------------------
+
+The partition's budgets follow from the top's register-to-register stages as for release 1.0. Each stage that
+crosses the boundary loses its 88.8 ps in proportion, partition and top alike, except the lookup result,
+whose top budget of 400 ps is fixed by the port. The figures are maximum delays at the partition's pins
+against its mean clock arrival. The top's least slack through each group is that of the routed release 1.1
+top, timed on the partition's views (the swap's boundary table, ``make lp``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - ports
+     - release 1.0 to 1.2
+     - grade
+     - partition's share
+     - top's share
+     - top's least slack, release 1.1
+   * - ``req_*`` (``port_clk``)
+     - 530 in and out
+     - 530
+     - 720
+     - 510 and its pin buffer
+     - 324 ps
+   * - ``res_*`` out
+     - 420
+     - 420
+     - 355 (443.8)
+     - 20 and the port's 400
+     - 116 ps
+   * - ``bkq_valid``, ``bkq_bucket``, ``bkq_entry``, ``bkq_sel`` out
+     - 720
+     - 645
+     - 130 (143.8)
+     - grant round trip
+     - 95 ps
+   * - ``bkq_grant`` in
+     - 690
+     - 620
+     - 155 (173.8)
+     - 490 for the allocator and 350 um of wire (546.2)
+     - 86 ps
+   * - registered boundary in and out (``bkr_*``, ``cfg_*``, ``fch_*``, ``mv_*`` and the rest)
+     - 550
+     - 485
+     - 290 (313.8)
+     - 485 for clock-to-output and up to 350 um of wire (550)
+     - 98 ps (``cfg_ack``)
+   * - ``scan_in``, ``scan_out`` (function mode)
+     - 300
+     - 300
+     - 475
+     - the rest of 775 ps
+     - 43 ps
+   * - crossings and raw resets
+     - 888.8
+     - 800
+     -
+     -
+     -
+
+The grant round trip keeps the split of release 1.0, 130 + 155 + 490 = 775 ps. The top's share loses the most
+(56 ps), because release 1.1 left 86 ps of it unused. The minimum input delays stay as measured on the
+release 1.0 top, since the trunk and the partitions' sites do not change. ``make boundary-budgets`` measures
+them again on the grade's layout, and each must still hold with at least 5 ps.
+
+Clock trunk at 0.8 ns
+---------------------
+
+The trunk stays as planned for release 1.0: about 200 ps from the pin to each partition pin, every core sink
+at 390 to 430 ps nominal, and at most 100 ps of derated skew and 595 ps of insertion. A faster clock does not
+shorten the tree, and a register-to-register stage pays only the derate on its unshared part, about 10 ps
+within a region and 20 ps between regions. The gate-enable stage keeps about 380 ps (361 ps after the data
+derate) against 469 ps at 888.8 ps, with only wire between the enable register and its gate.
+
+Reset assertion
+---------------
+
+Each ready and valid that a reset clears must fall within one period of the clock that samples it after the
+pin falls, at SS: ``port_rst_nN`` to ``reqN_ready`` 0.8 ns, ``core_rst_n`` to ``reqN_ready`` and
+``ins_cmd_ready`` 0.8 ns, and ``fab_rst_n`` to the AXI valids and readies 1.0 ns. Release 1.2 reads 0.61,
+1.04 and 1.24 ns, because each pin reaches its clears through repair's buffer chains across the die. In the
+grade each reset pin's assertion net is a planned tree: strong buffers on the straight line from the pin to the
+clears that drive outputs, kept apart from the synchronizers' branch and held through repair, with a delay
+target per level.
+
+Flow changes
+------------
+
+* Synthesis, placement and every repair run at 0.8 ns from the first run.
+* SLVT stays at most 32% of the cells at each level. Repair may use it where a path needs it, as before.
+* The nine registers of review row E3 become scan cells: a scan multiplexer in front of each asynchronously
+  cleared register that is not a synchronizer stage, stitched into its clock's chain.
+* Scan chains are re-ordered after the clock tree, by leaf net and clock gate, so that links join registers of
+  the same branch. In releases 1.0 to 1.2, 1,160 of the partition's 1,710 hold buffers sat on scan links (run
+  ``channel_hold_budget_1``). The aim is at most a quarter of that.
+* Leakage is recovered at the end by release 1.2's threshold-voltage swap, with its guard set before the run:
+  no level's worst setup at SS in either mode, nor flat timing, below +16 ps (2% of the period), and hold at FF
+  not below +7 ps.
+* The trial at placement reads the worst 100 paths of each level at SS and classes them by cause: sizing and
+  threshold, placement or floorplan, or logic depth. Logic depth is fixed in the RTL only where sizing and
+  placement can't reach it, in a patch of its own that keeps every port's cycle behaviour.
+
 Protocol models
 ===============
 
