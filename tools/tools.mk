@@ -16,6 +16,9 @@ EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(NUM_CORES)
 # LAYOUT_HOOKS holds the few options and checks that the flow's scripts reach through procs.
 LAYOUT_HOOKS = $(CURDIR)/tools/layout_hooks.tcl
 export LAYOUT_HOOKS
+# GRADE_HOOKS holds the repair settings that only the 1.25 GHz grade's scripts read.
+GRADE_HOOKS = $(CURDIR)/tools/grade_hooks.tcl
+export GRADE_HOOKS
 
 # SYNTHESIS
 # $(call synthesize,LEVEL,FOLDER) reads LEVEL_RTL, LEVEL_SDC_FUNC, LEVEL_BLACKBOXES, LEVEL_PARAMETERS and
