@@ -132,6 +132,7 @@ $(eval $(call layout_step,clu_channel,08_detail_place.v,netlist,$(BUILD_DIR)/clu
 # Stages after placement time both modes at SS and FF, so they also depend on the shift constraints and the
 # scene setup. Each view of the partition is written in a run of its own.
 ROUTE_STAGES := 09_cts 10_cts_repair 11_global_route 12_detail_route 13_fill
+FINAL_SOURCE ?= 13_fill
 VIEW_CORNERS := ss tt ff
 KIT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KIT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -159,8 +160,9 @@ $(call layout_stage,$(1),$(stage),$(BUILD_DIR)/$(1)/$(previous_$(stage)).odb $(c
 $(BUILD_DIR)/$(1)/11_global_route.guide: $(BUILD_DIR)/$(1)/11_global_route.odb
 
 # FINAL DATABASE
-$(BUILD_DIR)/$(1)/final.sha: FORCE | $(BUILD_DIR)/$(1)/13_fill.odb $(call route_inputs,$(1))
-	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/13_fill.odb $(call route_inputs,$(1)) $(FLOW_DIR)/final.tcl $(call level_settings,$(1)),)
+# FINAL_SOURCE names the stage that the final checks read, the fill stage unless a later release adds one.
+$(BUILD_DIR)/$(1)/final.sha: FORCE | $(BUILD_DIR)/$(1)/$(FINAL_SOURCE).odb $(call route_inputs,$(1))
+	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/$(FINAL_SOURCE).odb $(call route_inputs,$(1)) $(FLOW_DIR)/final.tcl $(call level_settings,$(1)),)
 
 $(BUILD_DIR)/$(1)/final.odb: $(BUILD_DIR)/$(1)/final.sha
 	$(call layout_env,$(1)) $(PNR_RUN) $(FLOW_DIR)/final.tcl > $(BUILD_DIR)/$(1)/logs/final.log 2>&1 \
@@ -257,7 +259,7 @@ $(eval $(call top_stage,11_global_route,global_route,$(TOP_DIR)/10_cts_repair.od
 $(TOP_DIR)/11_global_route.guide: $(TOP_DIR)/11_global_route.odb
 $(eval $(call top_stage,12_detail_route,detail_route,$(TOP_DIR)/11_global_route.odb $(TOP_DIR)/11_global_route.guide))
 $(eval $(call top_stage,13_fill,fill,$(TOP_DIR)/12_detail_route.odb))
-$(eval $(call top_stage,final,final,$(TOP_DIR)/13_fill.odb))
+$(eval $(call top_stage,final,final,$(TOP_DIR)/$(FINAL_SOURCE).odb))
 
 # GDS
 # The partition's GDS goes in after the kit's. The SRAMs are abstracts in this kit and stay empty cells.

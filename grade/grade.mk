@@ -3,7 +3,7 @@
 # run builds it from synthesis to GDS in build/grade: its sources are release 1.1's patched copy with the grade's
 # constraints (and any RTL change of the grade) on top, its settings come from grade/, and its layout scripts are
 # the flow's with the grade's own scripts of the same name in their place.
-.PHONY: grade grade-src grade-flow grade-synth grade-place grade-channel grade-layout grade-checks grade-checks-only grade-handoff grade-paths
+.PHONY: grade grade-src grade-flow grade-synth grade-place grade-channel grade-layout grade-checks grade-checks-only grade-handoff grade-paths grade-leakage
 
 GRADE_BUILD := $(CURDIR)/build/grade
 GRADE_SRC := build/grade/src
@@ -13,9 +13,15 @@ GRADE_RTL_PATCH := $(wildcard grade/rtl.patch)
 
 grade_rtl = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(1))
 
+# The layout may hold RVT cells after the swap, as release 1.2's does.
+GRADE_FLAVOURS := L SL R
+GRADE_KIT_GDS := $(foreach vt,$(GRADE_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GRADE_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,$(GRADE_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
 # Every stage of the grade also depends on the grade's settings of its level.
 grade_level_settings = $$(FLOW_DIR)/common.tcl $$(wildcard $$(FLOW_DIR)/$$(1).*.tcl) $$(LAYOUT_CONFIG_DIR)/$$(1).cfg.tcl \
-	$$(SDC_$$(1))
+	$$(GRADE_HOOKS) $$(SDC_$$(1))
 
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(GRADE_BUILD) FLOW_DIR=$(GRADE_FLOW) \
 	REPO_DIR=$(CURDIR) LAYOUT_CONFIG_DIR=$(CURDIR)/grade level_settings='$(grade_level_settings)' \
@@ -30,7 +36,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(GRADE_BUILD
 	SHIFT_SDC_clu_top=$(CURDIR)/$(GRADE_SRC)/constraints/clu_top.shift.sdc \
 	BENCH_LIST=build/grade/sim/bench.f \
 	BENCH_FILES='$(wildcard tb/models/*.v) $(call grade_rtl,$(RTL_FILES)) $(GRADE_SRC)/tb/clu_tb_pkg.sv $(GRADE_SRC)/tb/clu_host_model.sv $(GRADE_SRC)/tb/clu_tb.sv' \
-	POWER_BENCH='$(GRADE_SRC)/tb/clu_tb_pkg.sv $(GRADE_SRC)/tb/clu_host_model.sv $(GRADE_SRC)/tb/clu_tb.sv'
+	POWER_BENCH='$(GRADE_SRC)/tb/clu_tb_pkg.sv $(GRADE_SRC)/tb/clu_host_model.sv $(GRADE_SRC)/tb/clu_tb.sv' \
+	CORE_PERIOD_NS=0.8 HIT_LATENCY_ARGS=+period_ns=0.8 FINAL_SOURCE=14_vt_swap \
+	LAYOUT_VT_FLAVOURS='$(GRADE_FLAVOURS)' KIT_GDS='$(GRADE_KIT_GDS)' KIT_LEFS='$(GRADE_KIT_LEFS)'
 
 # SOURCES
 # Release 1.1's patched copy, with the grade's constraints and RTL change. The design descriptions name the copy
@@ -90,6 +98,18 @@ grade-checks: grade
 grade-checks-only:
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) $(GRADE_CHECKS)
 
+# LEAKAGE BESIDE RELEASE 1.2
+# The grade's standard-cell leakage by flavour against release 1.2's, over the whole block, at SS and TT. It is a
+# report: the grade's target is idle power, so no saving is asked of it.
+GRADE_LEAKAGE_DIR := $(GRADE_BUILD)/leakage
+GRADE_LEAKAGE_DEFS = $(call leakage_defs,$(LP_BUILD)/clu_top/final.def,$(LP_BUILD)/clu_channel/final.def,\
+  $(GRADE_BUILD)/clu_top/final.def,$(GRADE_BUILD)/clu_channel/final.def)
+
+grade-leakage: $(LEAKAGE_LIBS_SS) $(LEAKAGE_LIBS_TT)
+	@mkdir -p $(GRADE_LEAKAGE_DIR)
+	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_TT),TT,-1000,$(GRADE_LEAKAGE_DIR)/leakage_tt.txt)
+	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_SS),SS,-1000,$(GRADE_LEAKAGE_DIR)/leakage_ss.txt)
+
 # The worst paths of both levels by cause, at the stage that PATH_STAGE names (placement by default).
 grade-paths:
 	$(GRADE_MAKE) path-classes $(if $(PATH_STAGE),PATH_STAGE=$(PATH_STAGE))
@@ -97,6 +117,54 @@ grade-paths:
 ifneq ($(GRADE_LEVELS),)
 
 grade-layout: final-clu_channel views-clu_channel final-clu_top views-clu_top
+
+# THRESHOLD-VOLTAGE SWAP
+# Each level's filled database goes through release 1.2's swap before its final checks: every cell outside the
+# clock network starts in RVT and the cells of each path under its target go back up a flavour. It is timed
+# on the level's own extractions of the filled layout, the hand-off's and the router's, in a folder of its
+# own. The partition swaps before the top is built on its views, so its ports and registers need no hold of
+# their own, unlike release 1.2's.
+#
+# The guard is set so that every level's worst setup at SS, in both modes and in flat timing, stays at +16 ps
+# or more (2% of the period) and hold at FF at +7 ps or more. As in release 1.2, sign-off's timing of the
+# swapped layout read up to 5 ps below the swap's own, so the setup guard is 21 ps and the hold guard 8 ps.
+GRADE_SETUP_GUARD := 21
+GRADE_HOLD_GUARD := 8
+swap_dir = $(BUILD_DIR)/$(1)/vt_swap
+swap_spef = $(call swap_dir,$(1))/handoff/$(1)_ss.spef $(call swap_dir,$(1))/views/$(1)_ss.spef
+
+# level
+define grade_swap
+$(BUILD_DIR)/$(1)/14_vt_swap.sha: FORCE | $(BUILD_DIR)/$(1)/13_fill.odb $(level_views_$(1))
+	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/13_fill.odb $(REPO_DIR)/lp/swap.tcl $(REPO_DIR)/lp/timing.tcl \
+	  $(FLOW_DIR)/extract.tcl $(REPO_DIR)/scripts/handoff_extract.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) \
+	  $(call level_settings,$(1)) $(level_views_$(1)),$(GRADE_SETUP_GUARD) $(GRADE_HOLD_GUARD))
+
+$(BUILD_DIR)/$(1)/14_vt_swap.odb: $(BUILD_DIR)/$(1)/14_vt_swap.sha
+	rm -rf $(call swap_dir,$(1))
+	mkdir -p $(call swap_dir,$(1))/handoff $(BUILD_DIR)/$(1)/logs
+	cp $(BUILD_DIR)/$(1)/13_fill.odb $(call swap_dir,$(1))/final.odb
+	cp $(BUILD_DIR)/$(1)/13_fill.def $(call swap_dir,$(1))/final.def
+	cp $(BUILD_DIR)/$(1)/13_fill.odb $(call swap_dir,$(1))/00_start.odb
+	$(call layout_env,$(1)) RESULTS_DIR=$(call swap_dir,$(1)) VIEW_CORNER=SS $(PNR_RUN) $(FLOW_DIR)/extract.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/vt_swap_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/$(1)/logs/vt_swap_extract.log; exit 1; }
+	$(call layout_env,$(1)) RESULTS_DIR=$(call swap_dir,$(1)) HANDOFF_SPEF_DIR=$(call swap_dir,$(1))/handoff \
+	  $(EXTRACT_RUN) $(REPO_DIR)/scripts/handoff_extract.tcl \
+	  > $(BUILD_DIR)/$(1)/logs/vt_swap_handoff_extract.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/logs/vt_swap_handoff_extract.log; exit 1; }
+	$(call layout_env,$(1)) RESULTS_DIR=$(call swap_dir,$(1)) FLOW_DIR=$(FLOW_DIR) LP_SPEF='$(call swap_spef,$(1))' \
+	  LP_SETUP_GUARD=$(GRADE_SETUP_GUARD) LP_HOLD_GUARD=$(GRADE_HOLD_GUARD) LP_KEEP_PORTS=0 \
+	  $(PNR_RUN) $(REPO_DIR)/lp/swap.tcl > $(BUILD_DIR)/$(1)/logs/vt_swap.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/logs/vt_swap.log; exit 1; }
+	@grep '^vt swap:' $(BUILD_DIR)/$(1)/logs/vt_swap.log | grep -v 'setup round'
+	mv $(call swap_dir,$(1))/13_fill.def $(BUILD_DIR)/$(1)/14_vt_swap.def
+	mv $(call swap_dir,$(1))/13_fill.odb $$@
+
+$(BUILD_DIR)/$(1)/14_vt_swap.def: $(BUILD_DIR)/$(1)/14_vt_swap.odb
+endef
+
+$(eval $(call grade_swap,clu_channel))
+$(eval $(call grade_swap,clu_top))
 
 # WORST PATHS BY CAUSE
 # The worst 100 setup paths of a stage at SS, classed by grade/path_classes.py. A path is long where its wire
