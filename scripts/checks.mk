@@ -202,12 +202,17 @@ reset-assertion: $(netlists_clu_top_final) $(flat_spef_clu_channel_final_SS) $(f
     $(flat_libs_SS) scripts/reset_assertion.tcl
 	@$(call reset_assertion,$(CHECKS_DIR)/reset_assertion/report.txt,$(RESET_LIMITS))
 
-# The check must refuse windows of 0.3 ns, which no reset meets through its synchronizer and the die.
+# The check must refuse windows of 0.3 ns. Each window of RESET_LIMITS, the words made of digits and points
+# alone, becomes 0.3, and every output slower than that must read FAIL.
+reset_digits_removed = $(strip $(subst .,,$(subst 9,,$(subst 8,,$(subst 7,,$(subst 6,,$(subst 5,,$(subst 4,,\
+	$(subst 3,,$(subst 2,,$(subst 1,,$(subst 0,,$(1)))))))))))))
+RESET_TEST_LIMITS = $(foreach word,$(RESET_LIMITS),$(if $(call reset_digits_removed,$(word)),$(word),0.3))
+
 reset-assertion-test: $(netlists_clu_top_final) $(flat_spef_clu_channel_final_SS) $(flat_spef_clu_top_final_SS) \
     $(flat_libs_SS) scripts/reset_assertion.tcl
-	! ( $(call reset_assertion,$(CHECKS_DIR)/reset_assertion_test/report.txt,\
-	  $(subst 0.8,0.3,$(subst 1.2,0.3,$(subst 1.5,0.3,$(RESET_LIMITS))))) ) > /dev/null
+	! ( $(call reset_assertion,$(CHECKS_DIR)/reset_assertion_test/report.txt,$(RESET_TEST_LIMITS)) ) > /dev/null
 	grep -q '^RESET ASSERTION FAIL' $(CHECKS_DIR)/reset_assertion_test/report.txt
+	! awk '$$4 == "limit" && $$3 > 0.3 && $$NF != "FAIL"' $(CHECKS_DIR)/reset_assertion_test/report.txt | grep .
 	@grep -c ' FAIL$$' $(CHECKS_DIR)/reset_assertion_test/report.txt
 	@echo "reset assertion check refuses the tight windows"
 
@@ -224,9 +229,12 @@ hit_latency_judge = awk -v limit=$(HIT_LATENCY_LIMIT) -v crossing=$(HIT_CROSSING
 	      printf "hit latency %d core cycles from the FIFO read, limit %d\n", latency, limit; \
 	      if (latency > limit) { print "HIT LATENCY FAIL"; exit 1 } }' $(1)
 
+# HIT_LATENCY_ARGS gives the bench another core period, as the 1.25 GHz grade does.
+HIT_LATENCY_ARGS ?=
+
 hit-latency: $(BENCH_LIST)
 	@mkdir -p $(CHECKS_DIR)/hit_latency
-	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=miss) > $(CHECKS_DIR)/hit_latency/miss.log 2>&1 \
+	$(call simulate,$(BENCH_LIST),$(BENCH_TOP),$(SEED),+test=miss $(HIT_LATENCY_ARGS)) > $(CHECKS_DIR)/hit_latency/miss.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/hit_latency/miss.log; exit 1; }
 	@$(call hit_latency_judge,$(CHECKS_DIR)/hit_latency/miss.log)
 

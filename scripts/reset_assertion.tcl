@@ -47,7 +47,11 @@ foreach {pin outputs limit} $::env(RESET_LIMITS) {
       incr failed
       continue
     }
-    set delay [expr {[[lindex $ends 0] data_arrival_time] * 1e9}]
+    # The window counts from the pin's own fall, so an input delay on the pin (fab_rst_n has the host's) is
+    # taken off the arrival.
+    set end [lindex $ends 0]
+    set pin_arrival [get_property [lindex [get_property $end points] 0] arrival]
+    set delay [expr {[$end data_arrival_time] * 1e9 - $pin_arrival / 1000.0}]
     set verdict [expr {$delay <= $limit ? "ok" : "FAIL"}]
     if {$verdict ne "ok"} { incr failed }
     puts $report [format "%-12s %-16s %6.3f limit %5.2f %s" $pin $name $delay $limit $verdict]
