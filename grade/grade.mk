@@ -3,7 +3,7 @@
 # run builds it from synthesis to GDS in build/grade: its sources are release 1.1's patched copy with the grade's
 # constraints (and any RTL change of the grade) on top, its settings come from grade/, and its layout scripts are
 # the flow's with the grade's own scripts of the same name in their place.
-.PHONY: grade grade-src grade-flow grade-synth grade-place grade-channel grade-layout grade-checks grade-checks-only grade-handoff grade-paths grade-leakage
+.PHONY: grade grade-src grade-flow grade-synth grade-place grade-channel grade-layout grade-checks grade-checks-only grade-handoff grade-paths grade-leakage grade-pictures
 
 GRADE_BUILD := $(CURDIR)/build/grade
 GRADE_SRC := build/grade/src
@@ -98,6 +98,12 @@ grade-checks: grade
 grade-checks-only:
 	$(GRADE_MAKE) $(GRADE_CHECK_VARS) $(GRADE_CHECKS)
 
+# PICTURES
+grade-pictures: grade
+	$(GRADE_MAKE) grade-pictures-plain
+	$(MAKE) --no-print-directory vt-pictures VT_PICTURE_CHANNEL_DEF=build/grade/clu_channel/final.def \
+	  VT_PICTURE_TOP_DEF=build/grade/clu_top/final.def VT_PICTURE_DIR=doc/images/grade
+
 # LEAKAGE BESIDE RELEASE 1.2
 # The grade's standard-cell leakage by flavour against release 1.2's, over the whole block, at SS and TT. It is a
 # report: the grade's target is idle power, so no saving is asked of it.
@@ -118,6 +124,28 @@ ifneq ($(GRADE_LEVELS),)
 
 grade-layout: final-clu_channel views-clu_channel final-clu_top views-clu_top
 
+# PICTURES
+# The routed levels, plain, in doc/images/grade; the pictures by flavour come from the outer make run.
+GRADE_PICTURE_DIR := doc/images/grade
+
+.PHONY: grade-pictures-plain
+grade-pictures-plain: $(GRADE_PICTURE_DIR)/clu_top.png $(GRADE_PICTURE_DIR)/clu_channel.png
+
+$(GRADE_PICTURE_DIR)/clu_top.png: $(PICTURE_DIR)/clu_top.shapes $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) flow/image_routed.py --picture clu_top --shapes $< --channel-shapes $(word 2,$^) --out $@
+
+$(GRADE_PICTURE_DIR)/clu_channel.png: $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+	@mkdir -p $(@D)
+	$(PICTURE_PYTHON) flow/image_routed.py --picture clu_channel --shapes $< --out $@
+
+# RESET ASSERTION
+# The grade's windows, from the interface specification: one core period for a port or core reset, one fab
+# period for the fab reset.
+RESET_LIMITS := port_rst_n0 req0_ready 0.8 port_rst_n1 req1_ready 0.8 port_rst_n2 req2_ready 0.8 \
+	port_rst_n3 req3_ready 0.8 core_rst_n {req0_ready req1_ready req2_ready req3_ready ins_cmd_ready} 0.8 \
+	fab_rst_n {axi_awvalid axi_wvalid axi_arvalid axi_bready axi_rready} 1.0
+
 # THRESHOLD-VOLTAGE SWAP
 # Each level's filled database goes through release 1.2's swap before its final checks: every cell outside the
 # clock network starts in RVT and the cells of each path under its target go back up a flavour. It is timed
@@ -128,6 +156,8 @@ grade-layout: final-clu_channel views-clu_channel final-clu_top views-clu_top
 # The guard is set so that every level's worst setup at SS, in both modes and in flat timing, stays at +16 ps
 # or more (2% of the period) and hold at FF at +7 ps or more. As in release 1.2, sign-off's timing of the
 # swapped layout read up to 5 ps below the swap's own, so the setup guard is 21 ps and the hold guard 8 ps.
+# Paths that were under the guard before the swap are then raised to it by a setup ECO on the swapped layout
+# (grade/setup_eco.tcl), one flavour at a time, as far as their cells allow.
 GRADE_SETUP_GUARD := 21
 GRADE_HOLD_GUARD := 8
 swap_dir = $(BUILD_DIR)/$(1)/vt_swap
@@ -137,6 +167,7 @@ swap_spef = $(call swap_dir,$(1))/handoff/$(1)_ss.spef $(call swap_dir,$(1))/vie
 define grade_swap
 $(BUILD_DIR)/$(1)/14_vt_swap.sha: FORCE | $(BUILD_DIR)/$(1)/13_fill.odb $(level_views_$(1))
 	@$$(call content_stamp,$$@,$(BUILD_DIR)/$(1)/13_fill.odb $(REPO_DIR)/lp/swap.tcl $(REPO_DIR)/lp/timing.tcl \
+	  $(REPO_DIR)/grade/setup_eco.tcl \
 	  $(FLOW_DIR)/extract.tcl $(REPO_DIR)/scripts/handoff_extract.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) \
 	  $(call level_settings,$(1)) $(level_views_$(1)),$(GRADE_SETUP_GUARD) $(GRADE_HOLD_GUARD))
 
@@ -157,6 +188,11 @@ $(BUILD_DIR)/$(1)/14_vt_swap.odb: $(BUILD_DIR)/$(1)/14_vt_swap.sha
 	  $(PNR_RUN) $(REPO_DIR)/lp/swap.tcl > $(BUILD_DIR)/$(1)/logs/vt_swap.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/logs/vt_swap.log; exit 1; }
 	@grep '^vt swap:' $(BUILD_DIR)/$(1)/logs/vt_swap.log | grep -v 'setup round'
+	$(call layout_env,$(1)) RESULTS_DIR=$(call swap_dir,$(1)) FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) \
+	  LP_SPEF='$(call swap_spef,$(1))' ECO_SETUP_GUARD=$(GRADE_SETUP_GUARD) ECO_HOLD_GUARD=$(GRADE_HOLD_GUARD) \
+	  $(PNR_RUN) $(REPO_DIR)/grade/setup_eco.tcl > $(BUILD_DIR)/$(1)/logs/setup_eco.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/$(1)/logs/setup_eco.log; exit 1; }
+	@grep '^setup eco:' $(BUILD_DIR)/$(1)/logs/setup_eco.log
 	mv $(call swap_dir,$(1))/13_fill.def $(BUILD_DIR)/$(1)/14_vt_swap.def
 	mv $(call swap_dir,$(1))/13_fill.odb $$@
 

@@ -10,6 +10,16 @@ set_global_routing_layer_adjustment $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER $ROUTI
 source $::env(GRADE_HOOKS)
 setup_repair_price $REPAIR_AREA_PER_PERIOD
 
+# INPUT HOLD MARGIN
+# Inputs named in INPUT_HOLD_MARGIN are taken to arrive that much earlier than their constraints say, for the
+# hold repair of this session alone; the constraints that sign-off reads are unchanged.
+if {[info exists INPUT_HOLD_MARGIN]} {
+  dict for {pattern margin} $INPUT_HOLD_MARGIN {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] \
+      [get_ports -filter "direction == input" $pattern]
+  }
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops on any overflow, so detailed routing never starts on an overfull die.
 global_route -congestion_report_file $reports/congestion.rpt

@@ -10,6 +10,16 @@ estimate_parasitics -placement
 # SETUP REPAIR PRICE
 source $::env(GRADE_HOOKS)
 setup_repair_price $REPAIR_AREA_PER_PERIOD
+
+# INPUT HOLD MARGIN
+# Inputs named in INPUT_HOLD_MARGIN are taken to arrive that much earlier than their constraints say, for the
+# hold repair of this session alone; the constraints that sign-off reads are unchanged.
+if {[info exists INPUT_HOLD_MARGIN]} {
+  dict for {pattern margin} $INPUT_HOLD_MARGIN {
+    set_input_delay {*}[at_mean_arrival core_clk] -min [expr {-$margin}] \
+      [get_ports -filter "direction == input" $pattern]
+  }
+}
 report_scene_timing $reports/cts_before_repair.txt
 
 # PORT BUFFERS
