@@ -2,12 +2,15 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through
-it. R1 to R14 are from the first review of the architecture, S1 to S5 from a second review of the plan, and N1 to
-N7 were found while writing the specification and running the protocol models, N8 to N10 in the bench and
-idle-power work after them. E1 and E2 are from the review of the release 1.1 change to the ports' reset
-behaviour, by a reviewer who had the interface specification and the change alone, and E3 is a test weakness
-that the same change left. Test names are testbench runs
+The plan was read for faults before design work, and every read worked concrete cases through it. All reads
+were made inside the project. R1 to R14 are from a first read of the architecture and S1 to S5 from a second
+read of the plan. N1 to N7 were found while writing the specification and running the protocol models, and N8
+to N10 in the bench and idle-power work after them. E1 and E2 are from a read of the release 1.1 change to the
+ports' reset behaviour, made with the interface specification and the change alone, and E3 is a test weakness
+that the same change left. G1 to G11 are from a read of the 1.25 GHz grade's plan (specification, 1.25 GHz
+grade) with the interface specification, the integration notes and the grade's constraints, against release
+1.1's sign-off and flat-timing reports, in ordinary operation, at limits, at mode changes and against the
+budgets. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
@@ -256,4 +259,79 @@ that the same change left. Test names are testbench runs
        leaves to the chip's functional test: the request, command and AXI handshakes and the AHB wait states
        around a reset
      - not covered by scan; the testbench covers their function (``test=reset_port``, ``test=reset_core``,
-       ``test=reset_fab``)
+       ``test=reset_fab``)   * - G1
+     - The grant round trip was split 130 / 155 / 490 ps in proportion to release 1.0's, but release 1.1 had
+       used 105 ps of the partition's output share, 157 ps of its input share and about 516 ps in the top, so
+       the top's share was short and the partition's input share barely enough
+     - high
+     - the partition's input share is 160 ps (``bkq_grant`` at 615 ps); its output share stays at 130 ps,
+       since the request registers hang about 30 ps after the mean arrival and a 115 ps share failed by
+       7 ps (run ``grade_closure_1``). The top's real round trip is timed through the partition's views and
+       in flat timing, where it has its own slack
+     - sign-off setup of both levels; ``make grade-checks GRADE_CHECKS=flat-timing``
+   * - G2
+     - In function mode the scan outputs had the shift budget of 300 ps, which left the top no time for the
+       400 um from partition 3's chain ends to the scan pins; the trial missed by 155 ps there
+     - high
+     - nothing samples a scan output in function mode, so the top's scan outputs keep only their hold check and
+       a whole cycle for setup there (grade constraints, Scan); the shift budgets stay
+     - sign-off setup of ``clu_top_1250`` in both modes; run ``grade_trial_1``
+   * - G3
+     - ``fab_rst_n`` into its core-clock synchronizer fell under the 0.8 ns crossing bound, which also counts
+       the host's 500 ps budget, and would miss by about 39 ps
+     - high
+     - its wire to the core-clock synchronizer is bounded by 1.3 ns, one core period after the host's budget
+     - sign-off setup of ``clu_top_1250``
+   * - G4
+     - The plan named only the paths through the partition ports among those that lose their slack at 0.8 ns;
+       the insert commands' inputs, the slot compare and the fetch select also had less than 88.8 ps
+     - medium
+     - the trial at placement read and classed the worst 100 paths of each level (run ``grade_trial_1``);
+       none needed an RTL change
+     - run ``grade_trial_1``
+   * - G5
+     - The grade's reset windows (0.8 / 0.8 / 1.0 ns) were in no specification and the reset-assertion check
+       still held the grade to 0.8 / 1.2 / 1.5 ns
+     - medium
+     - the interface specification gives release 1.3's windows and the grade's check holds them; the check's
+       test turns every window into 0.3 ns whatever its value
+     - ``make grade-checks GRADE_CHECKS='reset-assertion reset-assertion-test'``
+   * - G6
+     - The grade's own checks left out the boundary budgets, SLVT share, idle power and leakage, and the
+       power and hit-latency benches ran the core clock at 0.8888 ns
+     - medium
+     - the grade's make run gives the bench 0.8 ns for power and hit latency, and ``make signoff`` runs every
+       own check of the grade
+     - ``make signoff`` (release 1.3 steps)
+   * - G7
+     - The partition's minimum input delays were kept from release 1.0's top, though the grade's top is
+       placed anew and its grant can arrive earlier
+     - medium
+     - ``make boundary-budgets`` measures them on the grade's routed levels, and each must keep 5 ps
+     - ``make grade-checks GRADE_CHECKS=boundary-budgets``
+   * - G8
+     - The plan's logic and wire budgets at 0.8 ns (630 and 550 ps) did not take the derate off the 88.8 ps
+     - low
+     - corrected to 615 and 535 ps in the specification
+     - none needed
+   * - G9
+     - Documents still gave figures that the grade changes (the core clock in the interface, the shortest core
+       reset in ns, the partition budgets in the integration notes)
+     - low
+     - the interface gives both clocks and both sets of reset windows; the integration notes give what the
+       chip sees differ in release 1.3
+     - none needed
+   * - G10
+     - The hit-latency judgement subtracts three crossing edges where the bench counts from the FIFO write,
+       so it reports 11 where the specification counts 10 from the FIFO read
+     - low
+     - none: the figure is one edge pessimistic and does not depend on the clock ratio, and the check's
+       results for the earlier releases stay comparable
+     - ``make hit-latency``
+   * - G11
+     - The clears that drive the readies and valids come from reset synchronizers, so an assertion tree that
+       bypassed them would change release 1.1's behaviour
+     - low
+     - the trees end at the synchronizers' clear pins and at the registers behind them, and the RTL is
+       release 1.1's
+     - ``make grade-checks GRADE_CHECKS=reset-assertion``; the bench runs of sign-off

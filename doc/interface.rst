@@ -29,7 +29,8 @@ Clocks, resets and test
    * - ``core_clk``
      - in
      - 1
-     - 1.125 GHz (888.8 ps), synchronous with the transport engine and connection manager
+     - 1.125 GHz (888.8 ps) in releases 1.0 to 1.2, 1.25 GHz (0.8 ns) in release 1.3, synchronous with the
+       transport engine and connection manager
    * - ``port_clk0``..``port_clk3``
      - in
      - 1
@@ -606,20 +607,27 @@ corner, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 50 28
+   :widths: 22 50 14 14
 
    * - reset
      - outputs
-     - window
+     - releases 1.1, 1.2
+     - release 1.3
    * - ``port_rst_nN``
      - ``reqN_ready``
+     - 0.8 ns
      - 0.8 ns
    * - ``core_rst_n``
      - ``req0_ready``..``req3_ready``, ``ins_cmd_ready``
      - 1.2 ns
+     - 0.8 ns
    * - ``fab_rst_n``
      - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_bready``, ``axi_rready``
      - 1.5 ns
+     - 1.0 ns
+
+In release 1.3, the 1.25 GHz grade, no window is longer than one period of the core clock (port and core
+resets) or of ``fab_clk`` (fab reset).
 
 A request or command offered at a later edge is not taken, and the sender offers it again after the reset. The
 host's AXI port is in reset with ``fab_rst_n``, so it takes no transfer within that window either. A result or done that the block gives at the first edge after ``core_rst_n`` falls belongs to work

@@ -739,8 +739,8 @@ Core stage
 ----------
 
 A core stage has 775 ps after the 25 ps uncertainty. With about 110 ps of scan-flop clock-to-output and setup
-and the 5% derate on data and the unshared clock, that leaves about 630 ps of logic and wire within a region
-and about 550 ps between regions, against 700 and 620 ps at 888.8 ps. Every path loses the same 88.8 ps, so
+and the 5% derate on data and the unshared clock, that leaves about 615 ps of logic and wire within a region
+and about 535 ps between regions, against 700 and 620 ps at 888.8 ps. Every path loses the same 88.8 ps, so
 the paths that release 1.1 closed with less than that need work. Release 1.1 closed the partition at +16.9 ps
 and the top at +50.0 ps, and its routed top had 86 ps through ``bkq_grant`` and 95 to 98 ps through
 ``bkq_valid`` and ``cfg_ack``.
@@ -784,9 +784,9 @@ top, timed on the partition's views (the swap's boundary table, ``make lp``).
      - 95 ps
    * - ``bkq_grant`` in
      - 690
-     - 620
-     - 155 (173.8)
-     - 490 for the allocator and 350 um of wire (546.2)
+     - 615
+     - 160 (173.8)
+     - 485 for the allocator and 350 um of wire (546.2)
      - 86 ps
    * - registered boundary in and out (``bkr_*``, ``cfg_*``, ``fch_*``, ``mv_*`` and the rest)
      - 550
@@ -807,8 +807,10 @@ top, timed on the partition's views (the swap's boundary table, ``make lp``).
      -
      -
 
-The grant round trip keeps the split of release 1.0, 130 + 155 + 490 = 775 ps. The top's share loses the most
-(56 ps), because release 1.1 left 86 ps of it unused. The minimum input delays stay as measured on the
+The grant round trip is split 130 + 160 + 485 = 775 ps. Release 1.1 used about 105 ps of the partition's
+output share and 157 ps of its input share (review row G1), so the input share keeps nearly all of release
+1.0's. The top's own part is timed through the partition's views and flat, where the round trip as built has
+its own slack. The minimum input delays stay as measured on the
 release 1.0 top, since the trunk and the partitions' sites do not change. ``make boundary-budgets`` measures
 them again on the grade's layout, and each must still hold with at least 5 ps.
 
