@@ -103,7 +103,7 @@ LEAKAGE_LIBS_SS := $(call kit_libs,SS,R L SL)
 LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include scripts/leakage.mk
 
-all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp
+all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp grade
 
 # SYNTHESIS
 synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl

@@ -20,8 +20,9 @@ GRADE_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,$(GRADE_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Every stage of the grade also depends on the grade's settings of its level.
+# The procs that the grade's stage scripts source count as settings too.
 grade_level_settings = $$(FLOW_DIR)/common.tcl $$(wildcard $$(FLOW_DIR)/$$(1).*.tcl) $$(LAYOUT_CONFIG_DIR)/$$(1).cfg.tcl \
-	$$(GRADE_HOOKS) $$(SDC_$$(1))
+	$$(GRADE_HOOKS) $$(FLOW_DIR)/reset_tree.tcl $$(FLOW_DIR)/port_registers.tcl $$(SDC_$$(1))
 
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(GRADE_BUILD) FLOW_DIR=$(GRADE_FLOW) \
 	REPO_DIR=$(CURDIR) LAYOUT_CONFIG_DIR=$(CURDIR)/grade level_settings='$(grade_level_settings)' \
@@ -82,10 +83,12 @@ grade-place: grade-src grade-flow
 	$(GRADE_MAKE) place
 
 grade-channel: grade-src grade-flow
-	$(GRADE_MAKE) place-clu_channel final-clu_channel views-clu_channel
+	$(GRADE_MAKE) synth-channel place-clu_channel final-clu_channel views-clu_channel
 
+# Synthesis is named first: the layout stages take the netlists as they stand, so a change of the constraints
+# alone would otherwise not synthesize them again.
 grade: grade-src grade-flow
-	$(GRADE_MAKE) grade-layout
+	$(GRADE_MAKE) synth-channel synth-top grade-layout
 
 grade-handoff: grade
 	$(GRADE_MAKE) handoff

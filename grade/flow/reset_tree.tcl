@@ -590,7 +590,26 @@ proc build_reset_trees {trees master spacing rest_master} {
         [[$inst getMaster] getName] {*}[reset_centre $inst] [reset_net_length $input]]
     }
   }
+  reset_port_net_names
   set ::sta_preset_clear_arcs_enabled 0
+}
+
+# A port that a branch now drives sits on the branch's new net, while its old net, which keeps the port's name,
+# feeds the branch. Sign-off reads the layout flat and takes a net of a port's name for the port, so the names
+# are swapped: the port's net takes the port's name, and the old net a name of its own.
+proc reset_port_net_names {} {
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $name || ![string match reset_* [$net getName]]} { continue }
+    set old [$block findNet $name]
+    if {$old ne "NULL"} {
+      $old rename ${name}_reset_source
+    }
+    $net rename $name
+    puts "reset tree: port $name on its own net again"
+  }
 }
 
 # Half perimeter of the pins of a net, in um
