@@ -73,6 +73,16 @@ step signoff-channel-lp-design signoff run signoff/clu_channel_lp.toml --only lo
 step signoff-top-lp-design signoff run signoff/clu_top_lp.toml --only lock,design -j "$jobs" \
     --out build/signoff/ci/clu_top_lp
 
+# Release 1.3 is the same RTL and bench at a 0.8 ns core clock: the grade's copy holds release 1.1's RTL and
+# bench file for file, and the sign-off of the grade runs its bench at 0.8 ns.
+step grade-source make grade-src
+step grade-same-rtl bash -c "diff -r build/eco/src/rtl build/grade/src/rtl && diff -r build/eco/src/tb build/grade/src/tb \
+    && echo 'the grade holds release 1.1 RTL and bench, file for file'"
+step signoff-channel-1250-design signoff run signoff/clu_channel_1250.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_channel_1250
+step signoff-top-1250-design signoff run signoff/clu_top_1250.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_top_1250
+
 # PARTITION THROUGH PLACEMENT
 step synthesis make synth-channel synth-top
 step equivalence-synthesis make eq-channel

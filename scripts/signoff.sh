@@ -3,8 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks run beside it,
-# each group in order, with CHECK_CORES threads. By default the release being made, 1.2, is signed off, and the
-# final layouts of releases 1.0 and 1.1 are held to their recorded digests; with "all", every release's levels
+# each group in order, with CHECK_CORES threads. By default the release being made, 1.3, is signed off, and the
+# final layouts of releases 1.0 to 1.2 are held to their recorded digests; with "all", every release's levels
 # are signed off and checked.
 scope="${1:-release}"
 case "$scope" in
@@ -55,6 +55,7 @@ report() {
 # 1.2 on those of release 1.1.
 step eco make eco NUM_CORES="$jobs"
 step lp make lp NUM_CORES="$jobs"
+step grade make grade NUM_CORES="$jobs"
 step release-digests make release-digests
 
 # OWN CHECKS OF RELEASE 1.0
@@ -120,7 +121,9 @@ lp_built() {
 }
 (
     export NUM_CORES="$check_cores"
-    lp_built || exit 0
+    if [ "$scope" != all ] || ! lp_built; then
+        exit 0
+    fi
     step lp-footprints make lp-checks-only LP_CHECKS=footprint-check
     step lp-footprints-test make lp-checks-only LP_CHECKS=footprint-check-test
     step lp-leakage make lp-checks-only LP_CHECKS=leakage-check
@@ -140,11 +143,53 @@ lp_built() {
 checks_1_2_pid=$!
 (
     export NUM_CORES="$check_cores"
-    lp_built || exit 0
+    if [ "$scope" != all ] || ! lp_built; then
+        exit 0
+    fi
     step lp-idle-power make lp-checks-only LP_CHECKS=idle-power LP_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $lp_routed"
     step lp-idle-power-tt make lp-checks-only LP_CHECKS=idle-power-tt LP_CHECK_VARS="POWER_CORNERS='SS TT' $lp_routed"
 ) &
 idle_1_2_pid=$!
+
+# OWN CHECKS OF RELEASE 1.3
+# The grade's run reads only its own folder and, for its leakage report, release 1.2's final DEFs.
+grade_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/grade/clu_top/views/clu_top_ss.spef"
+grade_routed="$grade_routed POWER_SPEF_clu_channel=$PWD/build/grade/clu_channel/views/clu_channel_ss.spef"
+checks_1_3=(grade-clock-report grade-scan-shift grade-four-state grade-flat-timing grade-reset-assertion
+    grade-reset-assertion-test grade-hit-latency grade-slvt-share grade-floorplan grade-boundary-budgets
+    grade-leakage grade-ir-estimate grade-handoff-timing grade-handoff-timing-test
+    grade-idle-power grade-idle-power-tt)
+grade_built() {
+    [ "$(cut -d' ' -f1 "$logs/grade.status")" -eq 0 ]
+}
+(
+    export NUM_CORES="$check_cores"
+    grade_built || exit 0
+    step grade-clock-report make grade-checks-only GRADE_CHECKS=clock-report
+    step grade-scan-shift make grade-checks-only GRADE_CHECKS=scan-check
+    step grade-four-state make grade-checks-only GRADE_CHECKS=xcheck
+    step grade-flat-timing make grade-checks-only GRADE_CHECKS=flat-timing
+    step grade-reset-assertion make grade-checks-only GRADE_CHECKS=reset-assertion
+    step grade-reset-assertion-test make grade-checks-only GRADE_CHECKS=reset-assertion-test
+    step grade-hit-latency make grade-checks-only GRADE_CHECKS=hit-latency
+    step grade-slvt-share make grade-checks-only GRADE_CHECKS=slvt-check GRADE_CHECK_VARS="$grade_routed"
+    step grade-floorplan make grade-checks-only GRADE_CHECKS=floorplan-check
+    step grade-boundary-budgets make grade-checks-only GRADE_CHECKS=boundary-budgets
+    step grade-leakage make grade-leakage
+    step grade-ir-estimate make grade-checks-only GRADE_CHECKS=ir-estimate GRADE_CHECK_VARS="$grade_routed"
+    step grade-handoff-timing make grade-checks-only GRADE_CHECKS=handoff-timing
+    step grade-handoff-timing-test make grade-checks-only GRADE_CHECKS=handoff-timing-test
+) &
+checks_1_3_pid=$!
+(
+    export NUM_CORES="$check_cores"
+    grade_built || exit 0
+    step grade-idle-power make grade-checks-only GRADE_CHECKS=idle-power \
+        GRADE_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $grade_routed"
+    step grade-idle-power-tt make grade-checks-only GRADE_CHECKS=idle-power-tt \
+        GRADE_CHECK_VARS="POWER_CORNERS='SS TT' $grade_routed"
+) &
+idle_1_3_pid=$!
 
 # SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASES IN ORDER
 # The release being made is judged at the release bars; releases 1.0 and 1.1 as they were signed off.
@@ -158,13 +203,19 @@ if [ "$scope" = all ]; then
             --out build/signoff/clu_top_eco
     fi
 fi
-if lp_built; then
+if [ "$scope" = all ] && lp_built; then
     step signoff-clu_channel_lp signoff run signoff/clu_channel_lp.toml --release -j "$jobs" \
         --out build/signoff/clu_channel_lp
     step signoff-clu_top_lp signoff run signoff/clu_top_lp.toml --release -j "$jobs" --out build/signoff/clu_top_lp
 fi
+if grade_built; then
+    step signoff-clu_channel_1250 signoff run signoff/clu_channel_1250.toml --release -j "$jobs" \
+        --out build/signoff/clu_channel_1250
+    step signoff-clu_top_1250 signoff run signoff/clu_top_1250.toml --release -j "$jobs" \
+        --out build/signoff/clu_top_1250
+fi
 
-wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid"
+wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_3_pid" "$idle_1_3_pid"
 
 passed=0
 failed=0
@@ -178,14 +229,18 @@ if [ "$scope" = all ]; then
     for name in eco signoff-clu_channel_eco signoff-clu_top_eco "${checks_1_1[@]}"; do
         report "$name"
     done
+    echo "release 1.2"
+    for name in lp signoff-clu_channel_lp signoff-clu_top_lp "${checks_1_2[@]}"; do
+        report "$name"
+    done
 else
-    echo "releases 1.0 and 1.1"
-    for name in eco release-digests; do
+    echo "releases 1.0 to 1.2"
+    for name in eco lp release-digests; do
         report "$name"
     done
 fi
-echo "release 1.2"
-for name in lp signoff-clu_channel_lp signoff-clu_top_lp "${checks_1_2[@]}"; do
+echo "release 1.3"
+for name in grade signoff-clu_channel_1250 signoff-clu_top_1250 "${checks_1_3[@]}"; do
     report "$name"
 done
 
