@@ -134,11 +134,11 @@ GRADE_PICTURE_DIR := doc/images/grade
 .PHONY: grade-pictures-plain
 grade-pictures-plain: $(GRADE_PICTURE_DIR)/clu_top.png $(GRADE_PICTURE_DIR)/clu_channel.png
 
-$(GRADE_PICTURE_DIR)/clu_top.png: $(PICTURE_DIR)/clu_top.shapes $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+$(GRADE_PICTURE_DIR)/clu_top.png: $(BUILD_DIR)/pictures/clu_top.shapes $(BUILD_DIR)/pictures/clu_channel.shapes flow/image_routed.py
 	@mkdir -p $(@D)
 	$(PICTURE_PYTHON) flow/image_routed.py --picture clu_top --shapes $< --channel-shapes $(word 2,$^) --out $@
 
-$(GRADE_PICTURE_DIR)/clu_channel.png: $(PICTURE_DIR)/clu_channel.shapes flow/image_routed.py
+$(GRADE_PICTURE_DIR)/clu_channel.png: $(BUILD_DIR)/pictures/clu_channel.shapes flow/image_routed.py
 	@mkdir -p $(@D)
 	$(PICTURE_PYTHON) flow/image_routed.py --picture clu_channel --shapes $< --out $@
 
