@@ -40,13 +40,13 @@ gds = "build/grade/clu_channel/final.gds"
 lib = { slow = "build/grade/clu_channel/views/clu_channel_ss.lib", typical = "build/grade/clu_channel/views/clu_channel_tt.lib", fast = "build/grade/clu_channel/views/clu_channel_ff.lib" }
 report = "build/signoff/clu_channel_1250/report.json"
 
-# Scan ports are timed in func only for their hold check, the outputs with 100 ps of output delay since
+# Scan ports are timed in func only for their hold check, the outputs with 10 ps of output delay since
 # nothing samples them there; shift budgets are a third of the 10 ns period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.300]
-output_ns = [0.0, 0.100]
+output_ns = [0.0, 0.010]
 
 # fab_rst_n is released on fab_clk by the host's reset flop, within the budget of the AHB inputs that the same
 # host drives (interface specification, Resets).
