@@ -22,7 +22,8 @@ GRADE_KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 # Every stage of the grade also depends on the grade's settings of its level.
 # The procs that the grade's stage scripts source count as settings too.
 grade_level_settings = $$(FLOW_DIR)/common.tcl $$(wildcard $$(FLOW_DIR)/$$(1).*.tcl) $$(LAYOUT_CONFIG_DIR)/$$(1).cfg.tcl \
-	$$(GRADE_HOOKS) $$(FLOW_DIR)/reset_tree.tcl $$(FLOW_DIR)/port_registers.tcl $$(SDC_$$(1))
+	$$(GRADE_HOOKS) $$(FLOW_DIR)/reset_tree.tcl $$(FLOW_DIR)/port_registers.tcl $$(FLOW_DIR)/scan_order.tcl \
+	$$(SDC_$$(1))
 
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(GRADE_BUILD) FLOW_DIR=$(GRADE_FLOW) \
 	REPO_DIR=$(CURDIR) LAYOUT_CONFIG_DIR=$(CURDIR)/grade level_settings='$(grade_level_settings)' \
