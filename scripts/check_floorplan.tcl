@@ -18,6 +18,7 @@ set targets(clu_channel) {
   max_channel 0
   chains {core_clk 3 port_clk 1}
   sync_first_stage {*meta_q*}
+  scan_enable scan_en
 }
 set targets(clu_top) {
   die {442 201}
@@ -37,6 +38,7 @@ set targets(clu_top) {
   north_gap 4.5
   chains {core_clk 3 fab_clk 1}
   sync_first_stage {*meta_q*}
+  scan_enable scan_en
 }
 
 set design $::env(DESIGN_NAME)
@@ -333,11 +335,62 @@ proc through_buffers {net} {
   return $reached
 }
 
+# A register with an asynchronous clear or set is a scan cell behind a scan multiplexer: an AO22 whose Y reaches
+# the register's D, with the chain on one pin of an AND pair and scan enable, in phase, on the other.
+proc enable_sense {net} {
+  set sense 1
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq [dict get $::target scan_enable] ? $sense : -1}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return -1 }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^INV} $master]} {
+      set sense [expr {1 - $sense}]
+    } elseif {![regexp {^(BUF|HB)} $master]} {
+      return -1
+    }
+    set net [[$driver getFirstInput] getNet]
+  }
+  return -1
+}
+
+proc mux_register {iterm} {
+  set inst [$iterm getInst]
+  if {![string match AO22* [[$inst getMaster] getName]]} { return "" }
+  set partners {A1 A2 A2 A1 B1 B2 B2 B1}
+  set pin [[$iterm getMTerm] getName]
+  if {![dict exists $partners $pin]} { return "" }
+  set partner [$inst findITerm [dict get $partners $pin]]
+  if {$partner eq "NULL" || [enable_sense [$partner getNet]] != 1} { return "" }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} { return "" }
+  foreach reached [through_buffers $out] {
+    foreach load [$reached getITerms] {
+      set register [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [$register findITerm RESETN] ne "NULL" ||
+          [[$load getMTerm] getName] eq "D" && [$register findITerm SETN] ne "NULL"} {
+        return $register
+      }
+    }
+  }
+  return ""
+}
+
 proc scan_loads {net} {
   set loads {}
   foreach reached [through_buffers $net] {
     foreach iterm [$reached getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { lappend loads [$iterm getInst] }
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set register [mux_register $iterm]
+        if {$register ne ""} { lappend loads $register }
+      }
     }
   }
   return $loads
@@ -391,9 +444,19 @@ foreach bterm [$block getBTerms] {
   incr on_chain $length
 }
 set scan_flops 0
+set mux_registers [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} { incr scan_flops }
+  if {[string match AO22* $master]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set register [mux_register $iterm]
+      if {$register ne ""} { dict set mux_registers [$register getName] 1 }
+    }
+  }
 }
+incr scan_flops [dict size $mux_registers]
 if {$on_chain != $scan_flops} {
   lappend faults "[expr {$scan_flops - $on_chain}] of $scan_flops scan flops on no chain"
 }

@@ -201,9 +201,69 @@ proc clock_root {module net} {
   fail "$module: clock net $net is more than 64 cells from a port"
 }
 
+# SCAN MULTIPLEXERS
+# A register with an asynchronous clear or set has no scan twin in the kit and takes its scan data through an
+# AO22 in front of its D: scan_en on one pin of an AND pair and the chain on the other, inverted scan_en in the
+# other pair. Repair may swap the pins of each pair and the pairs themselves, route scan_en through the
+# multiplexers' own select inverters, and put buffers between the AO22 and the D pin.
+
+# How a net follows the scan_en port through buffers and inverters: 1 in phase, 0 inverted, -1 not at all.
+proc scan_enable_sense {module net} {
+  global cell_of conn driver
+  set inverted 0
+  for {set depth 0} {![is_port $module $net input]} {incr depth} {
+    if {$depth >= 64 || ![info exists driver($module,$net)]} { return -1 }
+    lassign $driver($module,$net) source pin
+    set cell $cell_of($module,$source)
+    if {![regexp {^(BUF|HB|INV|CKINV|ASSIGN)} $cell] || ![info exists conn($module,$source,A)]} {
+      return -1
+    }
+    set inverted [expr {$inverted ^ [regexp {^(CK)?INV} $cell]}]
+    set net $conn($module,$source,A)
+  }
+  if {$net ne "scan_en"} { return -1 }
+  return [expr {!$inverted}]
+}
+
+# The register behind an AO22 that works as a scan multiplexer and the AO22's scan input pin, or an empty list.
+proc mux_scan_register {module name} {
+  global cell_of conn loads
+  if {![string match AO22* $cell_of($module,$name)]} { return {} }
+  set scan_pin ""
+  set has_select_n 0
+  foreach pair {{A1 A2} {B1 B2}} {
+    foreach pin $pair other [lreverse $pair] {
+      if {![info exists conn($module,$name,$pin)]} { continue }
+      set sense [scan_enable_sense $module $conn($module,$name,$pin)]
+      if {$sense == 1} { set scan_pin $other }
+      if {$sense == 0} { set has_select_n 1 }
+    }
+  }
+  if {$scan_pin eq "" || !$has_select_n || ![info exists conn($module,$name,Y)]} { return {} }
+  set registers {}
+  set pending [list [list $conn($module,$name,Y) 0]]
+  for {set steps 0} {[llength $pending] && $steps < 64} {incr steps} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    if {![info exists loads($module,$net)]} { continue }
+    foreach load $loads($module,$net) {
+      lassign $load register pin
+      set cell $cell_of($module,$register)
+      if {$pin eq "D" && [regexp {^(S?DFF)} $cell] && !$inverted} {
+        lappend registers $register
+      } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV|ASSIGN)} $cell] && [info exists conn($module,$register,Y)]} {
+        lappend pending [list $conn($module,$register,Y) [expr {$inverted ^ [regexp {^(CK)?INV} $cell]}]]
+      }
+    }
+  }
+  if {[llength $registers] != 1} { return {} }
+  return [list [lindex $registers 0] $scan_pin]
+}
+
 # CHAIN WALK
-# From a net, the next element of a chain is a scan flop's SI, a partition's scan_in bit or a scan_out port,
-# reached through buffers and inverters. Other loads are the flop's functional fan-out.
+# From a net, the next element of a chain is a scan flop's SI, the scan input of a register behind a scan
+# multiplexer, a partition's scan_in bit or a scan_out port, reached through buffers and inverters. Other loads
+# are the flop's functional fan-out.
 proc next_elements {module net} {
   global loads cell_of conn instances
   set found {}
@@ -225,6 +285,8 @@ proc next_elements {module net} {
         }
       } elseif {[string match SDFH* $cell] && $pin eq "SI"} {
         lappend found [list flop $name $inverted]
+      } elseif {[string match AO22* $cell] && [lindex [set mux [mux_scan_register $module $name]] 1] eq $pin} {
+        lappend found [list flop [lindex $mux 0] $inverted]
       } elseif {$pin eq "A" && [regexp {^(BUF|HB|INV|CKINV|ASSIGN)} $cell]} {
         set next $conn($module,$name,Y)
         if {![dict exists $seen $next]} {
@@ -323,13 +385,23 @@ foreach scan_in $scan_ins {
   dict incr per_domain $root
 }
 
-# Every scan flop must be on a chain, and no plain flop may be left without its scan twin. The reset
-# synchronizers' flops have no twin and stay out.
+# Every scan flop and every register behind a scan multiplexer must be on a chain, and no plain flop may be
+# left without its scan twin. The reset synchronizers' flops have no twin and stay out.
 set missed 0
 set plain 0
+set multiplexed [dict create]
 foreach module [array names instances] {
   foreach entry $instances($module) {
     lassign $entry cell name
+    if {[info exists indexed($module)] && [string match AO22* $cell] \
+        && [llength [set mux [mux_scan_register $module $name]]]} {
+      set register [lindex $mux 0]
+      dict incr multiplexed $module
+      if {![info exists on_chain($module,$register)]} {
+        if {$missed < 5} { puts stderr "not on a chain: $module/$register" }
+        incr missed
+      }
+    }
     if {[string match SDFH* $cell] && ![info exists on_chain($module,$name)]} {
       if {$missed < 5} { puts stderr "not on a chain: $module/$name" }
       incr missed
@@ -426,6 +498,9 @@ foreach cell [dict keys $cells] {
 close $stubs
 
 puts "[llength $chains] chains traced in $top:"
+if {[dict size $multiplexed] > 0} {
+  puts "  registers behind a scan multiplexer, by module: [join [lsort -stride 2 $multiplexed] { }]"
+}
 foreach chain $chains {
   lassign $chain scan_in scan_out length inverted root
   puts [format "  %-13s -> %-14s %-10s %5d flops%s" $scan_in $scan_out $root $length [expr {$inverted ? ", inverted" : ""}]]
