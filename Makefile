@@ -91,6 +91,7 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include eco/eco.mk
 -include lp/lp.mk
 -include grade/grade.mk
+-include grade/hold_census.mk
 -include scripts/footprints.mk
 -include flow/pictures_vt.mk
 
