@@ -255,11 +255,13 @@ budgets. Test names are testbench runs
        ``hreadyout_q``, ``hresp_q``). A scan test can neither load nor observe them, so faults in their
        next-state logic, and in logic that only they drive, are not reached by scan patterns
      - low
-     - none in the layout, which release 1.2 keeps as it is. The integration notes list what each register
-       leaves to the chip's functional test: the request, command and AXI handshakes and the AHB wait states
-       around a reset
-     - not covered by scan; the testbench covers their function (``test=reset_port``, ``test=reset_core``,
-       ``test=reset_fab``)   * - G1
+     - none in the layout of releases 1.1 and 1.2. The integration notes list what each register leaves to
+       the chip's functional test: the request, command and AXI handshakes and the AHB wait states around a
+       reset. In the 1.25 GHz grade each of the nine is a scan cell behind a scan multiplexer (an AO22 with
+       scan enable as its select) in its clock's chain
+     - releases 1.1 and 1.2: not covered by scan; the testbench covers their function (``test=reset_port``,
+       ``test=reset_core``, ``test=reset_fab``). The grade: ``make grade-checks GRADE_CHECKS=scan-check``
+       (run ``grade_signoff_1``)   * - G1
      - The grant round trip was split 130 / 155 / 490 ps in proportion to release 1.0's, but release 1.1 had
        used 105 ps of the partition's output share, 157 ps of its input share and about 516 ps in the top, so
        the top's share was short and the partition's input share barely enough

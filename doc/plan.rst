@@ -832,7 +832,11 @@ pin falls, at SS: ``port_rst_nN`` to ``reqN_ready`` 0.8 ns, ``core_rst_n`` to ``
 1.04 and 1.24 ns, because each pin reaches its clears through repair's buffer chains across the die. In the
 grade each reset pin's assertion net is a planned tree: strong buffers on the straight line from the pin to the
 clears that drive outputs, kept apart from the synchronizers' branch and held through repair, with a delay
-target per level.
+target per level. The trees end at the reset synchronizers that clear the readies and valids and go on from
+them to the outputs. The partition gets 380 ps of each 0.8 ns window from its reset pin to ``req_ready``; the
+top gets 250 ps from ``core_rst_n`` to the partitions' pins, 60 ps around each partition for a port reset,
+450 ps to ``ins_cmd_ready`` and 400 ps to the AXI outputs. Each window keeps at least a fifth for OCV and
+extraction. BUFx12f repeats best about 75 um apart on the signal wire estimate.
 
 Flow changes
 ------------
@@ -850,6 +854,18 @@ Flow changes
 * The trial at placement reads the worst 100 paths of each level at SS and classes them by cause: sizing and
   threshold, placement or floorplan, or logic depth. Logic depth is fixed in the RTL only where sizing and
   placement can't reach it, in a patch of its own that keeps every port's cycle behaviour.
+
+What the closure rounds added (run ``grade_closure_1``):
+
+* Setup repair at placement, with ideal clocks, so that placed timing reads near the routed result.
+* Setup repair keeps 25 ps in hand and pays up to 20% of area for 1% of the period, since the repair of wires
+  over the partitions at global route can leave the top far short; hold padding spends setup only down to
+  20 ps.
+* A register that launches one of the worst paths to an output port takes the SLVT cell of its footprint.
+* Hold margins of 13 ps in the partition and 22 ps in the top, and the insert commands' inputs taken 45 ps
+  early by the top's hold repair, because the hand-off's extraction, which sign-off shares, reads some hold
+  paths shorter than the router's.
+* After the swap, a setup and hold ECO by flavour on the routed layout, timed on both extractions.
 
 Protocol models
 ===============

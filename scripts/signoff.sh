@@ -157,7 +157,7 @@ grade_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/grade/clu_top/view
 grade_routed="$grade_routed POWER_SPEF_clu_channel=$PWD/build/grade/clu_channel/views/clu_channel_ss.spef"
 checks_1_3=(grade-clock-report grade-scan-shift grade-four-state grade-flat-timing grade-reset-assertion
     grade-reset-assertion-test grade-hit-latency grade-slvt-share grade-floorplan grade-boundary-budgets
-    grade-leakage grade-ir-estimate grade-handoff-timing grade-handoff-timing-test
+    grade-hold-census grade-hold-census-test grade-leakage grade-ir-estimate grade-handoff-timing grade-handoff-timing-test
     grade-idle-power grade-idle-power-tt)
 grade_built() {
     [ "$(cut -d' ' -f1 "$logs/grade.status")" -eq 0 ]
@@ -175,6 +175,8 @@ grade_built() {
     step grade-slvt-share make grade-checks-only GRADE_CHECKS=slvt-check GRADE_CHECK_VARS="$grade_routed"
     step grade-floorplan make grade-checks-only GRADE_CHECKS=floorplan-check
     step grade-boundary-budgets make grade-checks-only GRADE_CHECKS=boundary-budgets
+    step grade-hold-census make hold-census
+    step grade-hold-census-test make hold-census-test
     step grade-leakage make grade-leakage
     step grade-ir-estimate make grade-checks-only GRADE_CHECKS=ir-estimate GRADE_CHECK_VARS="$grade_routed"
     step grade-handoff-timing make grade-checks-only GRADE_CHECKS=handoff-timing
