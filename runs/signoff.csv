@@ -19,6 +19,26 @@ clu_channel,setup_slack_ns,0.01703
 clu_channel,synth_cells,22359
 clu_channel,timed_endpoints,22112
 clu_channel,wire_length_um,167640
+clu_channel_1250,bench_cycles,8363
+clu_channel_1250,bench_hit_latency_edges,14
+clu_channel_1250,bench_idle_end_ns,3811.7
+clu_channel_1250,bench_idle_start_ns,1411.7
+clu_channel_1250,bench_lookups_per_kcycle,500
+clu_channel_1250,bench_workload_end_ns,6414.9
+clu_channel_1250,bench_workload_start_ns,4015.7
+clu_channel_1250,cell_area_um2,4053.24
+clu_channel_1250,core_area_um2,6673.15
+clu_channel_1250,die_area_um2,7056
+clu_channel_1250,excepted_endpoints,11188
+clu_channel_1250,exceptions,20
+clu_channel_1250,hold_slack_ns,0.012292
+clu_channel_1250,max_delays_ns,10.9
+clu_channel_1250,period_ns,0.8
+clu_channel_1250,power_mw,7.87737
+clu_channel_1250,setup_slack_ns,0.013958
+clu_channel_1250,synth_cells,22289
+clu_channel_1250,timed_endpoints,22120
+clu_channel_1250,wire_length_um,168239
 clu_channel_eco,bench_cycles,7754
 clu_channel_eco,bench_hit_latency_edges,14
 clu_channel_eco,bench_idle_end_ns,4154.6
@@ -79,6 +99,26 @@ clu_top,setup_slack_ns,0.056304
 clu_top,synth_cells,22725
 clu_top,timed_endpoints,31397
 clu_top,wire_length_um,647988
+clu_top_1250,bench_cycles,8363
+clu_top_1250,bench_hit_latency_edges,14
+clu_top_1250,bench_idle_end_ns,3811.7
+clu_top_1250,bench_idle_start_ns,1411.7
+clu_top_1250,bench_lookups_per_kcycle,500
+clu_top_1250,bench_workload_end_ns,6414.9
+clu_top_1250,bench_workload_start_ns,4015.7
+clu_top_1250,cell_area_um2,6603.27
+clu_top_1250,core_area_um2,87403
+clu_top_1250,die_area_um2,88842
+clu_top_1250,excepted_endpoints,3890
+clu_top_1250,exceptions,17
+clu_top_1250,hold_slack_ns,0.016016
+clu_top_1250,max_delays_ns,12.1
+clu_top_1250,period_ns,0.8
+clu_top_1250,power_mw,134.504
+clu_top_1250,setup_slack_ns,0.021604
+clu_top_1250,synth_cells,22214
+clu_top_1250,timed_endpoints,31402
+clu_top_1250,wire_length_um,650226
 clu_top_eco,bench_cycles,7754
 clu_top_eco,bench_hit_latency_edges,14
 clu_top_eco,bench_idle_end_ns,4154.6

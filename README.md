@@ -17,6 +17,38 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
+**Release 1.3, the 1.25 GHz grade, is in preparation and not yet declared.** It is the same block with
+`core_clk` at 0.8 ns, built again from release 1.1's RTL and bench at release 1.2's outline, ports, pins and pin
+order, so that it takes release 1.2's place in the chip (specification, 1.25 GHz grade; scripts, settings and
+constraints in [grade/](grade/), built by `make grade` into `build/grade/`). In the working build of commit
+`c808003`, both levels passed the whole sign-off command under their own configurations, which include the
+locked 1.25 GHz limits unchanged (run `grade_signoff_1`): `clu_channel_1250` and `clu_top_1250`, the top with
+release 1.2's ports, pins, pin order and outline frozen. Every own check of the grade that ran passed (table
+below). The nine registers of review row E3 are in its scan chains, and the chains are ordered by clock leaf
+after the tree, which took the partition's scan-link hold buffers from 1,182 in release 1.2 to 73. Idle power is
+11.31% at SS and 9.84% at TT. Open before the release: the clean `make signoff`, the runs under `--release`,
+and the partition's setup, 2 ps under its guard.
+
+![1.25 GHz grade, cells by threshold flavour](doc/images/grade/clu_top_vt.png)
+
+| target (specification), 1.25 GHz grade | limit | measured | run |
+|---|---|---|---|
+| partition sign-off (both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 27 checks (with `--record`) | grade_signoff_1 |
+| top sign-off | SIGNOFF PASS | **PASS**, 30 checks (with `--record`) | grade_signoff_1 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +14.0 ps (2 ps under the guard), top +21.6 ps (sign-off) | grade_signoff_1 |
+| hold at FF | slack >= 0; guard +7 ps | partition +12.3 ps, top +16.0 ps (sign-off) | grade_signoff_1 |
+| flat timing, top with four partitions | no violation; guard +16 / +7 ps | pass; core_clk setup +17.4 ps at SS, hold +13.2 ps at FF | grade_signoff_1 (`flat-timing`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns (port / core / fab reset) | 0.374 / 0.527 / 0.515 ns | grade_signoff_1 (`reset-assertion`) |
+| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 427.4 ps, 93.1 ps derated | grade_signoff_1 (`clock-report`) |
+| SLVT share | <= 32% of cells | partition 0.63%, top 0.76% | grade_signoff_1 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | grade_signoff_1 (`hit-latency`) |
+| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | grade_signoff_1 (bench) |
+| outline, pins | release 1.2's | frozen ports, pins, pin order, outline pass | grade_signoff_1 (`frozen`) |
+| idle power, standard cells, gated | <= 18% of full load | 11.31% at SS, 9.84% at TT | grade_signoff_1 (`idle-power`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.54% / 1.14% | grade_signoff_1 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +21.6 / +16.0 ps against +21.6 / +16.0 ps | grade_signoff_1 (`handoff-timing`) |
+| standard-cell leakage, whole block at SS | (reported beside release 1.2) | 869 against 1,266 uW, -31.4% (estimate from Liberty) | grade_signoff_1 (`grade-leakage`) |
+
 **Release 1.2 is commit `85cd70b`.** It recovers leakage by a threshold-voltage swap on the routed databases of
 release 1.1: each standard cell outside the clock network takes the least leaky flavour that timing allows, on
 a scripted stage that changes only cells' masters, each to its own footprint in another flavour (scripts in
@@ -105,6 +137,19 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
+- The 1.25 GHz grade's plan in the specification, read for faults (review rows G1 to G11, each with its fix),
+  its trial at placement with the worst 100 paths of each level classed by cause (run `grade_trial_1`), and
+  eleven rounds of closure with what each changed and gained (run `grade_closure_1`). No path needed an RTL
+  change.
+- In the grade: planned reset assertion trees, with every window within one clock period (0.374 / 0.527 /
+  0.515 ns against 0.8 / 0.8 / 1.0 ns); the nine registers of review row E3 in the scan chains; chains ordered
+  by clock leaf after the tree; hold buffers reported by class beside release 1.2's (`make hold-census`); the
+  threshold swap at the end with a setup and hold ECO by flavour. The reset-assertion check now counts from
+  the pin's own fall (release 1.2's fab reset window reads 0.53 ns, not 1.24 ns) and its test refuses a
+  0.3 ns window at any limits.
+- CI shows that the grade holds release 1.1's RTL and bench file for file and runs the grade configurations'
+  lock and design checks: 26 of 26 steps on a clean clone of `4da7652`.
+
 - Release 1.2: the threshold-voltage swap on the routed release 1.1 databases, signed off by a clean
   `make signoff` of `85cd70b`, 22 of 22 steps, both levels under `--release` (run `make_signoff_6`), with every
   target of the specification held and leakage 54% and 76% below release 1.1's at TT. The method was judged on
@@ -140,6 +185,16 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
+- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` and the runs of both levels under
+  `signoff run --release` have not been made (run `grade_signoff_1`).
+- The grade's partition ends at +14.0 ps of setup at sign-off, 2 ps under the +16 ps guard, on the grant input
+  into the request registers; without the scan items it read +18.2 ps (run `grade_closure_1`).
+- The grade's top keeps 5,068 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
+  4,497; a smaller margin on links within one clock leaf was not run. The bank array's latest registers vary
+  by layout, and one build of the grade failed the clock report at 107.1 ps of skew (run `grade_closure_1`).
+- The grade's build took its netlists as they stood when only the constraints changed, until synthesis was
+  made part of `make grade`; the layout stages of every release still take a netlist by content, not by its
+  synthesis inputs (run `grade_closure_1`).
 - The reset windows are up to about one clock period: 1.04 ns from `core_rst_n` to `req3_ready` (port period
   1.28 ns) and 1.24 ns from `fab_rst_n` to the AXI valids (fab period 1.0 ns), because the reset pins cross the
   die through buffer chains of release 1.0 that the ECO does not touch. A transfer within the window has no
@@ -171,7 +226,9 @@ The test command, which continuous integration runs on every landing, is
 It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels of release 1.0, and
 the lock, design, bench and mutant checks on both ECO levels of release 1.1 (on the patched RTL and bench), all but
 the top's beside the next steps. It shows that the release 1.2 configurations name the same design, bench and
-model files as release 1.1's, so those runs stand for theirs, and runs their lock and design checks. It then
+model files as release 1.1's, so those runs stand for theirs, and runs their lock and design checks. It shows
+that the 1.25 GHz grade holds release 1.1's RTL and bench file for file, and runs the grade configurations' lock
+and design checks; the grade's bench at 0.8 ns runs in its sign-off. It then
 synthesizes both levels, takes the partition through placement with the placement gate (unconstrained
 endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed partition equal
 to its RTL, routes the partition and places the top on its views, holds both placed levels to their floorplan
@@ -183,9 +240,9 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, and the release 1.2 swap on those in `build/lp/` |
-| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.2 and its own checks, and the digests of the final DEF and GDS of releases 1.0 and 1.1 against [runs/releases.csv](runs/releases.csv) |
-| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 and 1.2 with `--release`) |
+| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, the release 1.2 swap on those in `build/lp/`, and the 1.25 GHz grade in `build/grade/` |
+| `make signoff` | `make`, then `signoff run --release` on both levels of the release being made (the 1.25 GHz grade) and its own checks, and the digests of the final DEF and GDS of releases 1.0 to 1.2 against [runs/releases.csv](runs/releases.csv) |
+| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.3 with `--release`) |
 | `make lp` | the release 1.2 swap: each level's routed 1.1 database with its cells' flavours changed, then final checks, GDS and views |
 | `make lp-checks` | the project's own checks on the release 1.2 levels (`LP_CHECKS` picks some) |
 | `make lp-handoff` | the hand-off of release 1.2 in `build/lp/handoff/` |
@@ -195,6 +252,10 @@ Other targets:
 | `make eco-checks` | the project's own checks on the ECO levels (`ECO_CHECKS` picks some) |
 | `make eco-handoff` | the hand-off of release 1.1 in `build/eco/handoff/` |
 | `make reset-assertion` | on the ECO or swap levels (`make lp-checks LP_CHECKS=reset-assertion`): each ready and valid's fall after its reset pin, against the specification's window |
+| `make grade` | the 1.25 GHz grade: synthesis at 0.8 ns of release 1.1's RTL with the grade's constraints, both levels to GDS and views in `build/grade/`, with release 1.2's swap and a setup and hold ECO by flavour at the end |
+| `make grade-checks` | the project's own checks on the grade (`GRADE_CHECKS` picks some); `make grade-leakage`, the grade's leakage by flavour beside release 1.2's |
+| `make grade-paths` | the worst 100 setup paths of each grade level by cause, at placement or at the stage that `PATH_STAGE` names |
+| `make grade-pictures`, `make grade-handoff` | the grade's pictures in doc/images/grade, its hand-off in `build/grade/handoff/` |
 | `make model` | the two Murphi models of the coherence and relocation protocol (needs Debian's `rumur`; outside CI) |
 | `make sim` | the testbench in the project's simulator |
 | `make clock-report` | the trunk plan's measured insertion delay and skew per region, from the routed levels |
@@ -220,6 +281,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 | `rtl/` | Verilog, one module per file (release 1.0) |
 | `eco/` | the release 1.1 patch of the RTL, bench and constraints, the ECO's points per level, its stage scripts and make rules |
 | `lp/` | the release 1.2 threshold swap: its stage, timing set-up, partition boundary script, level settings and make rules |
+| `grade/` | the 1.25 GHz grade: its constraints patch, level settings, the stage scripts that differ from the flow's, its setup and hold ECO, path classes and make rules |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
