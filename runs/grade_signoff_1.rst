@@ -55,4 +55,12 @@ Idle power at SS and TT (``idle-power``, gate-level, 0.8 ns), the static IR esti
 equal to sign-off) passed too. The top's power at TT is an estimate, since it rests on the SRAMs' typical
 views.
 
-Not run: the runs under ``--release`` and ``make signoff`` from a clean checkout.
+Both levels were then run again under ``--release`` on the same layout, lock and record included, against
+the figures that the first runs recorded in ``runs/signoff.csv``, the partition first::
+
+    SIGNOFF PASS clu_channel_1250: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS clu_top_1250: 31 passed; not applicable: antenna, rebuilt, faults
+
+CI on a clean clone of ``b0ae03e`` (``CI_JOBS=8``, empty HOME): 26 of 26 steps, in about 15 minutes.
+
+Not run: ``make signoff`` from a clean checkout, so the grade is not declared as release 1.3.

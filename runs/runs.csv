@@ -78,5 +78,5 @@ grade_trial_1,clu_channel,08_detail_place,41.7,0.0,,,,3898.4,5dce4cd,1.25 GHz gr
 grade_trial_1,clu_top,08_detail_place,-154.7,,,,,,5dce4cd,1.25 GHz grade trial: 97 sizing (one net of bank 0) / 3 placement (scan chain ends); routed -55.2 ps on the chain ends only
 grade_closure_1,clu_channel,final,18.2,0.0,11.9,0,0,4142.6,round 8 working build,sign-off slack; reset trees; port registers SLVT; swap and ECO
 grade_closure_1,clu_top,final,21.7,0.0,12.5,0,0,,round 10 working build (4da7652),sign-off slack; flow's own extraction reads +9.8 ps on bank 2's tag SRAM read path
-grade_signoff_1,clu_channel,final,14.0,0.0,12.3,0,0,4053.2,c808003 working build,SIGNOFF PASS 27 (--record); scan multiplexers and leaf order; 73 scan-link hold buffers
-grade_signoff_1,clu_top,final,21.6,0.0,16.0,0,0,6603.3,c808003 working build,SIGNOFF PASS 30 (--record); flat +17.4/+13.2; skew 93.1 ps; reset 0.374/0.527/0.515 ns; idle 11.31% SS 9.84% TT
+grade_signoff_1,clu_channel,final,14.0,0.0,12.3,0,0,4053.2,c808003 working build,SIGNOFF PASS 27 (--record) and 28 (--release); scan multiplexers and leaf order; 73 scan-link hold buffers
+grade_signoff_1,clu_top,final,21.6,0.0,16.0,0,0,6603.3,c808003 working build,SIGNOFF PASS 30 (--record) and 31 (--release); flat +17.4/+13.2; skew 93.1 ps; reset 0.374/0.527/0.515 ns; idle 11.31% SS 9.84% TT

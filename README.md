@@ -26,8 +26,9 @@ locked 1.25 GHz limits unchanged (run `grade_signoff_1`): `clu_channel_1250` and
 release 1.2's ports, pins, pin order and outline frozen. Every own check of the grade that ran passed (table
 below). The nine registers of review row E3 are in its scan chains, and the chains are ordered by clock leaf
 after the tree, which took the partition's scan-link hold buffers from 1,182 in release 1.2 to 73. Idle power is
-11.31% at SS and 9.84% at TT. Open before the release: the clean `make signoff`, the runs under `--release`,
-and the partition's setup, 2 ps under its guard.
+11.31% at SS and 9.84% at TT. Both levels then passed again under `signoff run --release`, lock and record
+included (28 and 31 checks). Open before the release: the clean `make signoff`, and the partition's setup,
+2 ps under its guard.
 
 ![1.25 GHz grade, cells by threshold flavour](doc/images/grade/clu_top_vt.png)
 
@@ -148,7 +149,7 @@ typical-only views are estimates and are marked so.
   the pin's own fall (release 1.2's fab reset window reads 0.53 ns, not 1.24 ns) and its test refuses a
   0.3 ns window at any limits.
 - CI shows that the grade holds release 1.1's RTL and bench file for file and runs the grade configurations'
-  lock and design checks: 26 of 26 steps on a clean clone of `4da7652`.
+  lock and design checks: 26 of 26 steps on a clean clone of `b0ae03e`.
 
 - Release 1.2: the threshold-voltage swap on the routed release 1.1 databases, signed off by a clean
   `make signoff` of `85cd70b`, 22 of 22 steps, both levels under `--release` (run `make_signoff_6`), with every
@@ -185,8 +186,8 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` and the runs of both levels under
-  `signoff run --release` have not been made (run `grade_signoff_1`).
+- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` has not been made; both levels
+  passed `signoff run --release` in the working build (run `grade_signoff_1`).
 - The grade's partition ends at +14.0 ps of setup at sign-off, 2 ps under the +16 ps guard, on the grant input
   into the request registers; without the scan items it read +18.2 ps (run `grade_closure_1`).
 - The grade's top keeps 5,068 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
