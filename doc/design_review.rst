@@ -261,15 +261,18 @@ budgets. Test names are testbench runs
        scan enable as its select) in its clock's chain
      - releases 1.1 and 1.2: not covered by scan; the testbench covers their function (``test=reset_port``,
        ``test=reset_core``, ``test=reset_fab``). The grade: ``make grade-checks GRADE_CHECKS=scan-check``
-       (run ``grade_signoff_1``)   * - G1
+       (run ``grade_signoff_1``)
+   * - G1
      - The grant round trip was split 130 / 155 / 490 ps in proportion to release 1.0's, but release 1.1 had
        used 105 ps of the partition's output share, 157 ps of its input share and about 516 ps in the top, so
        the top's share was short and the partition's input share barely enough
      - high
-     - the partition's input share is 160 ps (``bkq_grant`` at 615 ps); its output share stays at 130 ps,
-       since the request registers hang about 30 ps after the mean arrival and a 115 ps share failed by
-       7 ps (run ``grade_closure_1``). The top's real round trip is timed through the partition's views and
-       in flat timing, where it has its own slack
+     - the partition's input share is 170 ps (``bkq_grant`` at 605 ps) and its output share 120 ps
+       (``bkq_`` outputs at 655 ps). A 115 ps output share failed by 7 ps when the request registers hung
+       about 30 ps after the mean arrival (round 2); with the scan items the tree put them about 37 ps before
+       it, and the 130 / 160 ps split left the grant +14.0 ps against +50 ps on the outputs (round 11), so
+       10 ps moved to the input share (round 13, run ``grade_closure_1``). The top's real round trip is timed
+       through the partition's views and in flat timing, where it has its own slack
      - sign-off setup of both levels; ``make grade-checks GRADE_CHECKS=flat-timing``
    * - G2
      - In function mode the scan outputs had the shift budget of 300 ps, which left the top no time for the

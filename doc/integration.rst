@@ -26,7 +26,7 @@ grade-handoff``). The figures below are those of the working build that sign-off
   nothing samples them there. The shift budgets stay.
 * ``fab_rst_n``'s wire to its core-clock synchronizer is bounded by 1.3 ns, the host's 500 ps and one core
   period.
-* The partition's budgets at 0.8 ns: ``bkq_`` outputs 645 ps, ``bkq_grant`` 615 ps, the registered boundary
+* The partition's budgets at 0.8 ns: ``bkq_`` outputs 655 ps, ``bkq_grant`` 605 ps, the registered boundary
   485 ps in and out, ``res_`` 420 ps; its raw reset wires are bounded at 100 ps. The minimum input delays
   stay, and the grade's routed top keeps at least 5.7 ps over each (``make boundary-budgets``, grant 75.7 ps
   against 70).

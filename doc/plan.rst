@@ -778,14 +778,14 @@ top, timed on the partition's views (the swap's boundary table, ``make lp``).
      - 116 ps
    * - ``bkq_valid``, ``bkq_bucket``, ``bkq_entry``, ``bkq_sel`` out
      - 720
-     - 645
-     - 130 (143.8)
+     - 655
+     - 120 (143.8)
      - grant round trip
      - 95 ps
    * - ``bkq_grant`` in
      - 690
-     - 615
-     - 160 (173.8)
+     - 605
+     - 170 (173.8)
      - 485 for the allocator and 350 um of wire (546.2)
      - 86 ps
    * - registered boundary in and out (``bkr_*``, ``cfg_*``, ``fch_*``, ``mv_*`` and the rest)
@@ -807,12 +807,17 @@ top, timed on the partition's views (the swap's boundary table, ``make lp``).
      -
      -
 
-The grant round trip is split 130 + 160 + 485 = 775 ps. Release 1.1 used about 105 ps of the partition's
+The grant round trip is split 120 + 170 + 485 = 775 ps. Release 1.1 used about 105 ps of the partition's
 output share and 157 ps of its input share (review row G1), so the input share keeps nearly all of release
-1.0's. The top's own part is timed through the partition's views and flat, where the round trip as built has
+1.0's. The first split, 130 + 160, left the grant input 2 ps under the guard once the tree put the request
+registers about 37 ps before the partition's mean arrival, while their outputs had +50 ps (run
+``grade_closure_1``, rounds 11 and 13). The top's own part is timed through the partition's views and flat, where the round trip as built has
 its own slack. The minimum input delays stay as measured on the
 release 1.0 top, since the trunk and the partitions' sites do not change. ``make boundary-budgets`` measures
-them again on the grade's layout, and each must still hold with at least 5 ps.
+them again on the grade's layout, and each must still hold with at least 5 ps. The grant's did not: the
+grade's top delivered it 72.2 ps after the mean arrival against 70 ps (run ``grade_closure_1``, round 14),
+so it is set by the same rule as the others, the earliest arrival less 15 ps rounded down to 5 ps: 55 ps in
+both modes.
 
 Clock trunk at 0.8 ns
 ---------------------

@@ -1,7 +1,7 @@
 1.25 GHz grade: closure rounds
 ==============================
 
-Ten rounds after the trial at placement (run ``grade_trial_1``), each a whole build of both levels at 0.8 ns
+Fourteen rounds after the trial at placement (run ``grade_trial_1``), each a whole build of both levels at 0.8 ns
 (``make grade grade-paths PATH_STAGE=final``, 8 threads, 10 to 12 minutes). Figures are worst core-clock
 setup at SS and hold at FF. "Flow" is the flow's own final report on the router's extraction; "swap" is the
 threshold swap's and setup ECO's timing, which takes the worse of the hand-off's extraction (as sign-off
@@ -25,7 +25,7 @@ trial       release 1.0's settings at 0.8 ns                                 flo
 6           top hold margin 22 ps                                            as round 5                 sign-off +21.8 /
                                                                                                         -26.3; skew 113.9
 7           planned reset assertion trees; partition reset wires at          sign-off +20.1 / +11.6     sign-off +21.4 / +11.2;
-            100 ps; the top's hold repair takes the insert command inputs                              skew 96.9
+            100 ps; the top's hold repair takes the insert command inputs                               skew 96.9
             45 ps early; hold pass of the ECO
 8           ports driven by a reset branch keep their nets' names;           sign-off +18.2 / +11.9     sign-off +21.8 / +10.3;
             synthesis part of the grade's build; rebuilt from empty at 8                                skew 88.5
@@ -35,6 +35,13 @@ trial       release 1.0's settings at 0.8 ns                                 flo
 10          10 ps instead                                                    as round 8                 sign-off +21.7 / +12.5
 11          the nine registers of review row E3 behind scan multiplexers;    sign-off +14.0 / +12.3     ECO view +21.1 / +16.0
             chains walked again by clock gate and leaf after the tree
+12          the request registers behind a later clock (one buffer per       sign-off +24.3 / +12.4     ECO view +21.0 / +9.1;
+            leaf after the tree); the partition's registers keep their                                  skew 101.8
+            flavour through the swap
+13          instead of round 12: the grant round trip split 120 / 170 ps     sign-off +22.3 / +12.7     sign-off +21.7 / +16.5;
+            (``bkq_`` outputs 655 ps, ``bkq_grant`` 605 ps)                                             skew 100.2
+14          the four partition pins of the top's trunk padded alike          as round 13                skew 87.7
+15          the grant's minimum input delay 55 ps in both modes              as round 13                as round 14
 =========== ================================================================ ========================== ==========================
 
 Round 2. The partition missed by 7.4 ps on its request outputs under a 115 ps share: the request registers
@@ -124,3 +131,51 @@ margin keeps 5,068 of them; most sit on links within one leaf, where launch and 
 and a margin of about 13 ps would serve, which was not run. The partition's grant input then read +14.0 ps at
 sign-off, 2 ps under the guard. The whole domain's skew is 93.1 ps derated and every own check run on the
 layout passed (run ``grade_signoff_1``).
+
+Round 12. Round 11's partition missed the guard on the grant input into the request registers, whose cells were
+all SLVT already, and the setup ECO had nothing left to raise. The tree had put these registers 37 ps before
+the partition's mean core_clk arrival, from which the budgets of both the grant (input) and the request
+outputs count, so the outputs they launch had +50 ps at sign-off while the grant had +14.0 ps::
+
+    Startpoint: bkq_grant (input port clocked by core_clk)
+    Endpoint: u_request.bkq_valid_q$_SDFFE_PP0P_ (rising edge-triggered flip-flop clocked by core_clk)
+      0.2165 ^ u_miss.g_entry[0].u_entry.bucket_b_q[1]$_DFFE_PP_/CLK     (reference register, mean arrival)
+      0.6150   0.8315 v input external delay
+      0.9794 ^ u_request.bkq_valid_q$_SDFFE_PP0P_/CLK                    (capture, 37 ps earlier)
+                                        0.0140   slack (MET)
+
+A later clock for the 33 request registers was tried first: after the tree, one buffer in front of their clock
+pins on each leaf that clocks four or more of them, the others joining the nearest such buffer. On placement
+estimates the fastest buffer delayed them by 17 to 25 ps. The swap then stopped 0.4 ps under the request
+outputs' slack before it, which had become the level's worst, with no cell left to raise; RVT registers had
+moved the register nearest the mean arrival, as in release 1.2, so the partition's registers kept their
+flavour. Sign-off then read +24.3 ps of setup and +12.4 ps of hold in the partition, but the delayed
+registers were now the partition's latest sinks: its internal spread rose from 19.7 to 31.5 ps and the whole
+core domain read 101.8 ps of derated skew against the limit of 100. The change was taken out.
+
+Round 13. The same slack was moved by the budgets instead: the grant round trip is split 120 ps for the
+request outputs, 170 ps for the grant and 485 ps for the top (``bkq_`` outputs 655 ps, ``bkq_grant`` 605 ps),
+where release 1.1 used about 105 and 157 ps of its shares. The top's own round trip, timed through the
+partition's views and flat, does not depend on the split. Sign-off of the partition alone read +22.3 ps of
+setup on the grant and +12.7 ps of hold; the top +21.7 ps and +16.5 ps. The clock report still failed, at
+100.2 ps: partition 2's clock pin came 14.1 ps before the other three, as it had in round 11 (15.0 ps), and
+its earliest registers set the domain's least arrival::
+
+    tap u_chan0/core_clk   195.8      tap u_chan2/core_clk   181.1
+    tap u_chan1/core_clk   195.3      tap u_chan3/core_clk   196.2
+    core_clk whole domain  362.6 .. 406.3 nominal, 326.4 .. 426.6 derated, 100.2 ps   FAIL (limits 595 / 100)
+
+Round 14. The trunk padded each partition pin on its own towards the partitions' target, on global routes,
+and partition 2 took one pad where the others took two; routed, its branch came out earlier. The four
+branches are drawn alike (each pin at the same offset in its partition, the branch buffers mirrored about the
+east and west buffers), so they now take the same pads, chosen on the four pins' mean arrival
+(``grade/flow/trunk.tcl``). Routed, the four pins read 195.7 to 197.2 ps and the whole domain 87.7 ps of
+derated skew. Flat timing passed in both modes at SS and FF (core_clk setup +21.0 ps at SS), and the reset
+windows at SS were at most 0.309, 0.519 and 0.514 ps (port, core, fab). The boundary budgets showed the
+grant arriving at the partitions 72.2 ps after their mean arrival at FF, 2.2 ps over its 70 ps minimum input
+delay, where the specification asks for 5 ps.
+
+Round 15. The grant's minimum input delay is set by the rule of the others, its earliest arrival less 15 ps
+rounded down to 5 ps: 55 ps, in function and shift mode. The grant's hold into the request registers had
++33 ps at FF in round 11, so no hold padding follows; the partition's layout came out the same as round 13's.
+

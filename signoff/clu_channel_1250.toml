@@ -45,12 +45,12 @@ output_ns = [0.0, 0.420]
 [[timing.port]]
 name = "bkq_grant"
 modes = ["func"]
-input_ns = [0.070, 0.615]
+input_ns = [0.055, 0.605]
 
 [[timing.port]]
 name = "bkq_*"
 modes = ["func"]
-output_ns = [0.0, 0.645]
+output_ns = [0.0, 0.655]
 
 [[timing.port]]
 name = "scan_*"
@@ -108,7 +108,7 @@ input_ns = [0.040, 3.0]
 [[timing.port]]
 name = "bkq_grant"
 modes = ["shift"]
-input_ns = [0.070, 3.0]
+input_ns = [0.055, 3.0]
 
 [[timing.port]]
 name = "mv_*"

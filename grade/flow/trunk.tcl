@@ -400,9 +400,63 @@ set fab_target [mean_arrival [sinks_below $fab_net]]
 foreach tap $fab_taps {
   pad_net [lindex $tap 0] $fab_target [gated_sinks $tap]
 }
-foreach iterm $partition_pins {
-  pad_net [$iterm getNet] [expr {$leaf_target - $CHANNEL_CLOCK_LATENCY}] [list $iterm]
+# The four partition branches are drawn alike (the pins at one offset in each partition, the branch buffers
+# mirrored about the east and west buffers), so they take the same pads, chosen on their mean arrival. Padded
+# one by one, partition 2 took one pad fewer than the others on the global routes and came out 14 to 15 ps
+# before them once routed, which the whole domain's skew paid (run grade_closure_1, round 14).
+proc pad_nets_alike {nets target sinks} {
+  set count 0
+  set mean [mean_arrival $sinks]
+  while {$count < 12} {
+    set best ""
+    set best_error [expr {abs($target - $mean)}]
+    foreach cell $::PAD_BUFFERS {
+      global_route -start_incremental
+      set pads {}
+      foreach net $nets {
+        set name [$net getName]
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {![$iterm isOutputSignal]} { lappend loads [get_pins [pin_name $iterm]] }
+        }
+        lappend pads [get_name [insert_buffer -load_pins $loads -buffer_cell $cell -buffer_name ${name}_pad \
+          -net_name ${name}_pad]]
+      }
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      set error [expr {abs($target - [mean_arrival $sinks])}]
+      if {[llength $pads] != [llength $nets] || "" in $pads} { error "trunk: a pad without a name" }
+      global_route -start_incremental
+      remove_buffers $pads
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      if {$error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    if {$best eq ""} { break }
+    global_route -start_incremental
+    foreach net $nets {
+      set name [$net getName]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads [get_pins [pin_name $iterm]] }
+      }
+      insert_buffer -load_pins $loads -buffer_cell $best -buffer_name ${name}_pad -net_name ${name}_pad
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set mean [mean_arrival $sinks]
+    incr count
+  }
+  foreach iterm $sinks {
+    puts [format "trunk: %-24s %2d pad buffers alike, arrival %6.1f ps for a mean of %6.1f ps" [pin_name $iterm] \
+      $count [arrival $iterm] $target]
+  }
 }
+pad_nets_alike [lmap iterm $partition_pins {$iterm getNet}] [expr {$leaf_target - $CHANNEL_CLOCK_LATENCY}] \
+  $partition_pins
 
 detailed_placement
 check_placement -verbose
