@@ -261,7 +261,7 @@ budgets. Test names are testbench runs
        scan enable as its select) in its clock's chain
      - releases 1.1 and 1.2: not covered by scan; the testbench covers their function (``test=reset_port``,
        ``test=reset_core``, ``test=reset_fab``). The grade: ``make grade-checks GRADE_CHECKS=scan-check``
-       (run ``grade_signoff_1``)
+       (runs ``grade_signoff_1`` and ``grade_signoff_2``)
    * - G1
      - The grant round trip was split 130 / 155 / 490 ps in proportion to release 1.0's, but release 1.1 had
        used 105 ps of the partition's output share, 157 ps of its input share and about 516 ps in the top, so

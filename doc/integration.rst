@@ -18,7 +18,7 @@ The 1.25 GHz grade is the same block with ``core_clk`` at 0.8 ns, built again fr
 release 1.2's outline, ports, pins and pin order, so that it takes release 1.2's place in the chip. Its
 layout is in ``build/grade`` (``make grade``) and its hand-off in ``build/grade/handoff`` (``make
 grade-handoff``). The figures below are those of the working build that sign-off passed (run
-``grade_signoff_1``). What the chip sees differ from release 1.2:
+``grade_signoff_2``). What the chip sees differ from release 1.2:
 
 * ``core_clk`` is 0.8 ns. ``port_clk0``..``3``, ``fab_clk``, every top port budget, the scan shift clock and the
   derates stay.
@@ -28,21 +28,26 @@ grade-handoff``). The figures below are those of the working build that sign-off
   period.
 * The partition's budgets at 0.8 ns: ``bkq_`` outputs 655 ps, ``bkq_grant`` 605 ps, the registered boundary
   485 ps in and out, ``res_`` 420 ps; its raw reset wires are bounded at 100 ps. The minimum input delays
-  stay, and the grade's routed top keeps at least 5.7 ps over each (``make boundary-budgets``, grant 75.7 ps
-  against 70).
+  stay but the grant's, 55 ps in place of 70, and the grade's routed top keeps at least 13.1 ps over each
+  (``make boundary-budgets``: ``req_valid`` 53.1 ps against 40, the grant 72.2 ps against 55).
 * Reset windows (interface specification, Resets) are 0.8 ns from a port or core reset and 1.0 ns from the fab
-  reset. The grade measures at most 0.374, 0.527 and 0.515 ns at SS (``make grade-checks
+  reset. The grade measures at most 0.371, 0.519 and 0.514 ns at SS (``make grade-checks
   GRADE_CHECKS=reset-assertion``). Each reset pin reaches the clears that drive outputs by a planned branch of
   its own.
-* Clock: the whole core domain reads 334.3 to 427.4 ps derated at SS, 93.1 ps of skew (limits 595 and 100)
-  (``make grade-checks GRADE_CHECKS=clock-report``). The bank array's latest registers vary from layout to
-  layout: one build of the grade read 107.1 ps (run ``grade_closure_1``).
-* Flat timing of the top with four partitions: core clock setup +17.4 ps at SS, hold +13.2 ps at FF.
+* Clock: the whole core domain reads 339.9 to 427.7 ps derated at SS, 87.7 ps of skew (limits 595 and 100)
+  (``make grade-checks GRADE_CHECKS=clock-report``); the four partition pins 195.7 to 197.2 ps nominal. The
+  skew varies from layout to layout: builds of the grade read 100.2 to 107.1 ps before the partition pins were
+  padded alike (run ``grade_closure_1``).
+* Flat timing of the top with four partitions: core clock setup +21.0 ps at SS, hold +12.8 ps at FF.
 * Scan: the nine registers of review row E3 are scan cells behind scan multiplexers, in their clock's chains,
   so chains 4c+3 carry 351 cells and the top's chains 1,622 to 1,653. The chains are ordered by clock leaf.
-* Standard-cell leakage of the whole block at SS is 869 uW against release 1.2's 1,266 uW, our estimate from
+* Standard-cell leakage of the whole block at SS is 974 uW against release 1.2's 1,266 uW, our estimate from
   the kit's Liberty (``make grade-leakage``), since the partition's registers now take RVT too. The SLVT share
-  is 0.63% in the partition and 0.76% in the top.
+  is 0.66% in the partition and 2.07% in the top. Idle power is 11.27% of full load at SS and 9.65% at TT
+  (gate level, 0.8 ns), and the top's power at TT in sign-off's workload 135.6 mW, an estimate on the SRAMs'
+  typical views.
+* Static IR drop, our estimate with the bumps as sources: 0.62% in the partition and 1.01% in the top, against
+  shares of 1% and 2% (``make grade-checks GRADE_CHECKS=ir-estimate``).
 * The Liberty views, netlists and SPEF are new throughout, and the views read the kit's RVT libraries as
   release 1.2's do.
 

@@ -171,7 +171,7 @@ branches are drawn alike (each pin at the same offset in its partition, the bran
 east and west buffers), so they now take the same pads, chosen on the four pins' mean arrival
 (``grade/flow/trunk.tcl``). Routed, the four pins read 195.7 to 197.2 ps and the whole domain 87.7 ps of
 derated skew. Flat timing passed in both modes at SS and FF (core_clk setup +21.0 ps at SS), and the reset
-windows at SS were at most 0.309, 0.519 and 0.514 ps (port, core, fab). The boundary budgets showed the
+windows at SS were at most 0.371, 0.519 and 0.514 ns (port, core, fab). The boundary budgets showed the
 grant arriving at the partitions 72.2 ps after their mean arrival at FF, 2.2 ps over its 70 ps minimum input
 delay, where the specification asks for 5 ps.
 

@@ -80,3 +80,8 @@ grade_closure_1,clu_channel,final,18.2,0.0,11.9,0,0,4142.6,round 8 working build
 grade_closure_1,clu_top,final,21.7,0.0,12.5,0,0,,round 10 working build (4da7652),sign-off slack; flow's own extraction reads +9.8 ps on bank 2's tag SRAM read path
 grade_signoff_1,clu_channel,final,14.0,0.0,12.3,0,0,4053.2,c808003 working build,SIGNOFF PASS 27 (--record) and 28 (--release); scan multiplexers and leaf order; 73 scan-link hold buffers
 grade_signoff_1,clu_top,final,21.6,0.0,16.0,0,0,6603.3,c808003 working build,SIGNOFF PASS 30 (--record) and 31 (--release); flat +17.4/+13.2; skew 93.1 ps; reset 0.374/0.527/0.515 ns; idle 11.31% SS 9.84% TT
+grade_closure_1,clu_channel,final,24.3,0.0,12.4,0,0,,round 12 working build,request registers behind a later clock: sign-off slack; top clock report 101.8 ps over the 100 ps limit; taken out
+grade_closure_1,clu_channel,final,22.3,0.0,12.7,0,0,4048.6,round 13 working build,grant round trip split 120 / 170 ps: sign-off slack; top +21.7 / +16.5 but clock report 100.2 ps (partition 2's pin 14 ps early)
+grade_closure_1,clu_top,final,21.0,0.0,12.8,0,0,,round 14 working build,partition pins padded alike: skew 87.7 ps; flat timing core_clk setup / hold; grant earliest 72.2 ps against 70
+grade_signoff_2,clu_channel,final,22.3,0.0,12.7,0,0,4048.6,cb4b1d7 working build,SIGNOFF PASS 27 (--record); grant min input 55 ps; 72 scan-link hold buffers of 548
+grade_signoff_2,clu_top,final,21.7,0.0,16.3,0,0,6587.5,cb4b1d7 working build,SIGNOFF PASS 30 (--record); flat +21.0/+12.8; skew 87.7 ps; reset 0.371/0.519/0.514 ns; idle 11.27% SS 9.65% TT

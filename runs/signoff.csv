@@ -26,19 +26,19 @@ clu_channel_1250,bench_idle_start_ns,1411.7
 clu_channel_1250,bench_lookups_per_kcycle,500
 clu_channel_1250,bench_workload_end_ns,6414.9
 clu_channel_1250,bench_workload_start_ns,4015.7
-clu_channel_1250,cell_area_um2,4053.24
+clu_channel_1250,cell_area_um2,4048.59
 clu_channel_1250,core_area_um2,6673.15
 clu_channel_1250,die_area_um2,7056
 clu_channel_1250,excepted_endpoints,11188
 clu_channel_1250,exceptions,20
-clu_channel_1250,hold_slack_ns,0.012292
+clu_channel_1250,hold_slack_ns,0.012731
 clu_channel_1250,max_delays_ns,10.9
 clu_channel_1250,period_ns,0.8
-clu_channel_1250,power_mw,7.87737
-clu_channel_1250,setup_slack_ns,0.013958
-clu_channel_1250,synth_cells,22289
+clu_channel_1250,power_mw,8.05751
+clu_channel_1250,setup_slack_ns,0.022276
+clu_channel_1250,synth_cells,22189
 clu_channel_1250,timed_endpoints,22120
-clu_channel_1250,wire_length_um,168239
+clu_channel_1250,wire_length_um,175412
 clu_channel_eco,bench_cycles,7754
 clu_channel_eco,bench_hit_latency_edges,14
 clu_channel_eco,bench_idle_end_ns,4154.6
@@ -106,19 +106,19 @@ clu_top_1250,bench_idle_start_ns,1411.7
 clu_top_1250,bench_lookups_per_kcycle,500
 clu_top_1250,bench_workload_end_ns,6414.9
 clu_top_1250,bench_workload_start_ns,4015.7
-clu_top_1250,cell_area_um2,6603.27
+clu_top_1250,cell_area_um2,6587.52
 clu_top_1250,core_area_um2,87403
 clu_top_1250,die_area_um2,88842
 clu_top_1250,excepted_endpoints,3890
 clu_top_1250,exceptions,17
-clu_top_1250,hold_slack_ns,0.016016
+clu_top_1250,hold_slack_ns,0.016312
 clu_top_1250,max_delays_ns,12.1
 clu_top_1250,period_ns,0.8
-clu_top_1250,power_mw,134.504
-clu_top_1250,setup_slack_ns,0.021604
+clu_top_1250,power_mw,135.571
+clu_top_1250,setup_slack_ns,0.021706
 clu_top_1250,synth_cells,22214
 clu_top_1250,timed_endpoints,31402
-clu_top_1250,wire_length_um,650226
+clu_top_1250,wire_length_um,644246
 clu_top_eco,bench_cycles,7754
 clu_top_eco,bench_hit_latency_edges,14
 clu_top_eco,bench_idle_end_ns,4154.6

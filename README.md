@@ -21,34 +21,35 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 `core_clk` at 0.8 ns, built again from release 1.1's RTL and bench at release 1.2's outline, ports, pins and pin
 order, so that it takes release 1.2's place in the chip (specification, 1.25 GHz grade; scripts, settings and
 constraints in [grade/](grade/), built by `make grade` into `build/grade/`). In the working build of commit
-`c808003`, both levels passed the whole sign-off command under their own configurations, which include the
-locked 1.25 GHz limits unchanged (run `grade_signoff_1`): `clu_channel_1250` and `clu_top_1250`, the top with
-release 1.2's ports, pins, pin order and outline frozen. Every own check of the grade that ran passed (table
-below). The nine registers of review row E3 are in its scan chains, and the chains are ordered by clock leaf
-after the tree, which took the partition's scan-link hold buffers from 1,182 in release 1.2 to 73. Idle power is
-11.31% at SS and 9.84% at TT. Both levels then passed again under `signoff run --release`, lock and record
-included (28 and 31 checks). Open before the release: the clean `make signoff`, and the partition's setup,
-2 ps under its guard.
+`cb4b1d7`, both levels passed the whole sign-off command under their own configurations, which include the
+locked 1.25 GHz limits unchanged (run `grade_signoff_2`): `clu_channel_1250` and `clu_top_1250`, the top with
+release 1.2's ports, pins, pin order and outline frozen. Every level's worst setup at SS is above the +16 ps
+guard: the partition's grant input, 2 ps under it in the build before, now has +22.3 ps, since the grant round
+trip's split between the partition's output and input shares follows where the tree puts the request
+registers (run `grade_closure_1`, rounds 12 to 15). Every own check of the grade passed (table below). The
+nine registers of review row E3 are in its scan chains, and the chains are ordered by clock leaf after the
+tree, which took the partition's scan-link hold buffers from 1,182 in release 1.2 to 72. Open before the
+release: the clean `make signoff` and the runs under `--release`.
 
 ![1.25 GHz grade, cells by threshold flavour](doc/images/grade/clu_top_vt.png)
 
 | target (specification), 1.25 GHz grade | limit | measured | run |
 |---|---|---|---|
-| partition sign-off (both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 27 checks (with `--record`) | grade_signoff_1 |
-| top sign-off | SIGNOFF PASS | **PASS**, 30 checks (with `--record`) | grade_signoff_1 |
-| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +14.0 ps (2 ps under the guard), top +21.6 ps (sign-off) | grade_signoff_1 |
-| hold at FF | slack >= 0; guard +7 ps | partition +12.3 ps, top +16.0 ps (sign-off) | grade_signoff_1 |
-| flat timing, top with four partitions | no violation; guard +16 / +7 ps | pass; core_clk setup +17.4 ps at SS, hold +13.2 ps at FF | grade_signoff_1 (`flat-timing`) |
-| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns (port / core / fab reset) | 0.374 / 0.527 / 0.515 ns | grade_signoff_1 (`reset-assertion`) |
-| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 427.4 ps, 93.1 ps derated | grade_signoff_1 (`clock-report`) |
-| SLVT share | <= 32% of cells | partition 0.63%, top 0.76% | grade_signoff_1 (`slvt-check`) |
-| cache-hit latency | <= 12 core cycles | 11 | grade_signoff_1 (`hit-latency`) |
-| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | grade_signoff_1 (bench) |
-| outline, pins | release 1.2's | frozen ports, pins, pin order, outline pass | grade_signoff_1 (`frozen`) |
-| idle power, standard cells, gated | <= 18% of full load | 11.31% at SS, 9.84% at TT | grade_signoff_1 (`idle-power`) |
-| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.54% / 1.14% | grade_signoff_1 (`ir-estimate`) |
-| hand-off timed alone against sign-off | within a few ps | +21.6 / +16.0 ps against +21.6 / +16.0 ps | grade_signoff_1 (`handoff-timing`) |
-| standard-cell leakage, whole block at SS | (reported beside release 1.2) | 869 against 1,266 uW, -31.4% (estimate from Liberty) | grade_signoff_1 (`grade-leakage`) |
+| partition sign-off (both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 27 checks (with `--record`) | grade_signoff_2 |
+| top sign-off | SIGNOFF PASS | **PASS**, 30 checks (with `--record`) | grade_signoff_2 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.3 ps, top +21.7 ps (sign-off) | grade_signoff_2 |
+| hold at FF | slack >= 0; guard +7 ps | partition +12.7 ps, top +16.3 ps (sign-off) | grade_signoff_2 |
+| flat timing, top with four partitions | no violation; guard +16 / +7 ps | pass; core_clk setup +21.0 ps at SS, hold +12.8 ps at FF | grade_signoff_2 (`flat-timing`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns (port / core / fab reset) | 0.371 / 0.519 / 0.514 ns | grade_signoff_2 (`reset-assertion`) |
+| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 427.7 ps, 87.7 ps derated | grade_signoff_2 (`clock-report`) |
+| SLVT share | <= 32% of cells | partition 0.66%, top 2.07% | grade_signoff_2 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | grade_signoff_2 (`hit-latency`) |
+| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | grade_signoff_2 (bench) |
+| outline, pins | release 1.2's | frozen ports, pins, pin order, outline pass | grade_signoff_2 (`frozen`) |
+| idle power, standard cells, gated | <= 18% of full load | 11.27% at SS, 9.65% at TT | grade_signoff_2 (`idle-power`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | grade_signoff_2 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +21.7 / +16.3 ps against +21.7 / +16.3 ps | grade_signoff_2 (`handoff-timing`) |
+| standard-cell leakage, whole block at SS | (reported beside release 1.2) | 974 against 1,266 uW, -23.1% (estimate from Liberty) | grade_signoff_2 (`grade-leakage`) |
 
 **Release 1.2 is commit `85cd70b`.** It recovers leakage by a threshold-voltage swap on the routed databases of
 release 1.1: each standard cell outside the clock network takes the least leaky flavour that timing allows, on
@@ -140,10 +141,13 @@ typical-only views are estimates and are marked so.
 
 - The 1.25 GHz grade's plan in the specification, read for faults (review rows G1 to G11, each with its fix),
   its trial at placement with the worst 100 paths of each level classed by cause (run `grade_trial_1`), and
-  eleven rounds of closure with what each changed and gained (run `grade_closure_1`). No path needed an RTL
-  change.
-- In the grade: planned reset assertion trees, with every window within one clock period (0.374 / 0.527 /
-  0.515 ns against 0.8 / 0.8 / 1.0 ns); the nine registers of review row E3 in the scan chains; chains ordered
+  fifteen rounds of closure with what each changed and gained (run `grade_closure_1`). No path needed an RTL
+  change. The last rounds moved 10 ps of the grant round trip from the partition's output share to its input
+  share, after a later clock for the request registers closed the grant but broke the clock report's skew
+  limit, and padded the top's four partition pins alike, which took the core domain's skew from 100.2 to
+  87.7 ps.
+- In the grade: planned reset assertion trees, with every window within one clock period (0.371 / 0.519 /
+  0.514 ns against 0.8 / 0.8 / 1.0 ns); the nine registers of review row E3 in the scan chains; chains ordered
   by clock leaf after the tree; hold buffers reported by class beside release 1.2's (`make hold-census`); the
   threshold swap at the end with a setup and hold ECO by flavour. The reset-assertion check now counts from
   the pin's own fall (release 1.2's fab reset window reads 0.53 ns, not 1.24 ns) and its test refuses a
@@ -186,13 +190,13 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` has not been made; both levels
-  passed `signoff run --release` in the working build (run `grade_signoff_1`).
-- The grade's partition ends at +14.0 ps of setup at sign-off, 2 ps under the +16 ps guard, on the grant input
-  into the request registers; without the scan items it read +18.2 ps (run `grade_closure_1`).
-- The grade's top keeps 5,068 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
-  4,497; a smaller margin on links within one clock leaf was not run. The bank array's latest registers vary
-  by layout, and one build of the grade failed the clock report at 107.1 ps of skew (run `grade_closure_1`).
+- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` and the runs under `--release`
+  on commit `cb4b1d7`'s layout have not been made (run `grade_signoff_2`).
+- The grade's top keeps 5,065 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
+  4,497; a smaller margin on links within one clock leaf was not run. The core domain's skew varies by layout:
+  one build of the grade read 107.1 ps and two others 101.8 and 100.2 ps, against the limit of 100, before the
+  partition pins were padded alike (run `grade_closure_1`, rounds 10, 12 and 13); the build signed off reads
+  87.7 ps.
 - The grade's build took its netlists as they stood when only the constraints changed, until synthesis was
   made part of `make grade`; the layout stages of every release still take a netlist by content, not by its
   synthesis inputs (run `grade_closure_1`).
