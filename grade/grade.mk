@@ -115,7 +115,9 @@ GRADE_LEAKAGE_DIR := $(GRADE_BUILD)/leakage
 GRADE_LEAKAGE_DEFS = $(call leakage_defs,$(LP_BUILD)/clu_top/final.def,$(LP_BUILD)/clu_channel/final.def,\
   $(GRADE_BUILD)/clu_top/final.def,$(GRADE_BUILD)/clu_channel/final.def)
 
-grade-leakage: $(LEAKAGE_LIBS_SS) $(LEAKAGE_LIBS_TT)
+# The kit's libraries are named here by kit_libs, since LEAKAGE_LIBS_SS and _TT are set after this file is read:
+# a clean build had none of the TT files when this report first ran in make signoff.
+grade-leakage: $(call kit_libs,SS,R L SL) $(call kit_libs,TT,R L SL)
 	@mkdir -p $(GRADE_LEAKAGE_DIR)
 	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_TT),TT,-1000,$(GRADE_LEAKAGE_DIR)/leakage_tt.txt)
 	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_SS),SS,-1000,$(GRADE_LEAKAGE_DIR)/leakage_ss.txt)
