@@ -269,7 +269,7 @@ budgets. Test names are testbench runs
      - high
      - the partition's input share is 170 ps (``bkq_grant`` at 605 ps) and its output share 120 ps
        (``bkq_`` outputs at 655 ps). A 115 ps output share failed by 7 ps when the request registers hung
-       about 30 ps after the mean arrival (round 2); with the scan items the tree put them about 37 ps before
+       about 30 ps after the mean arrival (round 2); with the scan items the tree put them about 17 ps before
        it, and the 130 / 160 ps split left the grant +14.0 ps against +50 ps on the outputs (round 11), so
        10 ps moved to the input share (round 13, run ``grade_closure_1``). The top's real round trip is timed
        through the partition's views and in flat timing, where it has its own slack

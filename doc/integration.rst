@@ -11,14 +11,15 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
-The 1.25 GHz grade (release 1.3 in preparation)
-===============================================
+Release 1.3: the 1.25 GHz grade
+===============================
 
 The 1.25 GHz grade is the same block with ``core_clk`` at 0.8 ns, built again from release 1.1's RTL with
 release 1.2's outline, ports, pins and pin order, so that it takes release 1.2's place in the chip. Its
 layout is in ``build/grade`` (``make grade``) and its hand-off in ``build/grade/handoff`` (``make
-grade-handoff``). The figures below are those of the working build that sign-off passed (run
-``grade_signoff_2``). What the chip sees differ from release 1.2:
+grade-handoff``). Release 1.3 is commit ``87cf984``; the figures below are those of its clean ``make
+signoff`` (run ``make_signoff_7``), equal to the working build's (run ``grade_signoff_2``). Release 1.2 stays
+the 1.125 GHz grade. What the chip sees differ from release 1.2:
 
 * ``core_clk`` is 0.8 ns. ``port_clk0``..``3``, ``fab_clk``, every top port budget, the scan shift clock and the
   derates stay.

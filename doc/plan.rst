@@ -810,9 +810,9 @@ top, timed on the partition's views (the swap's boundary table, ``make lp``).
 The grant round trip is split 120 + 170 + 485 = 775 ps. Release 1.1 used about 105 ps of the partition's
 output share and 157 ps of its input share (review row G1), so the input share keeps nearly all of release
 1.0's. The first split, 130 + 160, left the grant input 2 ps under the guard once the tree put the request
-registers about 37 ps before the partition's mean arrival, while their outputs had +50 ps (run
-``grade_closure_1``, rounds 11 and 13). The top's own part is timed through the partition's views and flat, where the round trip as built has
-its own slack. The minimum input delays stay as measured on the
+registers about 17 ps before the partition's mean arrival (37 ps as timed, with the derates), while their
+outputs had +50 ps (run ``grade_closure_1``, rounds 11 and 13). The top's own part is timed through the
+partition's views and flat, where the round trip as built has its own slack. The minimum input delays stay as measured on the
 release 1.0 top, since the trunk and the partitions' sites do not change. ``make boundary-budgets`` measures
 them again on the grade's layout, and each must still hold with at least 5 ps. The grant's did not: the
 grade's top delivered it 72.2 ps after the mean arrival against 70 ps (run ``grade_closure_1``, round 14),

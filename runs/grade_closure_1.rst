@@ -133,15 +133,16 @@ sign-off, 2 ps under the guard. The whole domain's skew is 93.1 ps derated and e
 layout passed (run ``grade_signoff_1``).
 
 Round 12. Round 11's partition missed the guard on the grant input into the request registers, whose cells were
-all SLVT already, and the setup ECO had nothing left to raise. The tree had put these registers 37 ps before
-the partition's mean core_clk arrival, from which the budgets of both the grant (input) and the request
+all SLVT already, and the setup ECO had nothing left to raise. The tree had put these registers 17 ps before
+the partition's mean core_clk arrival (37 ps as timed at SS, with the late derate on the reference register
+and the early one on them), from which the budgets of both the grant (input) and the request
 outputs count, so the outputs they launch had +50 ps at sign-off while the grant had +14.0 ps::
 
     Startpoint: bkq_grant (input port clocked by core_clk)
     Endpoint: u_request.bkq_valid_q$_SDFFE_PP0P_ (rising edge-triggered flip-flop clocked by core_clk)
       0.2165 ^ u_miss.g_entry[0].u_entry.bucket_b_q[1]$_DFFE_PP_/CLK     (reference register, mean arrival)
       0.6150   0.8315 v input external delay
-      0.9794 ^ u_request.bkq_valid_q$_SDFFE_PP0P_/CLK                    (capture, 37 ps earlier)
+      0.9794 ^ u_request.bkq_valid_q$_SDFFE_PP0P_/CLK                    (capture, 37 ps earlier as timed)
                                         0.0140   slack (MET)
 
 A later clock for the 33 request registers was tried first: after the tree, one buffer in front of their clock

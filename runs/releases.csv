@@ -11,3 +11,7 @@ release,level,file,sha256
 1.2,clu_channel,build/lp/clu_channel/final.gds,2c46cbf2d22408c985221635d507f252c34c76c94896a22ede643367170d3bc6
 1.2,clu_top,build/lp/clu_top/final.def,9bd39812103495318883ba3d8b74aa5965056e76fb3aba1bfa551dfbc66f421d
 1.2,clu_top,build/lp/clu_top/final.gds,68cf60f393bf1b6d087612a88724ce23c66f4391ca5b3f5408c6c37808041c9a
+1.3,clu_channel,build/grade/clu_channel/final.def,929453d69dfc2dd2642ba4cb311aafbad320f037338a35bcbc4dcc10510364d6
+1.3,clu_channel,build/grade/clu_channel/final.gds,5ec94ac79f2691128bbf24057a67dcb360e8b9846d4de2766ae8bc4be30bba5e
+1.3,clu_top,build/grade/clu_top/final.def,292911e4bb40803b6e08dd600cec8265ddd3e2bda709ef3a25d3752694d70f32
+1.3,clu_top,build/grade/clu_top/final.gds,6fa509bc37685e78d252ba8d2472ef5a22f9365729923e3ae9b87770541832f7

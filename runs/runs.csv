@@ -85,3 +85,4 @@ grade_closure_1,clu_channel,final,22.3,0.0,12.7,0,0,4048.6,round 13 working buil
 grade_closure_1,clu_top,final,21.0,0.0,12.8,0,0,,round 14 working build,partition pins padded alike: skew 87.7 ps; flat timing core_clk setup / hold; grant earliest 72.2 ps against 70
 grade_signoff_2,clu_channel,final,22.3,0.0,12.7,0,0,4048.6,cb4b1d7 working build,SIGNOFF PASS 27 (--record); grant min input 55 ps; 72 scan-link hold buffers of 548
 grade_signoff_2,clu_top,final,21.7,0.0,16.3,0,0,6587.5,cb4b1d7 working build,SIGNOFF PASS 30 (--record); flat +21.0/+12.8; skew 87.7 ps; reset 0.371/0.519/0.514 ns; idle 11.27% SS 9.65% TT
+make_signoff_7,all,signoff,21.7,0.0,12.7,0,0,6587.5,87cf984 (clean checkout),release 1.3: make signoff 24 of 24 steps in 55 min; both grade levels --release PASS 28 and 31; 1.0 to 1.2 DEF and GDS equal their digests; same DEFs and GDS as the working build

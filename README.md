@@ -6,7 +6,7 @@ table of 4M buckets of four 32-bit slots in host memory. Two H3 hashes with prog
 buckets, a 32 KB two-way bucket cache in four banks serves them, misses are fetched over AXI4, and an insert
 engine moves entries along cuckoo paths without a relocated key ever being reported missing. It is built in
 ASAP7 at 1.125 GHz as one top, `clu_top`, with four copies of one hardened channel partition, `clu_channel`,
-and 12 SRAM macros.
+and 12 SRAM macros, and in a faster grade at 1.25 GHz that drops into the same place in the chip.
 
 ![Routed top level](doc/images/clu_top.png)
 
@@ -17,39 +17,43 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
-**Release 1.3, the 1.25 GHz grade, is in preparation and not yet declared.** It is the same block with
-`core_clk` at 0.8 ns, built again from release 1.1's RTL and bench at release 1.2's outline, ports, pins and pin
-order, so that it takes release 1.2's place in the chip (specification, 1.25 GHz grade; scripts, settings and
-constraints in [grade/](grade/), built by `make grade` into `build/grade/`). In the working build of commit
-`cb4b1d7`, both levels passed the whole sign-off command under their own configurations, which include the
-locked 1.25 GHz limits unchanged (run `grade_signoff_2`): `clu_channel_1250` and `clu_top_1250`, the top with
-release 1.2's ports, pins, pin order and outline frozen. Every level's worst setup at SS is above the +16 ps
-guard: the partition's grant input, 2 ps under it in the build before, now has +22.3 ps, since the grant round
-trip's split between the partition's output and input shares follows where the tree puts the request
-registers (run `grade_closure_1`, rounds 12 to 15). Every own check of the grade passed (table below). The
-nine registers of review row E3 are in its scan chains, and the chains are ordered by clock leaf after the
-tree, which took the partition's scan-link hold buffers from 1,182 in release 1.2 to 72. Open before the
-release: the clean `make signoff` and the runs under `--release`.
+**Release 1.3 is commit `87cf984`: the 1.25 GHz grade, beside release 1.2's 1.125 GHz.** It is the same block
+with `core_clk` at 0.8 ns, built again from release 1.1's RTL and bench at release 1.2's outline, ports, pins
+and pin order, so that it takes release 1.2's place in the chip (specification, 1.25 GHz grade; scripts,
+settings and constraints in [grade/](grade/), built by `make grade` into `build/grade/`). A `make signoff` from
+a clean checkout of `87cf984`, with the locked files beside it and an empty HOME, passed all 24 steps in 55
+minutes (run `make_signoff_7`): both grade levels SIGNOFF PASS under `signoff run --release` on their own
+configurations, which include the locked 1.25 GHz limits unchanged, lock and record included
+(`clu_channel_1250` 28 checks, `clu_top_1250` 31 checks, the top with release 1.2's ports, pins, pin order and
+outline frozen), every own check of the grade, and the final DEF and GDS of releases 1.0 to 1.2 equal to their
+recorded digests. It gave the same DEFs and GDS as the working build. Every level's worst setup at SS is above
+the +16 ps guard and every hold at FF above +7 ps. The nine registers of review row E3 are in the scan chains,
+and the chains are ordered by clock leaf after the tree, which took the partition's scan-link hold buffers from
+1,182 in release 1.2 to 72. The commits after `87cf984` change only documents and run records.
 
 ![1.25 GHz grade, cells by threshold flavour](doc/images/grade/clu_top_vt.png)
 
-| target (specification), 1.25 GHz grade | limit | measured | run |
+| target (specification), release 1.3 (1.25 GHz) | limit | measured | run |
 |---|---|---|---|
-| partition sign-off (both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 27 checks (with `--record`) | grade_signoff_2 |
-| top sign-off | SIGNOFF PASS | **PASS**, 30 checks (with `--record`) | grade_signoff_2 |
-| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.3 ps, top +21.7 ps (sign-off) | grade_signoff_2 |
-| hold at FF | slack >= 0; guard +7 ps | partition +12.7 ps, top +16.3 ps (sign-off) | grade_signoff_2 |
-| flat timing, top with four partitions | no violation; guard +16 / +7 ps | pass; core_clk setup +21.0 ps at SS, hold +12.8 ps at FF | grade_signoff_2 (`flat-timing`) |
-| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns (port / core / fab reset) | 0.371 / 0.519 / 0.514 ns | grade_signoff_2 (`reset-assertion`) |
-| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 427.7 ps, 87.7 ps derated | grade_signoff_2 (`clock-report`) |
-| SLVT share | <= 32% of cells | partition 0.66%, top 2.07% | grade_signoff_2 (`slvt-check`) |
-| cache-hit latency | <= 12 core cycles | 11 | grade_signoff_2 (`hit-latency`) |
-| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | grade_signoff_2 (bench) |
-| outline, pins | release 1.2's | frozen ports, pins, pin order, outline pass | grade_signoff_2 (`frozen`) |
-| idle power, standard cells, gated | <= 18% of full load | 11.27% at SS, 9.65% at TT | grade_signoff_2 (`idle-power`) |
-| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | grade_signoff_2 (`ir-estimate`) |
-| hand-off timed alone against sign-off | within a few ps | +21.7 / +16.3 ps against +21.7 / +16.3 ps | grade_signoff_2 (`handoff-timing`) |
-| standard-cell leakage, whole block at SS | (reported beside release 1.2) | 974 against 1,266 uW, -23.1% (estimate from Liberty) | grade_signoff_2 (`grade-leakage`) |
+| partition sign-off (both modes, SS/TT/FF) | SIGNOFF PASS | **PASS**, 28 checks (`--release`) | make_signoff_7 |
+| top sign-off | SIGNOFF PASS | **PASS**, 31 checks (`--release`) | make_signoff_7 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.3 ps, top +21.7 ps (sign-off) | make_signoff_7 |
+| hold at FF | slack >= 0; guard +7 ps | partition +12.7 ps, top +16.3 ps (sign-off) | make_signoff_7 |
+| flat timing, top with four partitions | no violation; guard +16 / +7 ps | pass; core_clk setup +21.0 ps at SS, hold +12.8 ps at FF | make_signoff_7 (`flat-timing`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns (port / core / fab reset) | 0.371 / 0.519 / 0.514 ns | make_signoff_7 (`reset-assertion`) |
+| core_clk insertion and skew, whole domain | <= 595 ps, <= 100 ps | 427.7 ps, 87.7 ps derated | make_signoff_7 (`clock-report`) |
+| port_clk trees | <= 595 ps, <= 80 ps skew | 143.5 ps, 40.9 ps derated | make_signoff_7 (`clock-report`) |
+| fab_clk tree | <= 350 ps, <= 80 ps skew | 229.2 ps, 51.0 ps derated | make_signoff_7 (`clock-report`) |
+| scan shift through every chain | all 20 chains, with the nine E3 registers | pass, 0 wrong bits | make_signoff_7 (`scan-check`) |
+| floorplan and channel widths | channels <= 12 um | pass, widest channel 8.03 um | make_signoff_7 (`floorplan-check`) |
+| SLVT share | <= 32% of cells | partition 0.66%, top 2.07% | make_signoff_7 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | make_signoff_7 (`hit-latency`) |
+| sustained lookups per channel | >= 500 per 1,000 core cycles | 500 | make_signoff_7 (bench) |
+| outline, pins | release 1.2's | frozen ports, pins, pin order, outline pass | make_signoff_7 (`frozen`) |
+| idle power, standard cells, gated | <= 18% of full load | 11.27% at SS, 9.65% at TT | make_signoff_7 (`idle-power`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | make_signoff_7 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +21.7 / +16.3 ps against +21.7 / +16.3 ps | make_signoff_7 (`handoff-timing`) |
+| standard-cell leakage, whole block at SS | (reported beside release 1.2) | 974 against 1,266 uW, -23.1% (estimate from Liberty) | make_signoff_7 (`grade-leakage`) |
 
 **Release 1.2 is commit `85cd70b`.** It recovers leakage by a threshold-voltage swap on the routed databases of
 release 1.1: each standard cell outside the clock network takes the least leaky flavour that timing allows, on
@@ -139,6 +143,11 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
+- Release 1.3, the 1.25 GHz grade: a clean `make signoff` of `87cf984`, 24 of 24 steps in 55 minutes, both
+  grade levels under `--release` (run `make_signoff_7`), every target of the specification held at 0.8 ns,
+  and the grade's final DEF and GDS added to the release digests. A clean run had first failed the grade's
+  leakage report, whose prerequisites read empty, so the kit's TT libraries were never built; the report now
+  names them itself.
 - The 1.25 GHz grade's plan in the specification, read for faults (review rows G1 to G11, each with its fix),
   its trial at placement with the worst 100 paths of each level classed by cause (run `grade_trial_1`), and
   fifteen rounds of closure with what each changed and gained (run `grade_closure_1`). No path needed an RTL
@@ -190,13 +199,14 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- Release 1.3 (the 1.25 GHz grade) is not declared: its clean `make signoff` and the runs under `--release`
-  on commit `cb4b1d7`'s layout have not been made (run `grade_signoff_2`).
 - The grade's top keeps 5,065 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
   4,497; a smaller margin on links within one clock leaf was not run. The core domain's skew varies by layout:
   one build of the grade read 107.1 ps and two others 101.8 and 100.2 ps, against the limit of 100, before the
-  partition pins were padded alike (run `grade_closure_1`, rounds 10, 12 and 13); the build signed off reads
-  87.7 ps.
+  partition pins were padded alike (run `grade_closure_1`, rounds 10, 12 and 13); release 1.3 reads 87.7 ps.
+  The partition's request registers still take their clock before the register at the mean arrival, from
+  which the grant's budget counts (35 ps as timed at SS with the derates, about 16 ps nominal); the budget
+  split, not the tree, keeps the grant input at +22.3 ps, so a layout whose tree puts them late needs the split
+  read again (review row G1).
 - The grade's build took its netlists as they stood when only the constraints changed, until synthesis was
   made part of `make grade`; the layout stages of every release still take a netlist by content, not by its
   synthesis inputs (run `grade_closure_1`).
@@ -246,7 +256,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, the release 1.2 swap on those in `build/lp/`, and the 1.25 GHz grade in `build/grade/` |
-| `make signoff` | `make`, then `signoff run --release` on both levels of the release being made (the 1.25 GHz grade) and its own checks, and the digests of the final DEF and GDS of releases 1.0 to 1.2 against [runs/releases.csv](runs/releases.csv) |
+| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.3 (the 1.25 GHz grade) and its own checks, and the digests of the final DEF and GDS of every release in [runs/releases.csv](runs/releases.csv), 1.0 to 1.3 |
 | `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.3 with `--release`) |
 | `make lp` | the release 1.2 swap: each level's routed 1.1 database with its cells' flavours changed, then final checks, GDS and views |
 | `make lp-checks` | the project's own checks on the release 1.2 levels (`LP_CHECKS` picks some) |
