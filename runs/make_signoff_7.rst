@@ -65,3 +65,6 @@ Figures that rest on the SRAMs' typical-only views (the top's power and IR) are 
 
 Release 1.3's digests were added to ``runs/releases.csv`` after this run, so the next ``make signoff`` holds
 its final DEF and GDS as it holds the earlier releases'.
+
+CI on a clean clone of ``ec5c783`` (the release declaration, with these records), with an empty HOME and
+``CI_JOBS=8``: 26 of 26 steps in 10 minutes.

@@ -162,7 +162,7 @@ typical-only views are estimates and are marked so.
   the pin's own fall (release 1.2's fab reset window reads 0.53 ns, not 1.24 ns) and its test refuses a
   0.3 ns window at any limits.
 - CI shows that the grade holds release 1.1's RTL and bench file for file and runs the grade configurations'
-  lock and design checks: 26 of 26 steps on a clean clone of `b0ae03e`.
+  lock and design checks: 26 of 26 steps on a clean clone of `ec5c783`, in 10 minutes with an empty HOME.
 
 - Release 1.2: the threshold-voltage swap on the routed release 1.1 databases, signed off by a clean
   `make signoff` of `85cd70b`, 22 of 22 steps, both levels under `--release` (run `make_signoff_6`), with every
@@ -248,7 +248,7 @@ synthesizes both levels, takes the partition through placement with the placemen
 endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed partition equal
 to its RTL, routes the partition and places the top on its views, holds both placed levels to their floorplan
 and scan targets, shows that the project's own checks refuse their bad cases, and runs the early sign-off of
-both levels on their placed DEFs. It takes about 15 minutes on 15 cores and ends with one line,
+both levels on their placed DEFs. It takes 10 to 15 minutes on 15 cores and ends with one line,
 `ci: N passed, N failed`.
 
 Other targets:
