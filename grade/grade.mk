@@ -119,8 +119,8 @@ GRADE_LEAKAGE_DEFS = $(call leakage_defs,$(LP_BUILD)/clu_top/final.def,$(LP_BUIL
 # a clean build had none of the TT files when this report first ran in make signoff.
 grade-leakage: $(call kit_libs,SS,R L SL) $(call kit_libs,TT,R L SL)
 	@mkdir -p $(GRADE_LEAKAGE_DIR)
-	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_TT),TT,-1000,$(GRADE_LEAKAGE_DIR)/leakage_tt.txt)
-	$(call leakage_run,$(GRADE_LEAKAGE_DEFS),$(LEAKAGE_LIBS_SS),SS,-1000,$(GRADE_LEAKAGE_DIR)/leakage_ss.txt)
+	$(call leakage_report,$(GRADE_LEAKAGE_DEFS),$(call kit_libs,TT,R L SL),TT,$(GRADE_LEAKAGE_DIR)/leakage_tt.txt)
+	$(call leakage_report,$(GRADE_LEAKAGE_DEFS),$(call kit_libs,SS,R L SL),SS,$(GRADE_LEAKAGE_DIR)/leakage_ss.txt)
 
 # The worst paths of both levels by cause, at the stage that PATH_STAGE names (placement by default).
 grade-paths:

@@ -275,15 +275,19 @@ def change_pct(before, after):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="standard-cell leakage by threshold flavour, before and after a swap")
+    parser = argparse.ArgumentParser(description="standard-cell leakage by threshold flavour, before and after a change")
     parser.add_argument("--before-top", required=True)
     parser.add_argument("--before-block", required=True)
     parser.add_argument("--after-top", required=True)
     parser.add_argument("--after-block", required=True)
     parser.add_argument("--lib", action="append", required=True, help="Liberty file of the corner, repeatable")
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--min-reduction-pct", type=float, required=True)
     parser.add_argument("--report", required=True)
+    # A report must be asked for by name, so that a limit left out of a call can't pass as a report.
+    mode = parser.add_mutually_exclusive_group(required=True)
+    mode.add_argument("--min-reduction-pct", type=float, help="the after figure must be at least this far below")
+    mode.add_argument("--max-increase-pct", type=float, help="the after figure may be at most this far above")
+    mode.add_argument("--report-only", action="store_true", help="give the change with no verdict")
     args = parser.parse_args()
 
     lines = [f"Standard-cell leakage by threshold flavour at {args.corner}",
@@ -299,7 +303,7 @@ def main():
         except OSError as error:
             print(f"LEAKAGE ERROR: cannot write {args.report}: {error}")
             return 1
-        return 0 if verdict.startswith("PASS") else 1
+        return 1 if verdict.startswith("FAIL") else 0
 
     try:
         leakage, nominal, units, agree, compared = read_libraries(args.lib)
@@ -328,7 +332,7 @@ def main():
     lines.append(f"            state-independent value per pin, within {100 * AGREEMENT:g}% of the mean for {agree} of {compared} cells.")
     lines.append("Tap/fill    Tap, filler and decap cells count as cells of their flavour. Those that the libraries")
     lines.append("            do not hold count at 0 uW (column tap/fill).")
-    lines.append("Partition   Each copy in the top takes the partition DEF's cells, so the swap of every copy is the same.")
+    lines.append("Partition   Each copy in the top takes the partition DEF's cells, so every copy changes alike.")
     for stage in ("before", "after"):
         level = levels[stage]
         lines.append(f"{stage.capitalize():<11} top {level['top'][0]}, partition {level['block'][0]} "
@@ -362,8 +366,8 @@ def main():
         lines.extend(level_table("whole block", results[stage]["whole"]))
         lines.append("")
 
-    # REDUCTION
-    lines.append("REDUCTION")
+    # CHANGE
+    lines.append("CHANGE")
     lines.append(f"  {'level':<24} {'before uW':>12} {'after uW':>12} {'change %':>9}")
     for key, label in (("copies", "partitions"), ("top", "top, own cells"), ("whole", "whole block")):
         before = total_watts(results["before"][key])
@@ -388,10 +392,17 @@ def main():
     before = total_watts(results["before"]["whole"])
     after = total_watts(results["after"]["whole"])
     if before <= 0:
-        return finish(f"FAIL leakage: whole block has no standard-cell leakage before the swap at {args.corner}")
+        return finish(f"FAIL leakage: whole block has no standard-cell leakage before the change at {args.corner}")
     change = change_pct(before, after)
-    verdict = "PASS" if -change >= args.min_reduction_pct else "FAIL"
-    return finish(f"{verdict} leakage: whole block {change:+.1f}% at {args.corner} (limit -{args.min_reduction_pct:g}%)")
+    if args.report_only:
+        return finish(f"leakage: whole block {change:+.1f}% at {args.corner}")
+    if args.min_reduction_pct is not None:
+        verdict = "PASS" if -change >= args.min_reduction_pct else "FAIL"
+        return finish(f"{verdict} leakage: whole block {change:+.1f}% at {args.corner} (limit -{args.min_reduction_pct:g}%)")
+
+    verdict = "PASS" if after <= before * (1.0 + args.max_increase_pct / 100.0) else "FAIL"
+    return finish(f"{verdict} leakage: whole block {after * 1e6:.3f} against {before * 1e6:.3f} uW, {change:+.1f}% at "
+                  f"{args.corner} (limit {args.max_increase_pct:+g}%)")
 
 
 if __name__ == "__main__":
