@@ -156,12 +156,52 @@ proc path_end_kind {path} {
   return data
 }
 
+# CLOCK LEAVES
+# A register-to-register path shares a leaf where the launch and capture clock pins are on one clock net. The
+# launch clock pin is the register clock pin whose arc drives the startpoint, which also finds it on an SRAM or
+# a partition.
+proc clock_leaf {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] != 1} {
+    fail "clock pin [get_full_name $pin] is on no net"
+  }
+  return [get_full_name $net]
+}
+
+proc launch_clock_pin {path} {
+  set start [get_property $path startpoint]
+  set pins {}
+  foreach edge [get_timing_edges -to $start] {
+    set from [get_property $edge from_pin]
+    if {[get_property $from is_register_clock] && $from ni $pins} {
+      lappend pins $from
+    }
+  }
+  if {[llength $pins] != 1} {
+    fail "[llength $pins] register clock pins drive [get_full_name $start]"
+  }
+  return [lindex $pins 0]
+}
+
+proc leaf_kind {path} {
+  set capture [get_property $path endpoint_clock_pin]
+  if {$capture eq "NULL" || $capture eq ""} {
+    fail "no capture clock pin at [get_full_name [get_property $path endpoint]]"
+  }
+  if {[clock_leaf [launch_clock_pin $path]] eq [clock_leaf $capture]} {
+    return shared
+  }
+  return separate
+}
+
 # CLASSES
 set classes {
   input "boundary input to register"
   scan_port "scan input port to scan input"
-  data "register to register, data"
-  scan_link "register to register, scan link"
+  data_shared "register to register, data, shared leaf"
+  data_separate "register to register, data, separate leaves"
+  scan_link_shared "register to register, scan link, shared leaf"
+  scan_link_separate "register to register, scan link, separate leaves"
   output "register to output"
 }
 dict for {key label} $classes {
@@ -208,9 +248,16 @@ foreach inst $buffers {
     lappend unclassified "$name ([get_full_name $start] to [get_full_name $end])"
     continue
   }
+  set leaf -
+  if {$key in {data scan_link}} {
+    set leaf [leaf_kind $worst]
+  }
   set master [$inst getMaster]
-  lappend rows [join [list $name [$master getName] $key [format %.1f [get_property $worst slack]] \
+  lappend rows [join [list $name [$master getName] $key $leaf [format %.1f [get_property $worst slack]] \
     [get_full_name $start] [get_full_name $end]] \t]
+  if {$leaf ne "-"} {
+    set key ${key}_$leaf
+  }
   incr count($key)
   set area($key) [expr {$area($key) + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   dict set ends($key) [get_full_name $end] 1
@@ -225,29 +272,29 @@ if {[llength $unclassified] > 0} {
 }
 
 # REPORT
-# The table, and beside it one line a buffer with its class and worst path.
+# The table, and beside it one line a buffer with its class, clock leaf and worst path.
 set detail [open [file rootname $report_file]_buffers.tsv w]
-puts $detail [join {buffer master class slack_ps startpoint endpoint} \t]
+puts $detail [join {buffer master class leaf slack_ps startpoint endpoint} \t]
 puts $detail [join $rows \n]
 close $detail
 set report [open $report_file w]
 puts $report "hold buffers of $::env(DESIGN_NAME) in $database"
 puts $report "worst hold path through each buffer over [join $scenes {, }], parasitics of [file tail $parasitics]"
 puts $report ""
-puts $report [format "%-34s %8s %10s %9s" class buffers endpoints area_um2]
+puts $report [format "%-48s %8s %10s %9s" class buffers endpoints area_um2]
 set total 0
 set total_area 0.0
 set total_ends 0
 dict for {key label} $classes {
-  puts $report [format "%-34s %8d %10d %9.2f" $label $count($key) [dict size $ends($key)] $area($key)]
+  puts $report [format "%-48s %8d %10d %9.2f" $label $count($key) [dict size $ends($key)] $area($key)]
   incr total $count($key)
   incr total_ends [dict size $ends($key)]
   set total_area [expr {$total_area + $area($key)}]
 }
-puts $report [format "%-34s %8d %10d %9.2f" all $total $total_ends $total_area]
+puts $report [format "%-48s %8d %10d %9.2f" all $total $total_ends $total_area]
 puts $report ""
 dict for {master number} [lsort -stride 2 $masters] {
-  puts $report [format "%-34s %8d" $master $number]
+  puts $report [format "%-48s %8d" $master $number]
 }
 puts $report ""
 puts $report "[dict size $scan_mux] multiplexed scan registers"
