@@ -10,7 +10,8 @@ ports' reset behaviour, made with the interface specification and the change alo
 that the same change left. G1 to G11 are from a read of the 1.25 GHz grade's plan (specification, 1.25 GHz
 grade) with the interface specification, the integration notes and the grade's constraints, against release
 1.1's sign-off and flat-timing reports, in ordinary operation, at limits, at mode changes and against the
-budgets. Test names are testbench runs
+budgets. A1 to A10 are from a read of the release 1.4 plan (specification, Area and power recovery) with the
+stage's scripts, against release 1.3's sign-off and census reports. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
@@ -340,3 +341,131 @@ budgets. Test names are testbench runs
      - the trees end at the synchronizers' clear pins and at the registers behind them, and the RTL is
        release 1.1's
      - ``make grade-checks GRADE_CHECKS=reset-assertion``; the bench runs of sign-off
+   * - A1
+     - The stage holds its guards on estimated wires only. Once the changed nets are routed and extracted, the
+       flavour ECO fails only where hold ends under the lesser of 10 ps and its own starting worst, never on
+       setup, and no step compares the routed result with 21 and 10 ps. A removed buffer between two registers
+       leaves the ECO no cell to slow: the shared-leaf scan link from ``u_xbar.alloc_tag[19]`` to
+       ``u_xbar.alloc_id[16]`` has 24.3 ps of hold with ``hold20659`` and 13.7 ps without it on the old wires.
+       The first sizing round also reroutes a net on the paths to 68 of the partition's 108 setup endpoints under
+       30 ps and to 144 of the top's 200 worst, each level's worst among them (``u_result.cmp_hit_q`` at 21.1 ps,
+       ``u_xbar.bank[2].u_bank.fill_tag[4][1]`` at 21.0 ps), although none of their own cells changes
+     - high
+     - after the ECO by flavour the stage times both new extractions in all eight scenes and fails where setup is
+       under +16 ps or hold under +7 ps, the sign-off guards (ar/verify.tcl). A removed buffer is not put
+       back: a miss there stops the stage, and its margins are read again. The specification's Routing and
+       verification says so
+     - the routed check in ``make ar`` and ``make ar-checks-only AR_CHECKS=ar-verify-test``, which must refuse limits
+       of 100 ps; sign-off slack of both recovery levels; ``make ar-checks-only AR_CHECKS=flat-timing``
+   * - A2
+     - Sizing reads "the next smaller drive" as the master of the same kind with the largest smaller area and no
+       greater width. That is often several drives down, and often a cell that the level bars. ``NAND2x1``,
+       ``NOR2x1`` and ``OAI22x1`` go straight to their ``xp33`` forms, past the ``xp67`` and ``xp5`` forms that
+       their kinds have, with about a third of the input capacitance and drive. 1,805 of the 2,851 cells that the
+       stage offers a smaller drive in the partition, and 616 of the top's 9,608, would take an ``xp`` or ``x1p``
+       master, which the levels' ``DONT_USE_CELLS`` bar from every repair and of which release 1.3 holds none.
+       ``XOR2x1`` (0.648 um) is wider than ``XOR2x2`` (0.594 um), so the partition's 36 ``XOR2x1_L`` and 34
+       ``XNOR2x1_L`` and the top's 7 ``XOR2x1_L`` would go up to the stronger ``x2``
+     - high
+     - a step goes to the next smaller drive by the drive in the cell's name, and only to a master that the level's
+       ``DONT_USE_CELLS`` allow, less the RVT entry, which bars repair alone. The specification's Smaller
+       cells says so
+     - the stage's table of resized cells (``make ar``); sign-off slack of both recovery levels
+   * - A3
+     - A removal trial checks only the moved loads. The driver's other loads lose setup unseen: removing
+       ``hold23446`` (``BUFx3_ASAP7_75t_L``, 12 loads) takes ``rebuffer11301/A``, another load of its driver
+       ``rebuffer5824``, from 36.0 to 30.8 ps. The driver's slew, load and fanout, which sign-off's electrical
+       check judges, are not read, and ``hold20174`` would hang the eight ``u_axi.u_r_fifo`` entry registers of
+       bit 45 straight on the ``INVx2`` ``_30114_``. The timer gives a moved pin no wire, since the input net
+       keeps release 1.3's extraction: 0.07 and 0.14 ps to the moved ``SI`` pins of ``hold4573`` and
+       ``hold4259``, and the driver's own output slew at the pin. Hold then reads safe, but setup and slew read
+       hopeful. A load that falls under its target this way fails the whole stage at its end, with no move taken
+       back
+     - medium
+     - a trial also checks every other load of the input net against its setup target and the driver's output slew
+       against 150 ps, and is taken back where either misses. The load against the Liberty limit is left to
+       sign-off's electrical check, and the changed net's wire to the routed check (A1)
+     - refused trials by reason in the stage's report (``make ar``); sign-off electrical and slack of both recovery
+       levels
+   * - A4
+     - 2,383 of the top's 10,557 hold buffers, in chains of up to seven, lie on the paths into 784 SRAM pins
+       (2,339 of them ``wd_in``), such as ``hold15267`` to ``hold15269`` from
+       ``u_xbar.bank[0].u_bank.data_wdata[82]`` to ``u_data1.u_ram/wd_in[82]`` at 86.9 to 89.9 ps. Their check is
+       the macro view's flat 50 ps hold at one typical corner, which the 10% SRAM derate does not reach, since it
+       covers delays only. The stage would take these paths to 10 ps at FF against a figure that the
+       specification counts as an estimate
+     - medium
+     - no fault: the stage keeps from removal every buffer in the logic before a macro input, and the SRAMs are
+       macros as the partitions are. The specification's Hold buffers now names the SRAM case and its reason
+     - the stage's kept count (``make ar``); ``make hold-census-1-4``
+   * - A5
+     - The plan says that no other wire is touched and that the clock report must equal release 1.3's. The router
+       rips up and reroutes neighbours of the changed nets, clock trunks included, and neither a fixed wire type
+       nor dont_touch stops it (sign-off's notes on ECOs). The first sizing round alone reroutes 5,399 of the
+       partition's 25,211 nets and 14,737 of the top's 53,986, among them the neighbours of the trunk on M6 and
+       M7 and of the leaves. ``[frozen]`` ``clock_tree`` compares the tree's cells, places and sinks but not its
+       wires, so a moved trunk passes it, while the skew keeps 12.3 ps to its limit (87.7 against 100 ps) and the
+       ``nets_rerouted`` goal is set at the stage's own count, which leaves the neighbours out
+     - medium
+     - not fixed: holding every other net as special wiring was not tried. The stage counts every net whose wiring
+       changed, clock nets apart, the goal on rerouted nets is sign-off's own count, and the clock report is
+       judged against its limits with its change from release 1.3 in the record
+     - ``make ar-checks-only AR_CHECKS=clock-report``; the stage's wiring count; sign-off frozen and goals
+   * - A6
+     - The goals on cells added, removed and resized and on nets rerouted stand at a placeholder of 1, to be set
+       from the stage's counts, but the stage counts no fill. A trial on the partition put three fill cells (two
+       ``FILLER_ASAP7_75t_L`` and one ``FILLERxp5_ASAP7_75t_L``) into each freed ``BUFx2`` site, so cells added
+       run at about three for each buffer removed. Nor is the fill what the plan says. The stage lists R fillers
+       after the level's ``FILL_CELLS``, and the placer takes the first listed, L. Were an R filler taken, the
+       views' netlist writer, which drops only the tap cell and ``FILL_CELLS``, would keep it in the view and
+       hand-off netlists, and flat timing, boundary budgets, reset assertion and integration timing, which link
+       with no black box, would fail, since the kit has no Liberty for a filler
+     - medium
+     - the level's fill list gains the RVT fillers, so that the netlist writers drop them, and the stage fills from
+       that list alone and counts what it adds. Sign-off does not count fill among cells added. The
+       specification's Routing and verification gives the reason
+     - sign-off goals of both recovery levels; ``make ar-checks-only AR_CHECKS=flat-timing``
+   * - A7
+     - The ban on RVT ``XOR2`` and ``XNOR2`` rests on a warning when the FF RVT library is read: its extra
+       unconditional arc has no partner in the linked cell and is passed by. The conditional arcs are timed at FF
+       (an ``XOR2x1_ASAP7_75t_R`` of the partition reads 22.2 ps from ``A`` to ``Y`` at ``func_ff``), and release
+       1.3 signs off with 407 such cells in the partition and 120 in the top. The stage bars only the ``x1`` and
+       ``x2`` masters, though the same warning names ``XOR2xp5_ASAP7_75t_R`` and ``XNOR2xp5_ASAP7_75t_R``, and
+       its sizing turns 398 RVT ``XOR2`` and ``XNOR2`` cells of the partition and 82 of the top into exactly
+       those
+     - low
+     - the ban and its sentence are gone, since these cells time at FF as the ones already signed off
+     - sign-off slack at FF of both recovery levels
+   * - A8
+     - The stage lifts dont_touch on every cell that it changes. Three reset-tree buffers that the tree builder
+       held escape the stage's reset search, because they hang off the nets behind the ready registers rather
+       than lie before a clear pin: ``reset_rest_port_rst_n_7`` and ``reset_rest_port_rst_n_8`` on the
+       partition's ``req_ready`` path and ``reset_rest_core_rst_n_5`` behind ``u_insert.ready_q`` in the top,
+       each a ``BUFx4_ASAP7_75t_R`` offered ``BUFx3_ASAP7_75t_R``. The plan keeps the reset trees' masters
+     - low
+     - a dont_touch cell other than a hold buffer keeps its master. The mark is lifted only on a removed hold buffer
+       and on the loads that a removal moves, which keep their masters
+     - the stage's kept counts (``make ar``); ``make ar-checks-only AR_CHECKS=reset-assertion``
+   * - A9
+     - In the top, the 10,223 cells that reach a partition input are kept from removal but not from sizing, so
+       the earliest arrivals that set the partition's minimum input delays can move, though the plan says they
+       stay. Release 1.3 leaves ``bkq_grant``, ``gate_force`` and ``cfg_*`` 17.2, 14.5 and 16.7 ps over their
+       minimums. In the partition, four side loads of output port paths may be resized (an ``OAI21x1`` on each of
+       the ``res_err`` and ``res_hit`` paths, and the two buffers of A8 on the ``req_ready`` path), so the
+       partition's views change as well
+     - low
+     - the logic before a macro's input keeps its masters too, and so does every cell on a port path's net in both
+       levels. The specification says that the partition's views are written again and the top is timed on
+       them
+     - ``make ar-checks-only AR_CHECKS=boundary-budgets``; sign-off of ``clu_top_1250_ar`` on the recovered views
+   * - A10
+     - The plan lets no path that starts under a target get worse, but the stage sets one floor a level, the
+       lesser of the guard and the level's worst, so with two paths under the guard at 15 and 18 ps the second
+       may fall to 15. The worst also counts port paths, which the stage times differently from sign-off (the
+       partition's ``bkq_bucket[21]`` output hold at FF is 19.3 ps in the stage and 26.3 ps at sign-off), so a
+       misread port path can lower the floor of every path. Today the floors equal the guards (worst setup 21.1
+       and 21.0 ps, hold 12.7 and 16.3 ps)
+     - low
+     - each moved load's target is the lesser of the guard and its own slack before the stage. The level's floor
+       stays the lesser of the guard and the level's worst, which today equals the guard at both levels
+     - the stage's targets line (``make ar``)

@@ -872,6 +872,90 @@ What the closure rounds added (run ``grade_closure_1``):
   paths shorter than the router's.
 * After the swap, a setup and hold ECO by flavour on the routed layout, timed on both extractions.
 
+Area and power recovery
+=======================
+
+Release 1.4 is release 1.3 with its surplus hold buffers taken out and its oversized cells made smaller, on
+the routed databases, as one scripted stage per level. The boundary, clock trees, reset trees, the place of
+every remaining cell and the function are release 1.3's, so release 1.4 takes its place in the chip. The levels
+are ``clu_channel_1250_ar`` and ``clu_top_1250_ar``, held to the same locked 1.25 GHz limits. No target of the
+specification is eased.
+
+Release 1.3's top carries 10,557 hold buffers in 51,795 cells. Its hold repair kept a 22 ps margin because the
+router's extraction, on which it repaired, reads some hold paths longer than the hand-off's, which sign-off
+shares. On a scan link within one clock leaf the launch and capture registers share their clock path, and such
+links hold 4,656 of the top's 5,065 scan-link buffers (``make hold-census``). The grade's setup repair kept
+25 ps in hand and paid up to 20% of area for 1% of the period, so cells far from the critical paths are larger
+than their loads need.
+
+Timing of each change
+---------------------
+
+The stage times both modes at SS and FF on both extractions of release 1.3's layout, the hand-off's and the
+router's, as eight scenes. A change stands only where it keeps its targets in all of them. The guard band is
+set before the run. Sign-off must read every level's worst setup at SS, in both modes and in flat timing, at
++16 ps or more (2% of the period), and hold at FF at +7 ps or more. A net that the stage changes is the timer's
+estimate until it is routed, so the stage keeps 5 ps of setup and 3 ps of hold over those figures: 21 ps and
+10 ps. Each pin's target is the lesser of the guard and its own slack before the stage.
+
+Hold buffers
+------------
+
+The hold buffers are the instances that hold repair inserted. They are tried one at a time, the one with the
+most hold slack first. A trial moves the buffer's loads onto its input net. The move stands if every moved load
+keeps its hold and setup targets, every other load of the input net keeps its setup target, and the driver's
+output slew stays under 150 ps. Otherwise it is taken back. A buffer whose removal stands is deleted with its
+output net.
+
+Buffers are not tried where a removal would change what the neighbours of the level see:
+
+* between a port and its first register, or between its last register and a port, at either level. The
+  partition's timing views and the top's earliest arrivals at the partition pins, from which the partition's
+  minimum input delays come, stay as they are. Sign-off also counts a port budget from a clock arrival of its
+  own, which read the top's insert command inputs 43 ps shorter than the grade's flow did.
+* in the logic before a macro's input pin. For a partition this keeps the boundary budgets. An SRAM's hold
+  check is its view's flat 50 ps at the typical corner, which the specification counts as an estimate, so the
+  buffers in front of it stay.
+
+Scan links are judged in shift mode like any other path, and the shift scenes at FF are among the hold scenes.
+The scan-shift simulation of the final netlists checks every chain.
+
+Smaller cells
+-------------
+
+A standard cell may take the next smaller drive of its own kind: the same function, pins and flavour, no wider,
+so that it stays where it is. Only drives that the level's repair may use are taken (no ``xp`` or ``x1p``
+cells). Registers are not resized, since their clock pins load the trees. The clock network, the reset trees
+(every buffer and inverter before a register's clear or set pin, and every cell on a reset assertion path),
+cells held by dont_touch other than the hold buffers, the port paths and every cell on a port path's net, and
+the logic before a macro's input keep their masters.
+
+Sizing runs in rounds. In each round every candidate whose output has at least 35 ps of setup slack goes down
+one drive. A cell whose output then falls under 25 ps of setup, or whose output slew passes 150 ps (half the
+kit's limit), goes back and stays. 25 ps is what the grade's setup repair kept in hand. It covers the rerouting
+of the cell's nets. A smaller cell loads its driver less and can make the driver's other paths faster, so a
+hold path that falls under its target gives back the resized cells that load its nets. A setup path that the
+estimated wires read under its target gives back the resized cells on its nets in the same way.
+
+Routing and verification
+------------------------
+
+Every net that lost a buffer, and every net of a resized cell, whose pins are drawn elsewhere, loses its wires
+and is routed again. The router may move neighbouring wires, clock nets among them, to make room, and the stage
+counts every net whose wiring changed. Fill goes back into the freed sites. Most neighbours are RVT after the
+grade's swap, and filler placement leaves a site empty where no filler of its neighbours' flavour is listed, so
+the level's fill list gains the RVT fillers. The stage then extracts the result both ways and runs the grade's
+ECO by flavour, which raises any setup path that the new routes left under 21 ps and lowers any hold path under
+10 ps, without moving a wire. Last, it times both new extractions and fails where setup is under +16 ps or
+hold under +7 ps. The partition is recovered first. Its views are written again, and the top is timed on them.
+
+Sign-off holds each level with ``[frozen]`` against release 1.3's final DEF: ports, pins, pin order, outline,
+clock tree and logic, and the layers that carry only power (V7 to M9 in the top, none in the partition). The
+goals are set from the stage's own counts: no cell moved, cells removed and resized and nets rerouted at most
+what the stage reports, and leakage not above release 1.3's. Every own check of release 1.3 runs again on the
+1.4 layouts. The clock report is judged against its limits, and its figures are compared with release 1.3's,
+since the trees' cells and loads do not change but some of their wires may.
+
 Protocol models
 ===============
 
