@@ -92,6 +92,7 @@ BENCH_FILES := $(wildcard tb/models/*.v) $(RTL_FILES) tb/clu_tb_pkg.sv tb/clu_ho
 -include lp/lp.mk
 -include grade/grade.mk
 -include grade/hold_census.mk
+-include ar/ar.mk
 -include scripts/footprints.mk
 -include flow/pictures_vt.mk
 
@@ -103,8 +104,9 @@ LEAKAGE_AFTER_BLOCK := build/lp/clu_channel/final.def
 LEAKAGE_LIBS_SS := $(call kit_libs,SS,R L SL)
 LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include scripts/leakage.mk
+-include ar/leakage.mk
 
-all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp grade
+all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp grade ar
 
 # SYNTHESIS
 synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl

@@ -137,7 +137,7 @@ build/eco/sim/bench.f: FORCE
 
 endif
 
-ifneq ($(ECO_LEVELS)$(LP_LEVELS),)
+ifneq ($(ECO_LEVELS)$(LP_LEVELS)$(AR_LEVELS),)
 
 # FLOORPLAN CHECK
 # On the final databases, since the ECO levels have no placement stage of their own. The plan's utilization is
