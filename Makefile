@@ -6,9 +6,10 @@ include tools/tools.mk
 
 # CONTENT STAMPS
 # $(call content_stamp,STAMP,FILES,WORDS) rewrites STAMP only when the files' content or the words change, so
-# that a step depending on STAMP is redone by content rather than by date.
-content_stamp = mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
-	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+# that a step depending on STAMP is redone by content rather than by date. The new stamp is written under the
+# shell's process number, since check groups that run side by side read the same stamps.
+content_stamp = mkdir -p $(dir $(1)); { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new.$$$$; \
+	if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; else mv $(1).new.$$$$ $(1); fi
 
 # KIT LIBRARIES
 # Unzipped run-time copies of the kit's NLDM views. Synthesis maps to LVT, the base flavour (SL adds SLVT); repair
@@ -105,6 +106,7 @@ LEAKAGE_LIBS_SS := $(call kit_libs,SS,R L SL)
 LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include scripts/leakage.mk
 -include ar/leakage.mk
+-include ar/pictures.mk
 
 all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp grade ar
 

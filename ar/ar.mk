@@ -2,14 +2,17 @@
 # Release 1.4 is release 1.3, the 1.25 GHz grade, with surplus hold buffers removed and cells downsized on its
 # routed databases. A fifth make run starts each level from the grade's final database; the recovery stage
 # writes the database that the final stage reads, and every other layout stage is left out. The RTL, bench,
-# constraints, netlists and settings are the grade's.
+# constraints, netlists and settings are the grade's. The recovery only removes cells and makes them smaller, so
+# the final floorplan check holds each level to its start's utilization within a point rather than half a point;
+# the top's removed buffers and smaller cells take 0.6 of a point.
 .PHONY: ar ar-flow ar-layout ar-checks ar-checks-only ar-handoff ar-pictures
 
 AR_BUILD ?= $(CURDIR)/build/ar
 AR_FLOW := $(AR_BUILD)/flow
 
 AR_MAKE = $(GRADE_MAKE) AR_LEVELS=1 BUILD_DIR=$(AR_BUILD) FLOW_DIR=$(AR_FLOW) LAYOUT_CONFIG_DIR=$(CURDIR)/ar \
-	layout_stage= top_stage= START_BUILD=$(GRADE_BUILD) FINAL_SOURCE=15_recover BENCH_LIST=build/ar/sim/bench.f
+	layout_stage= top_stage= START_BUILD=$(GRADE_BUILD) FINAL_SOURCE=15_recover BENCH_LIST=build/ar/sim/bench.f \
+	FLOORPLAN_FINAL_TOLERANCE=1.0
 
 # LAYOUT SCRIPTS
 # The grade's run-time scripts, with ar/flow/ in their place where it has one of the same name.
@@ -52,6 +55,10 @@ AR_SETUP_GUARD := 21
 AR_HOLD_GUARD := 10
 AR_RESIZE_FLOOR := 25
 AR_MAX_SLEW := 150
+# The ECO by flavour after routing reads the routed nets on both extractions, which agreed with sign-off within
+# 1 ps in the first runs, so it raises only paths under 18 ps, 2 ps over sign-off's guard: each LVT cell that it
+# raises leaks about ten times its RVT twin, and the partition's first run rose over release 1.3's leakage.
+AR_ECO_SETUP_GUARD := 18
 AR_SETUP_LIMIT := 16
 AR_HOLD_LIMIT := 7
 ar_limits = AR_SETUP_LIMIT=$(AR_SETUP_LIMIT) AR_HOLD_LIMIT=$(AR_HOLD_LIMIT)
@@ -71,7 +78,7 @@ $(BUILD_DIR)/$(1)/15_recover.sha: FORCE | $(START_BUILD)/$(1)/final.odb $(call a
 	@$$(call content_stamp,$$@,$(START_BUILD)/$(1)/final.odb $(call ar_start_spef,$(1)) $(REPO_DIR)/ar/recover.tcl \
 	  $(REPO_DIR)/lp/timing.tcl $(REPO_DIR)/grade/setup_eco.tcl $(REPO_DIR)/ar/verify.tcl $(FLOW_DIR)/extract.tcl \
 	  $(REPO_DIR)/scripts/handoff_extract.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) $(call level_settings,$(1)) \
-	  $(level_views_$(1)),$(ar_guards) $(ar_limits))
+	  $(level_views_$(1)),$(ar_guards) $(ar_limits) $(AR_ECO_SETUP_GUARD))
 
 $(BUILD_DIR)/$(1)/15_recover.odb: $(BUILD_DIR)/$(1)/15_recover.sha
 	rm -rf $(call ar_dir,$(1))
@@ -89,7 +96,7 @@ $(BUILD_DIR)/$(1)/15_recover.odb: $(BUILD_DIR)/$(1)/15_recover.sha
 	  $(EXTRACT_RUN) $(REPO_DIR)/scripts/handoff_extract.tcl > $(BUILD_DIR)/$(1)/logs/recover_handoff_extract.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/logs/recover_handoff_extract.log; exit 1; }
 	$(call layout_env,$(1)) RESULTS_DIR=$(call ar_dir,$(1)) FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) \
-	  LP_SPEF='$(call ar_new_spef,$(1))' ECO_SETUP_GUARD=$(AR_SETUP_GUARD) ECO_HOLD_GUARD=$(AR_HOLD_GUARD) \
+	  LP_SPEF='$(call ar_new_spef,$(1))' ECO_SETUP_GUARD=$(AR_ECO_SETUP_GUARD) ECO_HOLD_GUARD=$(AR_HOLD_GUARD) \
 	  $(PNR_RUN) $(REPO_DIR)/grade/setup_eco.tcl > $(BUILD_DIR)/$(1)/logs/recover_eco.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/logs/recover_eco.log; exit 1; }
 	@grep '^setup eco:' $(BUILD_DIR)/$(1)/logs/recover_eco.log

@@ -235,8 +235,9 @@ proc reset_trees {} {
 # the boundary budgets that the top was built on stay, and sign-off counts port budgets from a clock arrival of
 # its own, which read the top's insert command inputs 43 ps shorter than the flow did.
 proc port_path_cells {} {
-  global port_path_nets
+  global port_path_nets port_cones
   set port_path_nets [dict create]
+  set port_cones [dict create INPUT {} OUTPUT {}]
   set cells [dict create]
   foreach {direction from_output} {INPUT 0 OUTPUT 1} {
     set nets {}
@@ -255,6 +256,7 @@ proc port_path_cells {} {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isSequential]} { continue }
         dict set cells [$inst getName] 1
+        dict set port_cones $direction [$inst getName] 1
         foreach other [$inst getITerms] {
           if {$from_output ? [$other isInputSignal] : [$other isOutputSignal]} { lappend nets [$other getNet] }
         }
@@ -303,6 +305,21 @@ foreach {label cells} [list "clock network" [clock_network] "reset trees" [reset
 set cells [port_path_cells]
 note "kept, port paths: [dict size $cells] cells"
 set kept [dict merge $kept $cells]
+
+# A level whose settings ask for it also tries the hold buffers between its input ports and its first
+# registers, where no path from them reaches an output: their removal raises the hold requirement that the
+# level's views give its input pins, against its own minimum input delays.
+set kept_from_removal $kept
+if {[info exists AR_TRY_INPUT_PATHS] && $AR_TRY_INPUT_PATHS} {
+  set tried 0
+  dict for {name flag} [dict get $port_cones INPUT] {
+    if {[regexp {^hold\d+$} $name] && ![dict exists [dict get $port_cones OUTPUT] $name]} {
+      dict unset kept_from_removal $name
+      incr tried
+    }
+  }
+  note "input port paths: $tried hold buffers tried"
+}
 set macro_cones [macro_input_cones]
 note "kept from removal, logic before partition and SRAM inputs: [dict size $macro_cones] cells"
 
@@ -334,7 +351,7 @@ proc touch {net} {
 set buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^hold\d+$} [$inst getName]]} { continue }
-  if {[dict exists $kept [$inst getName]]} { continue }
+  if {[dict exists $kept_from_removal [$inst getName]]} { continue }
   set output [$inst findITerm Y]
   set input [$inst findITerm A]
   if {$output eq "NULL" || $input eq "NULL"} { continue }
@@ -646,7 +663,11 @@ if {$worst_setup < $setup_floor - 5.0} { fail [format "setup fell to %.1f ps" $w
 proc wire_signature {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
-  return [$wire getLength]/[$wire length]/[$wire count]
+  set signature {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    lappend signature [$wire getOpcode $i] [$wire getData $i]
+  }
+  return $signature
 }
 set signatures [dict create]
 foreach net [$block getNets] {
@@ -660,7 +681,7 @@ dict for {id net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr rerouted
 }
-note "nets rerouted: $rerouted"
+note "nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $reports/recover_congestion.rpt
 detailed_route \
   -bottom_routing_layer $MIN_ROUTING_LAYER \
@@ -685,7 +706,7 @@ foreach net [$block getNets] {
   incr changed_wiring
   if {[$net getSigType] eq "CLOCK"} { incr changed_clocks }
 }
-note "nets with new wiring: $changed_wiring, of which [expr {$changed_wiring - $rerouted}] neighbours the router moved and $changed_clocks clock nets"
+note "nets rerouted: [expr {$changed_wiring + [llength $removed]}] ($changed_wiring with new wiring, of which $changed_clocks clock nets, and [llength $removed] deleted with their buffers)"
 note "router violations $markers, antenna violations $antennas"
 close $report
 if {$markers > 0} { fail "$markers router violations" }

@@ -909,13 +909,19 @@ output net.
 
 Buffers are not tried where a removal would change what the neighbours of the level see:
 
-* between a port and its first register, or between its last register and a port, at either level. The
-  partition's timing views and the top's earliest arrivals at the partition pins, from which the partition's
-  minimum input delays come, stay as they are. Sign-off also counts a port budget from a clock arrival of its
-  own, which read the top's insert command inputs 43 ps shorter than the grade's flow did.
+* between a port and its first register, or between its last register and a port, in the top. Sign-off counts
+  a port budget from a clock arrival of its own, which read the top's insert command inputs 43 ps shorter than
+  the grade's flow did.
+* between the partition's last registers and its outputs, so that the clock-to-output figures of its views,
+  which the top's hold checks read, stay. Between its inputs and its first registers a buffer may go where the
+  partition's own hold against its minimum input delays keeps the guard. The view's hold requirement at that
+  pin then rises by what the buffer took, and the top delivers at least 13.1 ps over each minimum
+  (``make boundary-budgets``), so the top's hold there keeps the guard and that margin too.
 * in the logic before a macro's input pin. For a partition this keeps the boundary budgets. An SRAM's hold
   check is its view's flat 50 ps at the typical corner, which the specification counts as an estimate, so the
   buffers in front of it stay.
+
+The rest of the top's hold buffers are tried, and so are the partition's between its registers.
 
 Scan links are judged in shift mode like any other path, and the shift scenes at FF are among the hold scenes.
 The scan-shift simulation of the final netlists checks every chain.
@@ -945,8 +951,10 @@ and is routed again. The router may move neighbouring wires, clock nets among th
 counts every net whose wiring changed. Fill goes back into the freed sites. Most neighbours are RVT after the
 grade's swap, and filler placement leaves a site empty where no filler of its neighbours' flavour is listed, so
 the level's fill list gains the RVT fillers. The stage then extracts the result both ways and runs the grade's
-ECO by flavour, which raises any setup path that the new routes left under 21 ps and lowers any hold path under
-10 ps, without moving a wire. Last, it times both new extractions and fails where setup is under +16 ps or
+ECO by flavour, which raises any setup path that the new routes left under 18 ps and lowers any hold path under
+10 ps, without moving a wire. It reads the routed nets on both extractions, which agreed with sign-off within
+about 1 ps, so 2 ps over sign-off's guard is enough there, and an LVT cell that it raises leaks about ten times
+its RVT twin: with a 21 ps target the partition's first run ended above release 1.3's leakage. Last, it times both new extractions and fails where setup is under +16 ps or
 hold under +7 ps. The partition is recovered first. Its views are written again, and the top is timed on them.
 
 Sign-off holds each level with ``[frozen]`` against release 1.3's final DEF: ports, pins, pin order, outline,

@@ -147,6 +147,7 @@ ifneq ($(ECO_LEVELS)$(LP_LEVELS)$(AR_LEVELS),)
 floorplan-check-final: $(foreach level,clu_channel clu_top,$(BUILD_DIR)/$(level)/reports/floorplan_check_final.txt)
 
 START_BUILD ?= $(FROZEN_BUILD)
+FLOORPLAN_FINAL_TOLERANCE ?= 0.5
 
 $(BUILD_DIR)/%/reports/floorplan_check_final.txt: $(BUILD_DIR)/%/final.def $(START_BUILD)/%/final.def \
     $(REPO_DIR)/scripts/check_floorplan.tcl
@@ -155,7 +156,7 @@ $(BUILD_DIR)/%/reports/floorplan_check_final.txt: $(BUILD_DIR)/%/final.def $(STA
 	$(call layout_env,$*) LAYOUT_DEF=$(START_BUILD)/$*/final.def CHECK_REPORT=$@.start \
 	  $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl > $(BUILD_DIR)/$*/logs/check_floorplan_start.log 2>&1 || true
 	@grep -E '^(PASS|FAIL) utilization +[0-9.]+ %' $@.start || { echo "the start layout gave no utilization"; exit 1; }
-	$(call layout_env,$*) FLOORPLAN_UTILIZATION="$$(awk '$$2 == "utilization" { print $$3 }' $@.start) 0.5" \
+	$(call layout_env,$*) FLOORPLAN_UTILIZATION="$$(awk '$$2 == "utilization" { print $$3 }' $@.start) $(FLOORPLAN_FINAL_TOLERANCE)" \
 	  LAYOUT_DEF=$< CHECK_REPORT=$@.new $(PNR_RUN) $(REPO_DIR)/scripts/check_floorplan.tcl \
 	  > $(BUILD_DIR)/$*/logs/check_floorplan_final.log 2>&1 || { tail -30 $(BUILD_DIR)/$*/logs/check_floorplan_final.log; exit 1; }
 	mv $@.new $@
