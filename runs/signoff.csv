@@ -39,6 +39,26 @@ clu_channel_1250,setup_slack_ns,0.022276
 clu_channel_1250,synth_cells,22189
 clu_channel_1250,timed_endpoints,22120
 clu_channel_1250,wire_length_um,175412
+clu_channel_1250_ar,bench_cycles,8363
+clu_channel_1250_ar,bench_hit_latency_edges,14
+clu_channel_1250_ar,bench_idle_end_ns,3811.7
+clu_channel_1250_ar,bench_idle_start_ns,1411.7
+clu_channel_1250_ar,bench_lookups_per_kcycle,500
+clu_channel_1250_ar,bench_workload_end_ns,6414.9
+clu_channel_1250_ar,bench_workload_start_ns,4015.7
+clu_channel_1250_ar,cell_area_um2,4022.14
+clu_channel_1250_ar,core_area_um2,6673.15
+clu_channel_1250_ar,die_area_um2,7056
+clu_channel_1250_ar,excepted_endpoints,11188
+clu_channel_1250_ar,exceptions,20
+clu_channel_1250_ar,hold_slack_ns,0.010094
+clu_channel_1250_ar,max_delays_ns,10.9
+clu_channel_1250_ar,period_ns,0.8
+clu_channel_1250_ar,power_mw,8.04378
+clu_channel_1250_ar,setup_slack_ns,0.022918
+clu_channel_1250_ar,synth_cells,22189
+clu_channel_1250_ar,timed_endpoints,22120
+clu_channel_1250_ar,wire_length_um,175804
 clu_channel_eco,bench_cycles,7754
 clu_channel_eco,bench_hit_latency_edges,14
 clu_channel_eco,bench_idle_end_ns,4154.6
@@ -119,6 +139,26 @@ clu_top_1250,setup_slack_ns,0.021706
 clu_top_1250,synth_cells,22214
 clu_top_1250,timed_endpoints,31402
 clu_top_1250,wire_length_um,644246
+clu_top_1250_ar,bench_cycles,8363
+clu_top_1250_ar,bench_hit_latency_edges,14
+clu_top_1250_ar,bench_idle_end_ns,3811.7
+clu_top_1250_ar,bench_idle_start_ns,1411.7
+clu_top_1250_ar,bench_lookups_per_kcycle,500
+clu_top_1250_ar,bench_workload_end_ns,6414.9
+clu_top_1250_ar,bench_workload_start_ns,4015.7
+clu_top_1250_ar,cell_area_um2,6044.85
+clu_top_1250_ar,core_area_um2,87403
+clu_top_1250_ar,die_area_um2,88842
+clu_top_1250_ar,excepted_endpoints,3890
+clu_top_1250_ar,exceptions,17
+clu_top_1250_ar,hold_slack_ns,0.00868
+clu_top_1250_ar,max_delays_ns,12.1
+clu_top_1250_ar,period_ns,0.8
+clu_top_1250_ar,power_mw,135.229
+clu_top_1250_ar,setup_slack_ns,0.021128
+clu_top_1250_ar,synth_cells,22214
+clu_top_1250_ar,timed_endpoints,31402
+clu_top_1250_ar,wire_length_um,640456
 clu_top_eco,bench_cycles,7754
 clu_top_eco,bench_hit_latency_edges,14
 clu_top_eco,bench_idle_end_ns,4154.6

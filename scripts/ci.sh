@@ -83,6 +83,16 @@ step signoff-channel-1250-design signoff run signoff/clu_channel_1250.toml --onl
 step signoff-top-1250-design signoff run signoff/clu_top_1250.toml --only lock,design -j "$jobs" \
     --out build/signoff/ci/clu_top_1250
 
+# Release 1.4 changes no function: its configurations judge the grade's design, bench and models, file for
+# file, so through the grade's copy they judge release 1.1's RTL and bench.
+step ar-same-bench bash -c "python3 scripts/same_bench.py signoff/clu_channel_1250_ar.toml signoff/clu_channel_1250.toml \
+    && python3 scripts/same_bench.py signoff/clu_top_1250_ar.toml signoff/clu_top_1250.toml \
+    && ! python3 scripts/same_bench.py signoff/clu_channel_1250_ar.toml signoff/clu_channel_eco.toml"
+step signoff-channel-1250-ar-design signoff run signoff/clu_channel_1250_ar.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_channel_1250_ar
+step signoff-top-1250-ar-design signoff run signoff/clu_top_1250_ar.toml --only lock,design -j "$jobs" \
+    --out build/signoff/ci/clu_top_1250_ar
+
 # PARTITION THROUGH PLACEMENT
 step synthesis make synth-channel synth-top
 step equivalence-synthesis make eq-channel

@@ -3,8 +3,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks run beside it,
-# each group in order, with CHECK_CORES threads. By default the release being made, 1.3, is signed off, and the
-# final layouts of releases 1.0 to 1.2 are held to their recorded digests; with "all", every release's levels
+# each group in order, with CHECK_CORES threads. By default the release being made, 1.4, is signed off, and the
+# final layouts of releases 1.0 to 1.3 are held to their recorded digests; with "all", every release's levels
 # are signed off and checked.
 scope="${1:-release}"
 case "$scope" in
@@ -50,12 +50,13 @@ report() {
     grep -E '^(SIGNOFF|FAIL|OPEN|PASS|CHECK|RESET|.*(PASS|FAIL)$)' "$logs/$name.log" | head -40 | sed 's/^/        /' || true
 }
 
-# ECO AND SWAP LEVELS
-# Release 1.1 is built on the routed databases of release 1.0, which make signoff has just built, and release
-# 1.2 on those of release 1.1.
+# LEVELS BUILT ON EARLIER RELEASES
+# Release 1.1 is built on the routed databases of release 1.0, which make signoff has just built, release 1.2 on
+# those of release 1.1, and release 1.4 on those of release 1.3.
 step eco make eco NUM_CORES="$jobs"
 step lp make lp NUM_CORES="$jobs"
 step grade make grade NUM_CORES="$jobs"
+step ar make ar NUM_CORES="$jobs"
 step release-digests make release-digests
 
 # OWN CHECKS OF RELEASE 1.0
@@ -151,50 +152,87 @@ checks_1_2_pid=$!
 ) &
 idle_1_2_pid=$!
 
-# OWN CHECKS OF RELEASE 1.3
-# The grade's run reads only its own folder and, for its leakage report, release 1.2's final DEFs.
+# OWN CHECKS OF RELEASES 1.3 AND 1.4
+# The grade's run reads only its own folder and, for its leakage report, release 1.2's final DEFs; the recovery's
+# run reads its own folder and release 1.3's final databases. With "all", each group takes release 1.3's checks
+# before release 1.4's, because both releases write the hold census into one folder and their leakage reports
+# build the same kit libraries.
 grade_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/grade/clu_top/views/clu_top_ss.spef"
 grade_routed="$grade_routed POWER_SPEF_clu_channel=$PWD/build/grade/clu_channel/views/clu_channel_ss.spef"
 checks_1_3=(grade-clock-report grade-scan-shift grade-four-state grade-flat-timing grade-reset-assertion
     grade-reset-assertion-test grade-hit-latency grade-slvt-share grade-floorplan grade-boundary-budgets
     grade-hold-census grade-hold-census-test grade-leakage grade-ir-estimate grade-handoff-timing grade-handoff-timing-test
     grade-idle-power grade-idle-power-tt)
+ar_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/ar/clu_top/views/clu_top_ss.spef"
+ar_routed="$ar_routed POWER_SPEF_clu_channel=$PWD/build/ar/clu_channel/views/clu_channel_ss.spef"
+checks_1_4=(ar-clock-report ar-scan-shift ar-four-state ar-flat-timing ar-reset-assertion ar-reset-assertion-test
+    ar-hit-latency ar-slvt-share ar-floorplan ar-boundary-budgets ar-hold-census ar-hold-census-1-4
+    ar-hold-census-test ar-leakage ar-leakage-test ar-ir-estimate ar-handoff-timing ar-handoff-timing-test
+    ar-verify-test ar-idle-power ar-idle-power-tt)
 grade_built() {
     [ "$(cut -d' ' -f1 "$logs/grade.status")" -eq 0 ]
 }
+ar_built() {
+    [ "$(cut -d' ' -f1 "$logs/ar.status")" -eq 0 ]
+}
 (
     export NUM_CORES="$check_cores"
-    grade_built || exit 0
-    step grade-clock-report make grade-checks-only GRADE_CHECKS=clock-report
-    step grade-scan-shift make grade-checks-only GRADE_CHECKS=scan-check
-    step grade-four-state make grade-checks-only GRADE_CHECKS=xcheck
-    step grade-flat-timing make grade-checks-only GRADE_CHECKS=flat-timing
-    step grade-reset-assertion make grade-checks-only GRADE_CHECKS=reset-assertion
-    step grade-reset-assertion-test make grade-checks-only GRADE_CHECKS=reset-assertion-test
-    step grade-hit-latency make grade-checks-only GRADE_CHECKS=hit-latency
-    step grade-slvt-share make grade-checks-only GRADE_CHECKS=slvt-check GRADE_CHECK_VARS="$grade_routed"
-    step grade-floorplan make grade-checks-only GRADE_CHECKS=floorplan-check
-    step grade-boundary-budgets make grade-checks-only GRADE_CHECKS=boundary-budgets
-    step grade-hold-census make hold-census
-    step grade-hold-census-test make hold-census-test
-    step grade-leakage make grade-leakage
-    step grade-ir-estimate make grade-checks-only GRADE_CHECKS=ir-estimate GRADE_CHECK_VARS="$grade_routed"
-    step grade-handoff-timing make grade-checks-only GRADE_CHECKS=handoff-timing
-    step grade-handoff-timing-test make grade-checks-only GRADE_CHECKS=handoff-timing-test
+    if [ "$scope" = all ] && grade_built; then
+        step grade-clock-report make grade-checks-only GRADE_CHECKS=clock-report
+        step grade-scan-shift make grade-checks-only GRADE_CHECKS=scan-check
+        step grade-four-state make grade-checks-only GRADE_CHECKS=xcheck
+        step grade-flat-timing make grade-checks-only GRADE_CHECKS=flat-timing
+        step grade-reset-assertion make grade-checks-only GRADE_CHECKS=reset-assertion
+        step grade-reset-assertion-test make grade-checks-only GRADE_CHECKS=reset-assertion-test
+        step grade-hit-latency make grade-checks-only GRADE_CHECKS=hit-latency
+        step grade-slvt-share make grade-checks-only GRADE_CHECKS=slvt-check GRADE_CHECK_VARS="$grade_routed"
+        step grade-floorplan make grade-checks-only GRADE_CHECKS=floorplan-check
+        step grade-boundary-budgets make grade-checks-only GRADE_CHECKS=boundary-budgets
+        step grade-hold-census make hold-census
+        step grade-hold-census-test make hold-census-test
+        step grade-leakage make grade-leakage
+        step grade-ir-estimate make grade-checks-only GRADE_CHECKS=ir-estimate GRADE_CHECK_VARS="$grade_routed"
+        step grade-handoff-timing make grade-checks-only GRADE_CHECKS=handoff-timing
+        step grade-handoff-timing-test make grade-checks-only GRADE_CHECKS=handoff-timing-test
+    fi
+    ar_built || exit 0
+    step ar-clock-report make ar-checks-only AR_CHECKS=clock-report
+    step ar-scan-shift make ar-checks-only AR_CHECKS=scan-check
+    step ar-four-state make ar-checks-only AR_CHECKS=xcheck
+    step ar-flat-timing make ar-checks-only AR_CHECKS=flat-timing
+    step ar-reset-assertion make ar-checks-only AR_CHECKS=reset-assertion
+    step ar-reset-assertion-test make ar-checks-only AR_CHECKS=reset-assertion-test
+    step ar-hit-latency make ar-checks-only AR_CHECKS=hit-latency
+    step ar-slvt-share make ar-checks-only AR_CHECKS=slvt-check AR_CHECK_VARS="$ar_routed"
+    step ar-floorplan make ar-checks-only AR_CHECKS=floorplan-check-final
+    step ar-boundary-budgets make ar-checks-only AR_CHECKS=boundary-budgets
+    step ar-hold-census make hold-census
+    step ar-hold-census-1-4 make hold-census-1-4
+    step ar-hold-census-test make hold-census-test
+    step ar-leakage make ar-leakage
+    step ar-leakage-test make ar-leakage-test
+    step ar-ir-estimate make ar-checks-only AR_CHECKS=ir-estimate AR_CHECK_VARS="$ar_routed"
+    step ar-handoff-timing make ar-checks-only AR_CHECKS=handoff-timing
+    step ar-handoff-timing-test make ar-checks-only AR_CHECKS=handoff-timing-test
+    step ar-verify-test make ar-checks-only AR_CHECKS=ar-verify-test
 ) &
-checks_1_3_pid=$!
+checks_1_4_pid=$!
 (
     export NUM_CORES="$check_cores"
-    grade_built || exit 0
-    step grade-idle-power make grade-checks-only GRADE_CHECKS=idle-power \
-        GRADE_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $grade_routed"
-    step grade-idle-power-tt make grade-checks-only GRADE_CHECKS=idle-power-tt \
-        GRADE_CHECK_VARS="POWER_CORNERS='SS TT' $grade_routed"
+    if [ "$scope" = all ] && grade_built; then
+        step grade-idle-power make grade-checks-only GRADE_CHECKS=idle-power \
+            GRADE_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $grade_routed"
+        step grade-idle-power-tt make grade-checks-only GRADE_CHECKS=idle-power-tt \
+            GRADE_CHECK_VARS="POWER_CORNERS='SS TT' $grade_routed"
+    fi
+    ar_built || exit 0
+    step ar-idle-power make ar-checks-only AR_CHECKS=idle-power AR_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $ar_routed"
+    step ar-idle-power-tt make ar-checks-only AR_CHECKS=idle-power-tt AR_CHECK_VARS="POWER_CORNERS='SS TT' $ar_routed"
 ) &
-idle_1_3_pid=$!
+idle_1_4_pid=$!
 
 # SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASES IN ORDER
-# The release being made is judged at the release bars; releases 1.0 and 1.1 as they were signed off.
+# Release 1.0 is judged as it was signed off, every later release at the release bars.
 if [ "$scope" = all ]; then
     step signoff-clu_channel signoff run signoff/clu_channel.toml -j "$jobs" --out build/signoff/clu_channel
     step signoff-clu_top signoff run signoff/clu_top.toml -j "$jobs" --out build/signoff/clu_top
@@ -210,14 +248,20 @@ if [ "$scope" = all ] && lp_built; then
         --out build/signoff/clu_channel_lp
     step signoff-clu_top_lp signoff run signoff/clu_top_lp.toml --release -j "$jobs" --out build/signoff/clu_top_lp
 fi
-if grade_built; then
+if [ "$scope" = all ] && grade_built; then
     step signoff-clu_channel_1250 signoff run signoff/clu_channel_1250.toml --release -j "$jobs" \
         --out build/signoff/clu_channel_1250
     step signoff-clu_top_1250 signoff run signoff/clu_top_1250.toml --release -j "$jobs" \
         --out build/signoff/clu_top_1250
 fi
+if ar_built; then
+    step signoff-clu_channel_1250_ar signoff run signoff/clu_channel_1250_ar.toml --release -j "$jobs" \
+        --out build/signoff/clu_channel_1250_ar
+    step signoff-clu_top_1250_ar signoff run signoff/clu_top_1250_ar.toml --release -j "$jobs" \
+        --out build/signoff/clu_top_1250_ar
+fi
 
-wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_3_pid" "$idle_1_3_pid"
+wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_4_pid" "$idle_1_4_pid"
 
 passed=0
 failed=0
@@ -235,14 +279,18 @@ if [ "$scope" = all ]; then
     for name in lp signoff-clu_channel_lp signoff-clu_top_lp "${checks_1_2[@]}"; do
         report "$name"
     done
+    echo "release 1.3"
+    for name in grade signoff-clu_channel_1250 signoff-clu_top_1250 "${checks_1_3[@]}"; do
+        report "$name"
+    done
 else
-    echo "releases 1.0 to 1.2"
-    for name in eco lp release-digests; do
+    echo "releases 1.0 to 1.3"
+    for name in eco lp grade release-digests; do
         report "$name"
     done
 fi
-echo "release 1.3"
-for name in grade signoff-clu_channel_1250 signoff-clu_top_1250 "${checks_1_3[@]}"; do
+echo "release 1.4"
+for name in ar signoff-clu_channel_1250_ar signoff-clu_top_1250_ar "${checks_1_4[@]}"; do
     report "$name"
 done
 
