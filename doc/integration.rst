@@ -11,6 +11,40 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
+Release 1.4: area and power recovery
+====================================
+
+Release 1.4 is release 1.3 with surplus hold buffers removed and cells made one drive smaller on the routed
+databases, with the same ports, pins, pin order, outline, clocks, clock trees and reset trees, so it takes
+release 1.3's place in the chip unchanged. Its layout is in ``build/ar`` (``make ar``) and its hand-off in
+``build/ar/handoff`` (``make ar-handoff``). The figures below are those of the working build's sign-off (run
+``ar_signoff_1``). What the chip
+sees differ from release 1.3:
+
+* Timing margins at sign-off: the partition's setup +22.9 ps (release 1.3 +22.3) and hold +10.1 ps (+12.7),
+  the top's setup +21.1 ps (+21.7) and hold +8.7 ps (+16.3). Flat timing of the top with four partitions:
+  core_clk setup +19.2 ps at SS (+21.0), hold +10.8 ps at FF (+12.8). Every figure keeps the guards of
+  +16 ps and +7 ps.
+* The partition's views are new. 211 hold buffers went between its input pins and its first registers, so
+  the hold requirement that the views give those pins rises by what each took. Each still holds +10 ps or more
+  against the partition's minimum input delays, which stay, and the top delivers the grant 71.5 ps after the
+  mean clock arrival against its 55 ps minimum (``make ar-checks-only AR_CHECKS=boundary-budgets``). The
+  partition's output paths and their clock-to-output figures are release 1.3's.
+* Power at TT in sign-off's workload: partition 8.044 mW (8.058), top 135.23 mW (135.57), an estimate on the
+  SRAMs' typical views. Standard-cell leakage of the whole block, our estimate from the kit's Liberty
+  (``make ar-leakage``): 938.8 uW at SS (974.2) and 99.2 uW at TT (102.5). Idle power, gate level at 0.8 ns: 6.010 mW at SS
+  (6.044) and 6.396 mW at TT (6.399), lower at both levels, which is 11.34% and 9.76% of full load (11.27% and
+  9.65%), since full load fell more.
+* Cells and area: the partition 24,409 cells and 4,022.1 um2 (24,620 and 4,048.6), the top's own 46,147 and
+  6,044.9 um2 (51,795 and 6,587.5). Hold buffers: 337 in the partition and 4,909 in the top (548 and 10,557).
+* Clocks: core_clk 340.3 to 426.8 ps derated at SS and 86.5 ps of skew (427.7 and 87.7), fab_clk 228.8 and
+  50.7 ps, port_clk 143.1 and 40.7 ps. The trees' cells and sinks are release 1.3's, but the router moved a
+  few clock nets around the rerouted ones.
+* Reset windows 0.371 / 0.520 / 0.514 ns (port, core, fab), scan chains and their lengths, SLVT share
+  (0.70% / 2.37%) and the IR estimate (0.62% / 1.01%) are as in release 1.3 or within a tenth of it.
+* The Liberty views, netlists and SPEF of both levels are new; the LEF abstracts and GDS keep release 1.3's
+  pins and outline.
+
 Release 1.3: the 1.25 GHz grade
 ===============================
 

@@ -86,3 +86,7 @@ grade_closure_1,clu_top,final,21.0,0.0,12.8,0,0,,round 14 working build,partitio
 grade_signoff_2,clu_channel,final,22.3,0.0,12.7,0,0,4048.6,cb4b1d7 working build,SIGNOFF PASS 27 (--record); grant min input 55 ps; 72 scan-link hold buffers of 548
 grade_signoff_2,clu_top,final,21.7,0.0,16.3,0,0,6587.5,cb4b1d7 working build,SIGNOFF PASS 30 (--record); flat +21.0/+12.8; skew 87.7 ps; reset 0.371/0.519/0.514 ns; idle 11.27% SS 9.65% TT
 make_signoff_7,all,signoff,21.7,0.0,12.7,0,0,6587.5,87cf984 (clean checkout),release 1.3: make signoff 24 of 24 steps in 55 min; both grade levels --release PASS 28 and 31; 1.0 to 1.2 DEF and GDS equal their digests; same DEFs and GDS as the working build
+ar_recovery_1,clu_channel,15_recover,19.8,0.0,9.8,0,0,4021.4,acf8e5a working build,round 5: 211 of 548 hold buffers removed (input side tried against own minimum input delays); 328 cells one drive smaller; stage's routed timing on both extractions
+ar_recovery_1,clu_top,15_recover,19.2,0.0,8.8,0,0,6043.0,acf8e5a working build,round 5: 5648 of 10557 hold buffers removed (4954 of 5065 on scan links); 4180 cells one drive smaller; 18476 nets rerouted; estimate 19.3 ps setup before routing
+ar_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,acf8e5a working build,SIGNOFF PASS 28 (--record); goals 7 of 7; leakage 0.01308 mW against 0.01322
+ar_signoff_1,clu_top,final,21.1,0.0,8.7,0,0,6044.9,acf8e5a working build,SIGNOFF PASS 30 (--record); 46147 cells; flat +19.2/+10.8; skew 86.5 ps; leakage whole block -3.6% SS

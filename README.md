@@ -17,6 +17,50 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
+**Release 1.4, the 1.25 GHz grade with its area and power recovered, is built and signed off in the working
+build of `acf8e5a`; its clean `make signoff` is in progress.** It is release 1.3 with its surplus hold buffers
+taken out and its oversized cells made one drive smaller, on the routed databases, as one scripted stage per
+level that moves no cell and reroutes only the nets it changes (specification, Area and power recovery;
+scripts in [ar/](ar/), built by `make ar` into `build/ar/`). Ports, pins, pin order, outline, clock trees,
+reset trees and the function are release 1.3's, so it takes release 1.3's place in the chip. Both 1.4 levels
+passed `signoff run --record` on their own configurations, which include the locked 1.25 GHz limits unchanged,
+with `[frozen]` against release 1.3's final DEFs and goals set from the stage's own counts (run `ar_signoff_1`:
+`clu_channel_1250_ar` 28 checks, `clu_top_1250_ar` 30 checks), and every own check of release 1.3 passed on
+the 1.4 layouts. Release 1.3 (`87cf984`) is the last declared release. The figures below come from run
+`ar_signoff_1`.
+
+![Release 1.4, removed and resized cells of the top](doc/images/ar/clu_top_changes.png)
+
+| target (specification), release 1.4 | limit or aim | measured | run |
+|---|---|---|---|
+| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 28 and 30 checks (`--record`) | ar_signoff_1 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.9 ps, top +21.1 ps (sign-off) | ar_signoff_1 |
+| hold at FF | slack >= 0; guard +7 ps | partition +10.1 ps, top +8.7 ps (sign-off) | ar_signoff_1 |
+| flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +19.2 ps at SS, hold +10.8 ps at FF | ar_signoff_1 (`flat-timing`) |
+| hold buffers, top | aim <= 5,300, on scan links <= 1,270 | 4,909 (release 1.3: 10,557), 107 on scan links (5,065) | ar_signoff_1 (`hold-census-1-4`) |
+| hold buffers, partition | aim <= 548, each one left needed | 337; 320 tried and needed, 17 before outputs not tried | ar_recovery_1 |
+| top's own standard-cell area | aim <= 6,060 um2 | 6,044.9 um2 (6,587.5), 46,147 cells (51,795) | ar_signoff_1 |
+| partition standard-cell area | below release 1.3's | 4,022.1 um2 (4,048.6), 24,409 cells (24,620) | ar_signoff_1 |
+| power at TT, sign-off workload | below release 1.3's | partition 8.044 mW (8.058), top 135.23 mW (135.57, estimate) | ar_signoff_1 |
+| standard-cell leakage, whole block | at most release 1.3's | 938.8 against 974.2 uW at SS, -3.6% (estimate from Liberty) | ar_signoff_1 (`ar-leakage`) |
+| leakage at TT, sign-off | at most release 1.3's (goal) | partition 0.01308 mW (0.01322), top 1.5822 mW (1.5847) | ar_signoff_1 (`goals`) |
+| idle power, gated | <= 18% of full load; below release 1.3's | whole block 6.010 mW at SS (6.044), 6.396 mW at TT (6.399), both levels lower; 11.34% / 9.76% of full load (11.27% / 9.65%) | ar_signoff_1 (`idle-power`) |
+| recovery size | no cell moved or added | partition 211 removed, 328 resized, 1,473 nets rerouted; top 5,648, 4,180, 18,475 | ar_signoff_1 (`frozen`, `goals`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns | 0.371 / 0.520 / 0.514 ns | ar_signoff_1 (`reset-assertion`) |
+| core_clk insertion and skew | <= 595 ps, <= 100 ps | 426.8 ps, 86.5 ps derated (release 1.3: 427.7, 87.7) | ar_signoff_1 (`clock-report`) |
+| scan shift through every chain | all 20 chains | pass, 0 wrong bits | ar_signoff_1 (`scan-check`) |
+| floorplan and channel widths | utilization within a point of release 1.3's; channels <= 12 um | 53.7% (54.3%), widest channel 8.03 um | ar_signoff_1 (`floorplan-check-final`) |
+| SLVT share, partition / top | <= 32% of cells | 0.70% / 2.37% | ar_signoff_1 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | ar_signoff_1 (`hit-latency`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | ar_signoff_1 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +21.1 / +8.7 ps against +21.1 / +8.7 ps | ar_signoff_1 (`handoff-timing`) |
+
+The stage timed every change on both extractions, the hand-off's (which sign-off shares) and the router's,
+with guards of 21 ps of setup and 10 ps of hold over sign-off's +16 / +7 ps, then routed, extracted and checked
+the result (run `ar_recovery_1`, five rounds, with the review rows A1 to A10 of its plan). 4,954 of the top's
+5,065 scan-link buffers went. The buffers in front of the SRAMs and the partitions, and on the top's port
+paths, were not tried. The figures in parentheses are release 1.3's.
+
 **Release 1.3 is commit `87cf984`: the 1.25 GHz grade, beside release 1.2's 1.125 GHz.** It is the same block
 with `core_clk` at 0.8 ns, built again from release 1.1's RTL and bench at release 1.2's outline, ports, pins
 and pin order, so that it takes release 1.2's place in the chip (specification, 1.25 GHz grade; scripts,
@@ -29,7 +73,8 @@ outline frozen), every own check of the grade, and the final DEF and GDS of rele
 recorded digests. It gave the same DEFs and GDS as the working build. Every level's worst setup at SS is above
 the +16 ps guard and every hold at FF above +7 ps. The nine registers of review row E3 are in the scan chains,
 and the chains are ordered by clock leaf after the tree, which took the partition's scan-link hold buffers from
-1,182 in release 1.2 to 72. The commits after `87cf984` change only documents and run records.
+1,182 in release 1.2 to 72. Later commits leave release 1.3's build as it was, and `make signoff` holds its
+final DEF and GDS to their digests.
 
 ![1.25 GHz grade, cells by threshold flavour](doc/images/grade/clu_top_vt.png)
 
@@ -143,6 +188,14 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
+- Release 1.4, area and power recovery of the 1.25 GHz grade: its plan in the specification, read for faults
+  (review rows A1 to A10, each with its fix or the reason for none), the census of hold buffers by class and
+  clock leaf for releases 1.2, 1.3 and 1.4 (`make hold-census`, `make hold-census-1-4`), five rounds of the
+  stage (run `ar_recovery_1`), and the working build's sign-off (run `ar_signoff_1`). The aims on the top's hold buffers, its scan-link buffers and its area
+  are met, and power, leakage and area fall at both levels.
+- The grade's leakage comparison with release 1.2 prints as a report, with no verdict or limit; release 1.4's
+  leakage is bound to release 1.3's (`make ar-leakage`, whose test refuses a rise and a missing DEF).
+
 - Release 1.3, the 1.25 GHz grade: a clean `make signoff` of `87cf984`, 24 of 24 steps in 55 minutes, both
   grade levels under `--release` (run `make_signoff_7`), every target of the specification held at 0.8 ns,
   and the grade's final DEF and GDS added to the release digests. A clean run had first failed the grade's
@@ -199,38 +252,51 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- The grade's top keeps 5,065 hold buffers on scan links under its 22 ps hold margin, against release 1.2's
-  4,497; a smaller margin on links within one clock leaf was not run. The core domain's skew varies by layout:
-  one build of the grade read 107.1 ps and two others 101.8 and 100.2 ps, against the limit of 100, before the
-  partition pins were padded alike (run `grade_closure_1`, rounds 10, 12 and 13); release 1.3 reads 87.7 ps.
-  The partition's request registers still take their clock before the register at the mean arrival, from
-  which the grant's budget counts (35 ps as timed at SS with the derates, about 16 ps nominal); the budget
-  split, not the tree, keeps the grant input at +22.3 ps, so a layout whose tree puts them late needs the split
-  read again (review row G1).
-- The grade's build took its netlists as they stood when only the constraints changed, until synthesis was
-  made part of `make grade`; the layout stages of every release still take a netlist by content, not by its
-  synthesis inputs (run `grade_closure_1`).
-- The reset windows are up to about one clock period: 1.04 ns from `core_rst_n` to `req3_ready` (port period
-  1.28 ns) and 1.24 ns from `fab_rst_n` to the AXI valids (fab period 1.0 ns), because the reset pins cross the
-  die through buffer chains of release 1.0 that the ECO does not touch. A transfer within the window has no
-  defined outcome (interface specification, Resets).
-- The kit's delay cells as hold cells were taken only to global route (run `channel_hold_cells_1`).
-- Surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the B FIFO's clear
-  handshake when the fab reset lands in its last state, and the timing of a miss ended during the fab-reset
-  cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer, which no port
-  can see. Mutants seen only with a clock gate's test pin raised are set aside, since both levels hold
-  `test_mode` at 0 in function; scan shift covers that mode.
-- The partition's mutant 15 of release 1.0 (entry 31's `state_b_q[1]` stuck at 1) was proved equivalent once
-  (run `channel_signoff_11`) but its proof usually ends at the sign-off command's CPU limit and counts as a
-  survivor; the mutant check passes.
-- Known weaknesses N6 and N7 (review table) stand, and fall to the software. The nine registers that release
-  1.1 took out of the scan chains are a test weakness (review row E3): scan can't reach them or the logic that
-  they alone load or drive, which the integration notes list for the chip's functional test.
-- The partition's registers keep their flavour in release 1.2, since RVT registers move the port budgets'
+- Release 1.4: the partition's 17 hold buffers between its last registers and its outputs were not tried, since
+  the views' clock-to-output figures, which the top's hold reads, are to stay; so not every one left is shown to
+  be needed. The top's 2,064 buffers on port paths and 2,463 before the SRAMs and partitions were not tried
+  either (specification, Hold buffers).
+- Release 1.4: the router moved 7 clock nets of the partition and 11 of the top around the rerouted nets, so the
+  clock figures differ from release 1.3's by up to 1.2 ps (skew 86.5 against 87.7 ps). Holding every other net
+  as special wiring while routing (review row A5) was not tried.
+- Release 1.4: the top's hold at FF is +8.7 ps, 1.7 ps over the guard, where release 1.3 had +16.3 ps; the
+  stage lets a path fall to 10 ps on its estimate. A removed buffer whose path misses after routing is not put
+  back; the stage's routed check stops it instead.
+- Release 1.4: `make signoff-all`, which signs off every release's levels, was not run at 1.4.
+- Releases 1.3 and 1.4: the core domain's skew varies by layout: one build of the grade read 107.1 ps and two
+  others 101.8 and 100.2 ps, against the limit of 100, before the partition pins were padded alike (run
+  `grade_closure_1`, rounds 10, 12 and 13); release 1.3 reads 87.7 ps and release 1.4 86.5 ps. The partition's
+  request registers still take their clock before the register at the mean arrival, from which the grant's
+  budget counts; the budget split, not the tree, keeps the grant input at +22.3 ps, so a layout whose tree puts
+  them late needs the split read again (review row G1).
+- Release 1.3: the top's hold repair kept a 22 ps margin on the router's extraction alone, which left the 5,065
+  scan-link buffers that release 1.4 recovers; the setting that a re-implementation would take instead is in
+  run `ar_recovery_1` (not built, since release 1.3 keeps its digests).
+- All releases: the layout stages take a netlist by content, not by its synthesis inputs (run
+  `grade_closure_1`).
+- Releases 1.0 to 1.2: the reset windows are up to about one clock period: 1.04 ns from `core_rst_n` to
+  `req3_ready` (port period 1.28 ns) and 1.24 ns from `fab_rst_n` to the AXI valids (fab period 1.0 ns), because
+  the reset pins cross the die through buffer chains of release 1.0 that the ECO does not touch. A transfer
+  within the window has no defined outcome (interface specification, Resets). The grade's windows are within
+  one period.
+- Releases 1.0 to 1.2: the kit's delay cells as hold cells were taken only to global route (run
+  `channel_hold_cells_1`).
+- All releases: surviving mutants that no specified behaviour reveals: on the top, a one-cycle shortcut in the
+  B FIFO's clear handshake when the fab reset lands in its last state, and the timing of a miss ended during the
+  fab-reset cleanup on a channel; on the partition, an extra write into the FIFO entry at the write pointer,
+  which no port can see. Mutants seen only with a clock gate's test pin raised are set aside, since both levels
+  hold `test_mode` at 0 in function; scan shift covers that mode.
+- Release 1.0: the partition's mutant 15 (entry 31's `state_b_q[1]` stuck at 1) was proved equivalent once (run
+  `channel_signoff_11`) but its proof usually ends at the sign-off command's CPU limit and counts as a survivor;
+  the mutant check passes.
+- All releases: known weaknesses N6 and N7 (review table) stand, and fall to the software. Release 1.1's nine
+  registers outside the scan chains (review row E3) are a test weakness of releases 1.1 and 1.2; the grade puts
+  them back in the chains.
+- Release 1.2: the partition's registers keep their flavour, since RVT registers move the port budgets'
   reference register and cost its worst path 1.1 ps; swapping them while holding the tree's loads was not
   tried (run `lp_swap_1`).
-- Not checked: capture-mode timing and test patterns, dynamic IR drop, current density, and any corner of the
-  SRAMs but their typical view (integration notes, Estimates and what was not checked).
+- All releases: not checked: capture-mode timing and test patterns, dynamic IR drop, current density, and any
+  corner of the SRAMs but their typical view (integration notes, Estimates and what was not checked).
 
 ## Building and testing
 
@@ -243,7 +309,8 @@ the lock, design, bench and mutant checks on both ECO levels of release 1.1 (on 
 the top's beside the next steps. It shows that the release 1.2 configurations name the same design, bench and
 model files as release 1.1's, so those runs stand for theirs, and runs their lock and design checks. It shows
 that the 1.25 GHz grade holds release 1.1's RTL and bench file for file, and runs the grade configurations' lock
-and design checks; the grade's bench at 0.8 ns runs in its sign-off. It then
+and design checks; the grade's bench at 0.8 ns runs in its sign-off. It shows that the release 1.4
+configurations judge the grade's design, bench and model files, and runs their lock and design checks. It then
 synthesizes both levels, takes the partition through placement with the placement gate (unconstrained
 endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed partition equal
 to its RTL, routes the partition and places the top on its views, holds both placed levels to their floorplan
@@ -255,9 +322,12 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, the release 1.2 swap on those in `build/lp/`, and the 1.25 GHz grade in `build/grade/` |
-| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.3 (the 1.25 GHz grade) and its own checks, and the digests of the final DEF and GDS of every release in [runs/releases.csv](runs/releases.csv), 1.0 to 1.3 |
-| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.3 with `--release`) |
+| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, the release 1.2 swap on those in `build/lp/`, the 1.25 GHz grade in `build/grade/`, and its release 1.4 recovery in `build/ar/` |
+| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.4 and its own checks, and the digests of the final DEF and GDS of releases 1.0 to 1.3 in [runs/releases.csv](runs/releases.csv) |
+| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.4 with `--release`) |
+| `make ar` | release 1.4: the recovery stage on each grade level's final database, the partition first, then final checks, GDS and views |
+| `make ar-checks` | the project's own checks on the release 1.4 levels (`AR_CHECKS` picks some; `ar-verify-test` shows that the stage's routed check refuses limits it can't meet) |
+| `make ar-leakage`, `make hold-census-1-4`, `make ar-pictures`, `make ar-handoff` | release 1.4's leakage by flavour against release 1.3's, its hold buffer census, its pictures in doc/images/ar, its hand-off in `build/ar/handoff/` |
 | `make lp` | the release 1.2 swap: each level's routed 1.1 database with its cells' flavours changed, then final checks, GDS and views |
 | `make lp-checks` | the project's own checks on the release 1.2 levels (`LP_CHECKS` picks some) |
 | `make lp-handoff` | the hand-off of release 1.2 in `build/lp/handoff/` |
@@ -297,6 +367,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 | `eco/` | the release 1.1 patch of the RTL, bench and constraints, the ECO's points per level, its stage scripts and make rules |
 | `lp/` | the release 1.2 threshold swap: its stage, timing set-up, partition boundary script, level settings and make rules |
 | `grade/` | the 1.25 GHz grade: its constraints patch, level settings, the stage scripts that differ from the flow's, its setup and hold ECO, path classes and make rules |
+| `ar/` | release 1.4: the recovery stage and its routed check, level settings, the final stage that reads it, make rules for the stage, leakage bound and pictures |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
