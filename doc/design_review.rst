@@ -11,7 +11,7 @@ that the same change left. G1 to G11 are from a read of the 1.25 GHz grade's pla
 grade) with the interface specification, the integration notes and the grade's constraints, against release
 1.1's sign-off and flat-timing reports, in ordinary operation, at limits, at mode changes and against the
 budgets. A1 to A10 are from a read of the release 1.4 plan (specification, Area and power recovery) with the
-stage's scripts, against release 1.3's sign-off and census reports. Test names are testbench runs
+stage's scripts, against release 1.3's sign-off and census reports, and A11 from the stage's fifth round. Test names are testbench runs
 (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
@@ -469,3 +469,14 @@ stage's scripts, against release 1.3's sign-off and census reports. Test names a
      - each moved load's target is the lesser of the guard and its own slack before the stage. The level's floor
        stays the lesser of the guard and the level's worst, which today equals the guard at both levels
      - the stage's targets line (``make ar``)
+   * - A11
+     - Trying the partition's hold buffers between its inputs and its first registers changes its timing views:
+       the hold requirement at each such pin rises by what the removed buffers took, and the top, which keeps
+       its own buffers before the partition pins, then has that much less hold there
+     - medium
+     - a removal stands only where the partition's own hold against its minimum input delays keeps 10 ps, and
+       the top delivers every input at least 13.1 ps after its minimum (boundary budgets), so the top's hold
+       at the pin keeps the guard plus that margin. The partition's output paths stay, so the clock-to-output
+       figures that the top's hold reads do not change. The top is built and signed off on the new views
+     - ``make ar-checks-only AR_CHECKS=boundary-budgets``; sign-off hold of ``clu_top_1250_ar`` (+8.7 ps, run
+       ``ar_signoff_1``)
