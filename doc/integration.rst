@@ -17,8 +17,8 @@ Release 1.4: area and power recovery
 Release 1.4 is release 1.3 with surplus hold buffers removed and cells made one drive smaller on the routed
 databases, with the same ports, pins, pin order, outline, clocks, clock trees and reset trees, so it takes
 release 1.3's place in the chip unchanged. Its layout is in ``build/ar`` (``make ar``) and its hand-off in
-``build/ar/handoff`` (``make ar-handoff``). The figures below are those of the working build's sign-off (run
-``ar_signoff_1``). What the chip
+``build/ar/handoff`` (``make ar-handoff``). Release 1.4 is commit ``75a071f``. The figures below are those of its clean ``make signoff``
+(run ``make_signoff_8``), equal to the working build's (run ``ar_signoff_1``). What the chip
 sees differ from release 1.3:
 
 * Timing margins at sign-off: the partition's setup +22.9 ps (release 1.3 +22.3) and hold +10.1 ps (+12.7),

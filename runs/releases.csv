@@ -15,3 +15,7 @@ release,level,file,sha256
 1.3,clu_channel,build/grade/clu_channel/final.gds,5ec94ac79f2691128bbf24057a67dcb360e8b9846d4de2766ae8bc4be30bba5e
 1.3,clu_top,build/grade/clu_top/final.def,292911e4bb40803b6e08dd600cec8265ddd3e2bda709ef3a25d3752694d70f32
 1.3,clu_top,build/grade/clu_top/final.gds,6fa509bc37685e78d252ba8d2472ef5a22f9365729923e3ae9b87770541832f7
+1.4,clu_channel,build/ar/clu_channel/final.def,92ed6c5881c25292a393a2f346d3d2b2fed8b9126b41024750f84efab0993bfb
+1.4,clu_channel,build/ar/clu_channel/final.gds,235bb53d00c481eda794aaffc9e6182e09cdf5234cb71efd20b50289163826d1
+1.4,clu_top,build/ar/clu_top/final.def,f98a073746d189753e87f48d804f4638eb79d8fc659a000450f469806cf1049b
+1.4,clu_top,build/ar/clu_top/final.gds,7dff1fbdd4d885b0b62ae773da4ef23568279200b7071a0547cb9a453f618efe

@@ -17,43 +17,45 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
-**Release 1.4, the 1.25 GHz grade with its area and power recovered, is built and signed off in the working
-build of `acf8e5a`; its clean `make signoff` is in progress.** It is release 1.3 with its surplus hold buffers
-taken out and its oversized cells made one drive smaller, on the routed databases, as one scripted stage per
-level that moves no cell and reroutes only the nets it changes (specification, Area and power recovery;
-scripts in [ar/](ar/), built by `make ar` into `build/ar/`). Ports, pins, pin order, outline, clock trees,
-reset trees and the function are release 1.3's, so it takes release 1.3's place in the chip. Both 1.4 levels
-passed `signoff run --record` on their own configurations, which include the locked 1.25 GHz limits unchanged,
-with `[frozen]` against release 1.3's final DEFs and goals set from the stage's own counts (run `ar_signoff_1`:
-`clu_channel_1250_ar` 28 checks, `clu_top_1250_ar` 30 checks), and every own check of release 1.3 passed on
-the 1.4 layouts. Release 1.3 (`87cf984`) is the last declared release. The figures below come from run
-`ar_signoff_1`.
+**Release 1.4 is commit `75a071f`: the 1.25 GHz grade with its area and power recovered.** It is release 1.3
+with its surplus hold buffers taken out and its oversized cells made one drive smaller, on the routed databases,
+as one scripted stage per level that moves no cell and reroutes only the nets it changes (specification, Area
+and power recovery; scripts in [ar/](ar/), built by `make ar` into `build/ar/`). Ports, pins, pin order,
+outline, clock trees, reset trees and the function are release 1.3's, so it takes release 1.3's place in the
+chip. A `make signoff` from a clean checkout of `75a071f`, with the locked files beside it and an empty HOME,
+passed all 28 steps in 62 minutes (run `make_signoff_8`): both 1.4 levels SIGNOFF PASS under `signoff run
+--release` on their own configurations, which include the locked 1.25 GHz limits unchanged, with `[frozen]`
+against release 1.3's final DEFs and goals set from the stage's own counts (`clu_channel_1250_ar` 29 checks,
+`clu_top_1250_ar` 31 checks), every own check of release 1.3 on the 1.4 layouts, and the final DEF and GDS of
+releases 1.0 to 1.3 equal to their recorded digests. It gave the same DEFs and GDS as the working build (run
+`ar_signoff_1`), and their digests join the release records. The commits after `75a071f` change only documents
+and run records.
 
 ![Release 1.4, removed and resized cells of the top](doc/images/ar/clu_top_changes.png)
 
 | target (specification), release 1.4 | limit or aim | measured | run |
 |---|---|---|---|
-| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 28 and 30 checks (`--record`) | ar_signoff_1 |
-| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.9 ps, top +21.1 ps (sign-off) | ar_signoff_1 |
-| hold at FF | slack >= 0; guard +7 ps | partition +10.1 ps, top +8.7 ps (sign-off) | ar_signoff_1 |
-| flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +19.2 ps at SS, hold +10.8 ps at FF | ar_signoff_1 (`flat-timing`) |
-| hold buffers, top | aim <= 5,300, on scan links <= 1,270 | 4,909 (release 1.3: 10,557), 107 on scan links (5,065) | ar_signoff_1 (`hold-census-1-4`) |
+| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 29 and 31 checks (`--release`) | make_signoff_8 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.9 ps, top +21.1 ps (sign-off) | make_signoff_8 |
+| hold at FF | slack >= 0; guard +7 ps | partition +10.1 ps, top +8.7 ps (sign-off) | make_signoff_8 |
+| flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +19.2 ps at SS, hold +10.8 ps at FF | make_signoff_8 (`flat-timing`) |
+| hold buffers, top | aim <= 5,300, on scan links <= 1,270 | 4,909 (release 1.3: 10,557), 107 on scan links (5,065) | make_signoff_8 (`hold-census-1-4`) |
 | hold buffers, partition | aim <= 548, each one left needed | 337; 320 tried and needed, 17 before outputs not tried | ar_recovery_1 |
-| top's own standard-cell area | aim <= 6,060 um2 | 6,044.9 um2 (6,587.5), 46,147 cells (51,795) | ar_signoff_1 |
-| partition standard-cell area | below release 1.3's | 4,022.1 um2 (4,048.6), 24,409 cells (24,620) | ar_signoff_1 |
-| power at TT, sign-off workload | below release 1.3's | partition 8.044 mW (8.058), top 135.23 mW (135.57, estimate) | ar_signoff_1 |
-| standard-cell leakage, whole block | at most release 1.3's | 938.8 against 974.2 uW at SS, -3.6% (estimate from Liberty) | ar_signoff_1 (`ar-leakage`) |
-| leakage at TT, sign-off | at most release 1.3's (goal) | partition 0.01308 mW (0.01322), top 1.5822 mW (1.5847) | ar_signoff_1 (`goals`) |
-| idle power, gated | <= 18% of full load; below release 1.3's | whole block 6.010 mW at SS (6.044), 6.396 mW at TT (6.399), both levels lower; 11.34% / 9.76% of full load (11.27% / 9.65%) | ar_signoff_1 (`idle-power`) |
-| recovery size | no cell moved or added | partition 211 removed, 328 resized, 1,473 nets rerouted; top 5,648, 4,180, 18,475 | ar_signoff_1 (`frozen`, `goals`) |
-| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns | 0.371 / 0.520 / 0.514 ns | ar_signoff_1 (`reset-assertion`) |
-| core_clk insertion and skew | <= 595 ps, <= 100 ps | 426.8 ps, 86.5 ps derated (release 1.3: 427.7, 87.7) | ar_signoff_1 (`clock-report`) |
-| scan shift through every chain | all 20 chains | pass, 0 wrong bits | ar_signoff_1 (`scan-check`) |
-| floorplan and channel widths | utilization within a point of release 1.3's; channels <= 12 um | 53.7% (54.3%), widest channel 8.03 um | ar_signoff_1 (`floorplan-check-final`) |
-| SLVT share, partition / top | <= 32% of cells | 0.70% / 2.37% | ar_signoff_1 (`slvt-check`) |
-| cache-hit latency | <= 12 core cycles | 11 | ar_signoff_1 (`hit-latency`) |
-| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | ar_signoff_1 (`ir-estimate`) |
-| hand-off timed alone against sign-off | within a few ps | +21.1 / +8.7 ps against +21.1 / +8.7 ps | ar_signoff_1 (`handoff-timing`) |
+| top's own standard-cell area | aim <= 6,060 um2 | 6,044.9 um2 (6,587.5), 46,147 cells (51,795) | make_signoff_8 |
+| partition standard-cell area | below release 1.3's | 4,022.1 um2 (4,048.6), 24,409 cells (24,620) | make_signoff_8 |
+| power at TT, sign-off workload | below release 1.3's | partition 8.044 mW (8.058), top 135.23 mW (135.57, estimate) | make_signoff_8 |
+| standard-cell leakage, whole block | at most release 1.3's | 938.8 against 974.2 uW at SS, -3.6% (estimate from Liberty) | make_signoff_8 (`ar-leakage`) |
+| leakage at TT, sign-off | at most release 1.3's (goal) | partition 0.01308 mW (0.01322), top 1.5822 mW (1.5847) | make_signoff_8 (`goals`) |
+| idle power, gated | <= 18% of full load; below release 1.3's | whole block 6.010 mW at SS (6.044), 6.396 mW at TT (6.399), both levels lower; 11.34% / 9.76% of full load (11.27% / 9.65%) | make_signoff_8 (`idle-power`) |
+| recovery size | no cell moved or added | partition 211 removed, 328 resized, 1,473 nets rerouted; top 5,648, 4,180, 18,475 | make_signoff_8 (`frozen`, `goals`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns | 0.371 / 0.520 / 0.514 ns | make_signoff_8 (`reset-assertion`) |
+| core_clk insertion and skew | <= 595 ps, <= 100 ps | 426.8 ps, 86.5 ps derated (release 1.3: 427.7, 87.7) | make_signoff_8 (`clock-report`) |
+| scan shift through every chain | all 20 chains | pass, 0 wrong bits | make_signoff_8 (`scan-check`) |
+| floorplan and channel widths | utilization within a point of release 1.3's; channels <= 12 um | 53.7% (54.3%), widest channel 8.03 um | make_signoff_8 (`floorplan-check-final`) |
+| SLVT share, partition / top | <= 32% of cells | 0.70% / 2.37% | make_signoff_8 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | make_signoff_8 (`hit-latency`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.01% | make_signoff_8 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +21.1 / +8.7 ps against +21.1 / +8.7 ps | make_signoff_8 (`handoff-timing`) |
 
 The stage timed every change on both extractions, the hand-off's (which sign-off shares) and the router's,
 with guards of 21 ps of setup and 10 ps of hold over sign-off's +16 / +7 ps, then routed, extracted and checked
@@ -191,7 +193,8 @@ typical-only views are estimates and are marked so.
 - Release 1.4, area and power recovery of the 1.25 GHz grade: its plan in the specification, read for faults
   (review rows A1 to A10, each with its fix or the reason for none), the census of hold buffers by class and
   clock leaf for releases 1.2, 1.3 and 1.4 (`make hold-census`, `make hold-census-1-4`), five rounds of the
-  stage (run `ar_recovery_1`), and the working build's sign-off (run `ar_signoff_1`). The aims on the top's hold buffers, its scan-link buffers and its area
+  stage (run `ar_recovery_1`), the working build's sign-off (run `ar_signoff_1`) and the clean `make signoff`
+  of `75a071f`, 28 of 28 steps in 62 minutes (run `make_signoff_8`). The aims on the top's hold buffers, its scan-link buffers and its area
   are met, and power, leakage and area fall at both levels.
 - The grade's leakage comparison with release 1.2 prints as a report, with no verdict or limit; release 1.4's
   leakage is bound to release 1.3's (`make ar-leakage`, whose test refuses a rise and a missing DEF).
