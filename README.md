@@ -196,6 +196,8 @@ typical-only views are estimates and are marked so.
   stage (run `ar_recovery_1`), the working build's sign-off (run `ar_signoff_1`) and the clean `make signoff`
   of `75a071f`, 28 of 28 steps in 62 minutes (run `make_signoff_8`). The aims on the top's hold buffers, its scan-link buffers and its area
   are met, and power, leakage and area fall at both levels.
+- CI runs the release 1.4 configurations' lock and design checks and shows that they judge the grade's
+  design, bench and model files: 29 of 29 steps in 11 minutes on a clean clone of `2a20484` with an empty HOME.
 - The grade's leakage comparison with release 1.2 prints as a report, with no verdict or limit; release 1.4's
   leakage is bound to release 1.3's (`make ar-leakage`, whose test refuses a rise and a missing DEF).
 
