@@ -91,4 +91,4 @@ ar_recovery_1,clu_top,15_recover,19.2,0.0,8.8,0,0,6043.0,acf8e5a working build,r
 ar_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,acf8e5a working build,SIGNOFF PASS 28 (--record); goals 7 of 7; leakage 0.01308 mW against 0.01322
 ar_signoff_1,clu_top,final,21.1,0.0,8.7,0,0,6044.9,acf8e5a working build,SIGNOFF PASS 30 (--record); 46147 cells; flat +19.2/+10.8; skew 86.5 ps; leakage whole block -3.6% SS
 make_signoff_8,all,signoff,21.1,0.0,8.7,0,0,6044.9,75a071f (clean checkout),release 1.4: make signoff 28 of 28 steps in 62 min; both 1.4 levels --release PASS 29 and 31; 1.0 to 1.3 DEF and GDS equal their digests; same DEFs and GDS as the working build
-ci_14,all,ci,,,,,,,2a20484 (clean clone),make ci 29 of 29 steps in 10.6 min with an empty HOME, CI_JOBS=8; the 1.4 configurations' lock and design checks and same-bench step pass
+ci_14,all,ci,,,,,,,2a20484 (clean clone),make ci 29 of 29 steps in 10.6 min with an empty HOME and CI_JOBS=8; the 1.4 configurations' lock and design checks and same-bench step pass
