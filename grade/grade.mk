@@ -11,7 +11,8 @@ GRADE_FLOW := $(GRADE_BUILD)/flow
 GRADE_SDC_PATCH := grade/constraints.patch
 GRADE_RTL_PATCH := $(wildcard grade/rtl.patch)
 
-grade_rtl = $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(1))
+# $(call source_rtl,FILES,SOURCES): the files of rtl/ in a patched copy
+source_rtl = $(patsubst rtl/%,$(2)/rtl/%,$(1))
 
 # The layout may hold RVT cells after the swap, as release 1.2's does.
 GRADE_FLAVOURS := L SL R
@@ -25,22 +26,26 @@ grade_level_settings = $$(FLOW_DIR)/common.tcl $$(wildcard $$(FLOW_DIR)/$$(1).*.
 	$$(GRADE_HOOKS) $$(FLOW_DIR)/reset_tree.tcl $$(FLOW_DIR)/port_registers.tcl $$(FLOW_DIR)/scan_order.tcl \
 	$$(SDC_$$(1))
 
-GRADE_MAKE = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(GRADE_BUILD) FLOW_DIR=$(GRADE_FLOW) \
+# $(call grade_run,BUILD,SOURCES): a make run of the grade's flow in the folder BUILD on the patched copy SOURCES.
+# Later releases that change the RTL are built by the same run in folders of their own.
+grade_run = $(MAKE) --no-print-directory GRADE_LEVELS=1 BUILD_DIR=$(CURDIR)/$(1) FLOW_DIR=$(GRADE_FLOW) \
 	REPO_DIR=$(CURDIR) LAYOUT_CONFIG_DIR=$(CURDIR)/grade level_settings='$(grade_level_settings)' \
-	CHANNEL_SYNTH_DIR=build/grade/clu_channel/synth TOP_SYNTH_DIR=build/grade/clu_top/synth \
-	RTL_FILES='$(call grade_rtl,$(RTL_FILES))' clu_channel_RTL='$(call grade_rtl,$(clu_channel_RTL))' \
-	clu_top_RTL='$(call grade_rtl,$(clu_top_RTL))' \
-	clu_channel_SDC_FUNC=$(GRADE_SRC)/constraints/clu_channel.func.sdc \
-	clu_channel_SDC_SHIFT=$(GRADE_SRC)/constraints/clu_channel.shift.sdc \
-	clu_top_SDC_FUNC=$(GRADE_SRC)/constraints/clu_top.func.sdc \
-	clu_top_SDC_SHIFT=$(GRADE_SRC)/constraints/clu_top.shift.sdc \
-	SHIFT_SDC_clu_channel=$(CURDIR)/$(GRADE_SRC)/constraints/clu_channel.shift.sdc \
-	SHIFT_SDC_clu_top=$(CURDIR)/$(GRADE_SRC)/constraints/clu_top.shift.sdc \
-	BENCH_LIST=build/grade/sim/bench.f \
-	BENCH_FILES='$(wildcard tb/models/*.v) $(call grade_rtl,$(RTL_FILES)) $(GRADE_SRC)/tb/clu_tb_pkg.sv $(GRADE_SRC)/tb/clu_host_model.sv $(GRADE_SRC)/tb/clu_tb.sv' \
-	POWER_BENCH='$(GRADE_SRC)/tb/clu_tb_pkg.sv $(GRADE_SRC)/tb/clu_host_model.sv $(GRADE_SRC)/tb/clu_tb.sv' \
+	CHANNEL_SYNTH_DIR=$(1)/clu_channel/synth TOP_SYNTH_DIR=$(1)/clu_top/synth \
+	RTL_FILES='$(call source_rtl,$(RTL_FILES),$(2))' clu_channel_RTL='$(call source_rtl,$(clu_channel_RTL),$(2))' \
+	clu_top_RTL='$(call source_rtl,$(clu_top_RTL),$(2))' \
+	clu_channel_SDC_FUNC=$(2)/constraints/clu_channel.func.sdc \
+	clu_channel_SDC_SHIFT=$(2)/constraints/clu_channel.shift.sdc \
+	clu_top_SDC_FUNC=$(2)/constraints/clu_top.func.sdc \
+	clu_top_SDC_SHIFT=$(2)/constraints/clu_top.shift.sdc \
+	SHIFT_SDC_clu_channel=$(CURDIR)/$(2)/constraints/clu_channel.shift.sdc \
+	SHIFT_SDC_clu_top=$(CURDIR)/$(2)/constraints/clu_top.shift.sdc \
+	BENCH_LIST=$(1)/sim/bench.f \
+	BENCH_FILES='$(wildcard tb/models/*.v) $(call source_rtl,$(RTL_FILES),$(2)) $(2)/tb/clu_tb_pkg.sv $(2)/tb/clu_host_model.sv $(2)/tb/clu_tb.sv' \
+	POWER_BENCH='$(2)/tb/clu_tb_pkg.sv $(2)/tb/clu_host_model.sv $(2)/tb/clu_tb.sv' \
 	CORE_PERIOD_NS=0.8 HIT_LATENCY_ARGS=+period_ns=0.8 FINAL_SOURCE=14_vt_swap \
 	LAYOUT_VT_FLAVOURS='$(GRADE_FLAVOURS)' KIT_GDS='$(GRADE_KIT_GDS)' KIT_LEFS='$(GRADE_KIT_LEFS)'
+
+GRADE_MAKE = $(call grade_run,build/grade,$(GRADE_SRC))
 
 # SOURCES
 # Release 1.1's patched copy, with the grade's constraints and RTL change. The design descriptions name the copy
