@@ -107,8 +107,14 @@ LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include scripts/leakage.mk
 -include ar/leakage.mk
 -include ar/pictures.mk
+-include respin/respin.mk
 
-all: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp grade ar
+# The release being made, 1.5, and the two it starts from: the grade's run, which builds it, and release 1.4,
+# whose boundary it keeps. Releases 1.0 to 1.2 are not needed by it; older-releases builds them.
+.PHONY: older-releases
+all: grade ar respin
+
+older-releases: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp
 
 # SYNTHESIS
 synth_inputs = $($(1)_RTL) $($(1)_SDC_FUNC) $($(1)_MACRO_LIBS) $(SLOW_LIBS) tools/synth.tcl /opt/signoff/sdc.tcl
@@ -233,17 +239,19 @@ ci:
 signoff: all
 	bash scripts/signoff.sh release
 
-signoff-all: all
+signoff-all: all older-releases
 	bash scripts/signoff.sh all
 
-# The final DEF and GDS of each earlier release, as its release record gives their SHA-256.
+# The final DEF and GDS of each earlier release that make builds, as its release record gives their SHA-256.
 .PHONY: release-digests-test
+DIGEST_RELEASES ?= 1.3 1.4
 release-digests:
-	python3 scripts/release_digests.py runs/releases.csv
+	python3 scripts/release_digests.py runs/releases.csv $(DIGEST_RELEASES)
 
 release-digests-test:
 	! python3 scripts/release_digests.py tests/cases/release_digests_bad/records.csv
-	@echo "digest check refuses a changed and a missing layout"
+	! python3 scripts/release_digests.py tests/cases/release_digests_bad/records.csv 1.1
+	@echo "digest check refuses a changed and a missing layout, and a release without records"
 
 # RELEASE 1.2 FOOTPRINTS
 # Each swapped level against its release 1.1 start.

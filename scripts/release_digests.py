@@ -13,12 +13,18 @@ def digest(path):
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: release_digests.py RECORDS.csv")
+    if len(sys.argv) < 2:
+        sys.exit("usage: release_digests.py RECORDS.csv [RELEASE ...]")
     with open(sys.argv[1], newline="") as stream:
         rows = list(csv.DictReader(stream))
     if not rows:
         sys.exit(f"DIGESTS FAIL: {sys.argv[1]} holds no release")
+    wanted = sys.argv[2:]
+    for release in wanted:
+        if not any(row["release"] == release for row in rows):
+            sys.exit(f"DIGESTS FAIL: {sys.argv[1]} holds no record of release {release}")
+    if wanted:
+        rows = [row for row in rows if row["release"] in wanted]
     failures = 0
     for row in rows:
         try:

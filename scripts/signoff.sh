@@ -3,9 +3,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks run beside it,
-# each group in order, with CHECK_CORES threads. By default the release being made, 1.4, is signed off, and the
-# final layouts of releases 1.0 to 1.3 are held to their recorded digests; with "all", every release's levels
-# are signed off and checked.
+# each group in order, with CHECK_CORES threads. By default the release being made, 1.5, is signed off, and the
+# final layouts of releases 1.3 and 1.4, which make builds beside it, are held to their recorded digests; with
+# "all", every release is built, signed off and checked.
 scope="${1:-release}"
 case "$scope" in
     release|all) ;;
@@ -51,12 +51,15 @@ report() {
 }
 
 # LEVELS BUILT ON EARLIER RELEASES
-# Release 1.1 is built on the routed databases of release 1.0, which make signoff has just built, release 1.2 on
-# those of release 1.1, and release 1.4 on those of release 1.3.
-step eco make eco NUM_CORES="$jobs"
-step lp make lp NUM_CORES="$jobs"
+# Release 1.1 is built on the routed databases of release 1.0, release 1.2 on those of release 1.1, and release
+# 1.4 on those of release 1.3. Release 1.5 is built again from synthesis by the grade's flow.
+if [ "$scope" = all ]; then
+    step eco make eco NUM_CORES="$jobs"
+    step lp make lp NUM_CORES="$jobs"
+fi
 step grade make grade NUM_CORES="$jobs"
 step ar make ar NUM_CORES="$jobs"
+step respin make respin NUM_CORES="$jobs"
 step release-digests make release-digests
 
 # OWN CHECKS OF RELEASE 1.0
@@ -152,11 +155,11 @@ checks_1_2_pid=$!
 ) &
 idle_1_2_pid=$!
 
-# OWN CHECKS OF RELEASES 1.3 AND 1.4
+# OWN CHECKS OF RELEASES 1.3 TO 1.5
 # The grade's run reads only its own folder and, for its leakage report, release 1.2's final DEFs; the recovery's
-# run reads its own folder and release 1.3's final databases. With "all", each group takes release 1.3's checks
-# before release 1.4's, because both releases write the hold census into one folder and their leakage reports
-# build the same kit libraries.
+# run reads its own folder and release 1.3's final databases, and release 1.5's runs their own folders and, for
+# the leakage report, release 1.4's final DEFs. Each group takes the releases in order, because releases 1.3
+# and 1.4 write the hold census into one folder and the leakage reports build the same kit libraries.
 grade_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/grade/clu_top/views/clu_top_ss.spef"
 grade_routed="$grade_routed POWER_SPEF_clu_channel=$PWD/build/grade/clu_channel/views/clu_channel_ss.spef"
 checks_1_3=(grade-clock-report grade-scan-shift grade-four-state grade-flat-timing grade-reset-assertion
@@ -169,11 +172,20 @@ checks_1_4=(ar-clock-report ar-scan-shift ar-four-state ar-flat-timing ar-reset-
     ar-hit-latency ar-slvt-share ar-floorplan ar-boundary-budgets ar-hold-census ar-hold-census-1-4
     ar-hold-census-test ar-leakage ar-leakage-test ar-ir-estimate ar-handoff-timing ar-handoff-timing-test
     ar-verify-test ar-idle-power ar-idle-power-tt)
+respin_routed="POWER_STAGE=final POWER_SPEF_clu_top=$PWD/build/respin_ar/clu_top/views/clu_top_ss.spef"
+respin_routed="$respin_routed POWER_SPEF_clu_channel=$PWD/build/respin_ar/clu_channel/views/clu_channel_ss.spef"
+checks_1_5=(respin-same-partition respin-same-partition-test respin-clock-report respin-scan-shift respin-four-state respin-flat-timing respin-reset-assertion
+    respin-reset-assertion-test respin-hit-latency respin-slvt-share respin-floorplan respin-boundary-budgets
+    respin-hold-census respin-leakage respin-ir-estimate respin-handoff-timing respin-handoff-timing-test
+    respin-verify-test respin-idle-power respin-idle-power-tt)
 grade_built() {
     [ "$(cut -d' ' -f1 "$logs/grade.status")" -eq 0 ]
 }
 ar_built() {
     [ "$(cut -d' ' -f1 "$logs/ar.status")" -eq 0 ]
+}
+respin_built() {
+    [ "$(cut -d' ' -f1 "$logs/respin.status")" -eq 0 ]
 }
 (
     export NUM_CORES="$check_cores"
@@ -195,28 +207,48 @@ ar_built() {
         step grade-handoff-timing make grade-checks-only GRADE_CHECKS=handoff-timing
         step grade-handoff-timing-test make grade-checks-only GRADE_CHECKS=handoff-timing-test
     fi
-    ar_built || exit 0
-    step ar-clock-report make ar-checks-only AR_CHECKS=clock-report
-    step ar-scan-shift make ar-checks-only AR_CHECKS=scan-check
-    step ar-four-state make ar-checks-only AR_CHECKS=xcheck
-    step ar-flat-timing make ar-checks-only AR_CHECKS=flat-timing
-    step ar-reset-assertion make ar-checks-only AR_CHECKS=reset-assertion
-    step ar-reset-assertion-test make ar-checks-only AR_CHECKS=reset-assertion-test
-    step ar-hit-latency make ar-checks-only AR_CHECKS=hit-latency
-    step ar-slvt-share make ar-checks-only AR_CHECKS=slvt-check AR_CHECK_VARS="$ar_routed"
-    step ar-floorplan make ar-checks-only AR_CHECKS=floorplan-check-final
-    step ar-boundary-budgets make ar-checks-only AR_CHECKS=boundary-budgets
-    step ar-hold-census make hold-census
-    step ar-hold-census-1-4 make hold-census-1-4
-    step ar-hold-census-test make hold-census-test
-    step ar-leakage make ar-leakage
-    step ar-leakage-test make ar-leakage-test
-    step ar-ir-estimate make ar-checks-only AR_CHECKS=ir-estimate AR_CHECK_VARS="$ar_routed"
-    step ar-handoff-timing make ar-checks-only AR_CHECKS=handoff-timing
-    step ar-handoff-timing-test make ar-checks-only AR_CHECKS=handoff-timing-test
-    step ar-verify-test make ar-checks-only AR_CHECKS=ar-verify-test
+    if [ "$scope" = all ] && ar_built; then
+        step ar-clock-report make ar-checks-only AR_CHECKS=clock-report
+        step ar-scan-shift make ar-checks-only AR_CHECKS=scan-check
+        step ar-four-state make ar-checks-only AR_CHECKS=xcheck
+        step ar-flat-timing make ar-checks-only AR_CHECKS=flat-timing
+        step ar-reset-assertion make ar-checks-only AR_CHECKS=reset-assertion
+        step ar-reset-assertion-test make ar-checks-only AR_CHECKS=reset-assertion-test
+        step ar-hit-latency make ar-checks-only AR_CHECKS=hit-latency
+        step ar-slvt-share make ar-checks-only AR_CHECKS=slvt-check AR_CHECK_VARS="$ar_routed"
+        step ar-floorplan make ar-checks-only AR_CHECKS=floorplan-check-final
+        step ar-boundary-budgets make ar-checks-only AR_CHECKS=boundary-budgets
+        step ar-hold-census make hold-census
+        step ar-hold-census-1-4 make hold-census-1-4
+        step ar-hold-census-test make hold-census-test
+        step ar-leakage make ar-leakage
+        step ar-leakage-test make ar-leakage-test
+        step ar-ir-estimate make ar-checks-only AR_CHECKS=ir-estimate AR_CHECK_VARS="$ar_routed"
+        step ar-handoff-timing make ar-checks-only AR_CHECKS=handoff-timing
+        step ar-handoff-timing-test make ar-checks-only AR_CHECKS=handoff-timing-test
+        step ar-verify-test make ar-checks-only AR_CHECKS=ar-verify-test
+    fi
+    respin_built || exit 0
+    step respin-same-partition make respin-same-partition
+    step respin-same-partition-test make respin-same-partition-test
+    step respin-clock-report make respin-checks-only RESPIN_CHECKS=clock-report
+    step respin-scan-shift make respin-checks-only RESPIN_CHECKS=scan-check
+    step respin-four-state make respin-checks-only RESPIN_CHECKS=xcheck
+    step respin-flat-timing make respin-checks-only RESPIN_CHECKS=flat-timing
+    step respin-reset-assertion make respin-checks-only RESPIN_CHECKS=reset-assertion
+    step respin-reset-assertion-test make respin-checks-only RESPIN_CHECKS=reset-assertion-test
+    step respin-hit-latency make respin-checks-only RESPIN_CHECKS=hit-latency
+    step respin-slvt-share make respin-checks-only RESPIN_CHECKS=slvt-check RESPIN_CHECK_VARS="$respin_routed"
+    step respin-floorplan make respin-checks-only RESPIN_CHECKS=floorplan-check-final
+    step respin-boundary-budgets make respin-checks-only RESPIN_CHECKS=boundary-budgets
+    step respin-hold-census make hold-census-1-5
+    step respin-leakage make respin-leakage
+    step respin-ir-estimate make respin-checks-only RESPIN_CHECKS=ir-estimate RESPIN_CHECK_VARS="$respin_routed"
+    step respin-handoff-timing make respin-checks-only RESPIN_CHECKS=handoff-timing
+    step respin-handoff-timing-test make respin-checks-only RESPIN_CHECKS=handoff-timing-test
+    step respin-verify-test make respin-checks-only RESPIN_CHECKS=ar-verify-test
 ) &
-checks_1_4_pid=$!
+checks_1_5_pid=$!
 (
     export NUM_CORES="$check_cores"
     if [ "$scope" = all ] && grade_built; then
@@ -225,11 +257,18 @@ checks_1_4_pid=$!
         step grade-idle-power-tt make grade-checks-only GRADE_CHECKS=idle-power-tt \
             GRADE_CHECK_VARS="POWER_CORNERS='SS TT' $grade_routed"
     fi
-    ar_built || exit 0
-    step ar-idle-power make ar-checks-only AR_CHECKS=idle-power AR_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $ar_routed"
-    step ar-idle-power-tt make ar-checks-only AR_CHECKS=idle-power-tt AR_CHECK_VARS="POWER_CORNERS='SS TT' $ar_routed"
+    if [ "$scope" = all ] && ar_built; then
+        step ar-idle-power make ar-checks-only AR_CHECKS=idle-power AR_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $ar_routed"
+        step ar-idle-power-tt make ar-checks-only AR_CHECKS=idle-power-tt \
+            AR_CHECK_VARS="POWER_CORNERS='SS TT' $ar_routed"
+    fi
+    respin_built || exit 0
+    step respin-idle-power make respin-checks-only RESPIN_CHECKS=idle-power \
+        RESPIN_CHECK_VARS="-j 2 POWER_CORNERS='SS TT' $respin_routed"
+    step respin-idle-power-tt make respin-checks-only RESPIN_CHECKS=idle-power-tt \
+        RESPIN_CHECK_VARS="POWER_CORNERS='SS TT' $respin_routed"
 ) &
-idle_1_4_pid=$!
+idle_1_5_pid=$!
 
 # SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASES IN ORDER
 # Release 1.0 is judged as it was signed off, every later release at the release bars.
@@ -254,14 +293,20 @@ if [ "$scope" = all ] && grade_built; then
     step signoff-clu_top_1250 signoff run signoff/clu_top_1250.toml --release -j "$jobs" \
         --out build/signoff/clu_top_1250
 fi
-if ar_built; then
+if [ "$scope" = all ] && ar_built; then
     step signoff-clu_channel_1250_ar signoff run signoff/clu_channel_1250_ar.toml --release -j "$jobs" \
         --out build/signoff/clu_channel_1250_ar
     step signoff-clu_top_1250_ar signoff run signoff/clu_top_1250_ar.toml --release -j "$jobs" \
         --out build/signoff/clu_top_1250_ar
 fi
+if respin_built; then
+    step signoff-clu_channel_1250_respin signoff run signoff/clu_channel_1250_respin.toml --release -j "$jobs" \
+        --out build/signoff/clu_channel_1250_respin
+    step signoff-clu_top_1250_respin signoff run signoff/clu_top_1250_respin.toml --release -j "$jobs" \
+        --out build/signoff/clu_top_1250_respin
+fi
 
-wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_4_pid" "$idle_1_4_pid"
+wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_5_pid" "$idle_1_5_pid"
 
 passed=0
 failed=0
@@ -283,14 +328,18 @@ if [ "$scope" = all ]; then
     for name in grade signoff-clu_channel_1250 signoff-clu_top_1250 "${checks_1_3[@]}"; do
         report "$name"
     done
+    echo "release 1.4"
+    for name in ar signoff-clu_channel_1250_ar signoff-clu_top_1250_ar "${checks_1_4[@]}"; do
+        report "$name"
+    done
 else
-    echo "releases 1.0 to 1.3"
-    for name in eco lp grade release-digests; do
+    echo "releases 1.3 and 1.4"
+    for name in grade ar release-digests; do
         report "$name"
     done
 fi
-echo "release 1.4"
-for name in ar signoff-clu_channel_1250_ar signoff-clu_top_1250_ar "${checks_1_4[@]}"; do
+echo "release 1.5"
+for name in respin signoff-clu_channel_1250_respin signoff-clu_top_1250_respin "${checks_1_5[@]}"; do
     report "$name"
 done
 
