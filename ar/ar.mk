@@ -72,13 +72,15 @@ ar_new_spef = $(call ar_dir,$(1))/handoff/$(1)_ss.spef $(call ar_dir,$(1))/views
 # RECOVERY STAGE
 # Buffers out and cells smaller on release 1.3's final database, timed on its two extractions; the changed nets
 # routed again and fill put back. The result is extracted both ways and the grade's setup and hold ECO by
-# flavour, which moves no wire, raises any path that the routed nets left under the guard.
+# flavour, which moves no wire, raises any path that the routed nets left under the guard. A later release may
+# add steps of its own on the same database before the routed check (AR_AFTER_LEVEL, with their inputs in
+# AR_AFTER_INPUTS_LEVEL).
 define ar_level
 $(BUILD_DIR)/$(1)/15_recover.sha: FORCE | $(START_BUILD)/$(1)/final.odb $(call ar_start_spef,$(1)) $(level_views_$(1))
 	@$$(call content_stamp,$$@,$(START_BUILD)/$(1)/final.odb $(call ar_start_spef,$(1)) $(REPO_DIR)/ar/recover.tcl \
 	  $(REPO_DIR)/lp/timing.tcl $(REPO_DIR)/grade/setup_eco.tcl $(REPO_DIR)/ar/verify.tcl $(FLOW_DIR)/extract.tcl \
 	  $(REPO_DIR)/scripts/handoff_extract.tcl $(FLOW_DIR)/scenes.tcl $(SHIFT_SDC_$(1)) $(call level_settings,$(1)) \
-	  $(level_views_$(1)),$(ar_guards) $(ar_limits) $(AR_ECO_SETUP_GUARD))
+	  $(level_views_$(1)) $$(AR_AFTER_INPUTS_$(1)),$(ar_guards) $(ar_limits) $(AR_ECO_SETUP_GUARD))
 
 $(BUILD_DIR)/$(1)/15_recover.odb: $(BUILD_DIR)/$(1)/15_recover.sha
 	rm -rf $(call ar_dir,$(1))
@@ -100,6 +102,7 @@ $(BUILD_DIR)/$(1)/15_recover.odb: $(BUILD_DIR)/$(1)/15_recover.sha
 	  $(PNR_RUN) $(REPO_DIR)/grade/setup_eco.tcl > $(BUILD_DIR)/$(1)/logs/recover_eco.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/$(1)/logs/recover_eco.log; exit 1; }
 	@grep '^setup eco:' $(BUILD_DIR)/$(1)/logs/recover_eco.log
+	@$$(or $$(AR_AFTER_$(1)),true)
 	$(call layout_env,$(1)) RESULTS_DIR=$(call ar_dir,$(1)) FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) \
 	  LP_SPEF='$(call ar_new_spef,$(1))' $(ar_limits) $(PNR_RUN) $(REPO_DIR)/ar/verify.tcl \
 	  > $(BUILD_DIR)/$(1)/logs/recover_verify.log 2>&1 || { grep -E '^(PASS|FAIL)' $(BUILD_DIR)/$(1)/logs/recover_verify.log; \

@@ -84,8 +84,8 @@ respin-leakage: $(call kit_libs,SS,R L SL) $(call kit_libs,TT,R L SL)
 # HOLD BUFFER CENSUS
 # Release 1.5's levels, read with the recovery's settings and the release's constraints.
 RESPIN_CENSUS_DIR := $(RESPIN_AR_BUILD)/hold_census
-hold_census_release_1_5 = $(call hold_census,$(1),$(RESPIN_AR_BUILD),$(CURDIR)/ar,$(CURDIR)/$(RESPIN_SRC)/constraints,\
-  $(GRADE_FLOW),$(2))
+respin_constraints = $(CURDIR)/$(RESPIN_SRC)/constraints
+hold_census_release_1_5 = $(call hold_census,$(1),$(RESPIN_AR_BUILD),$(CURDIR)/ar,$(respin_constraints),$(GRADE_FLOW),$(2))
 
 define respin_census_level
 $(RESPIN_CENSUS_DIR)/$(1).txt: $(RESPIN_AR_BUILD)/$(1)/final.odb $(RESPIN_AR_BUILD)/$(1)/reports/final.spef \
@@ -110,6 +110,29 @@ respin-pictures:
 	  VT_PICTURE_NOTE='release 1.5'
 
 ifneq ($(RESPIN_LEVELS),)
+
+# FLAT TIMING ECO
+# In the recovery's run the top's database, after the setup ECO by flavour, takes the raises that flat timing
+# with the four partitions asks for (respin/flat_eco.tcl, on the recovered netlist and the router's extraction
+# at SS), held to the top's own hold floor, before the routed check. Its guard is the setup ECO's.
+FLAT_ECO_DIR = $(BUILD_DIR)/clu_top/recover/flat_eco
+AR_AFTER_INPUTS_clu_top = $(REPO_DIR)/respin/flat_eco.tcl $(REPO_DIR)/respin/flat_eco_apply.tcl \
+	$(REPO_DIR)/respin/flat_eco_netlist.tcl $(CHANNEL_FINAL_NETLIST) $(CHANNEL_FINAL_SPEF_SS)
+AR_AFTER_clu_top = mkdir -p $(FLAT_ECO_DIR) && \
+	$(call layout_env,clu_top) RESULTS_DIR=$(BUILD_DIR)/clu_top/recover FLOW_DIR=$(FLOW_DIR) \
+	  FLAT_ECO_NETLIST=$(FLAT_ECO_DIR)/clu_top.v $(PNR_RUN) $(REPO_DIR)/respin/flat_eco_netlist.tcl \
+	  > $(BUILD_DIR)/clu_top/logs/flat_eco_netlist.log 2>&1 && \
+	FLAT_LIBS='$(flat_libs_SS)' FLAT_SDC=$(SDC_clu_top) FLAT_CHANNEL_NETLIST=$(CHANNEL_FINAL_NETLIST) \
+	  FLAT_TOP_NETLIST=$(FLAT_ECO_DIR)/clu_top.v FLAT_CHANNEL_SPEF=$(CHANNEL_FINAL_SPEF_SS) \
+	  FLAT_TOP_SPEF=$(BUILD_DIR)/clu_top/recover/views/clu_top_ss.spef FLAT_ECO_GUARD=$(AR_ECO_SETUP_GUARD) \
+	  FLAT_ECO_LIST=$(FLAT_ECO_DIR)/raise.txt FLAT_ECO_REPORT=$(BUILD_DIR)/clu_top/reports/flat_eco.txt \
+	  NUM_CORES=$(NUM_CORES) $(PNR_RUN) $(REPO_DIR)/respin/flat_eco.tcl > $(BUILD_DIR)/clu_top/logs/flat_eco.log 2>&1 && \
+	grep '^flat eco:' $(BUILD_DIR)/clu_top/logs/flat_eco.log && \
+	$(call layout_env,clu_top) RESULTS_DIR=$(BUILD_DIR)/clu_top/recover FLOW_DIR=$(FLOW_DIR) REPO_DIR=$(REPO_DIR) \
+	  LP_SPEF='$(call ar_new_spef,clu_top)' ECO_HOLD_GUARD=$(AR_HOLD_GUARD) FLAT_ECO_LIST=$(FLAT_ECO_DIR)/raise.txt \
+	  $(PNR_RUN) $(REPO_DIR)/respin/flat_eco_apply.tcl > $(BUILD_DIR)/clu_top/logs/flat_eco_apply.log 2>&1 && \
+	grep '^flat eco:' $(BUILD_DIR)/clu_top/logs/flat_eco_apply.log || \
+	{ tail -20 $(BUILD_DIR)/clu_top/logs/flat_eco*.log; exit 1; }
 
 build/respin/sim/bench.f build/respin_ar/sim/bench.f: FORCE
 	@mkdir -p $(@D)
