@@ -336,10 +336,11 @@ proc through_buffers {net} {
 }
 
 # A register with an asynchronous clear or set is a scan cell behind a scan multiplexer: an AO22 whose Y reaches
-# the register's D, with the chain on one pin of an AND pair and scan enable, in phase, on the other.
+# the register's D, with the chain on one pin of an AND pair and scan enable, in phase, on the other. Scan enable
+# is followed back through up to 64 buffers and inverters: repair has strung 17 from the pin to one multiplexer.
 proc enable_sense {net} {
   set sense 1
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
       return [expr {[$bterm getName] eq [dict get $::target scan_enable] ? $sense : -1}]
     }
