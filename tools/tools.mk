@@ -31,7 +31,7 @@ synthesize = mkdir -p $(2) && \
 
 # EQUIVALENCE
 # The checker refuses paths through a link and inputs in its own folder, so each job runs in the real folder
-# of build/eq/NAME with its inputs copied one level below, in in/.
+# of EQ_DIR/NAME with its inputs copied one level below, in in/.
 # $(call equivalence,LEVEL,NETLIST,NAME,TEMPLATE,CLOCKS,REMOVED_OUTPUTS,HINTS,CELL_LIBS)
 empty :=
 space := $(empty) $(empty)
@@ -39,7 +39,7 @@ comma := ,
 quoted_list = $(subst $(space),$(comma)$(space),$(strip $(foreach word,$(1),'$(word)')))
 
 equivalence = set -e; \
-	folder=$$(realpath -m build)/eq/$(3); rm -rf $$folder; mkdir -p $$folder/in; \
+	folder=$$(realpath -m $(EQ_DIR))/$(3); rm -rf $$folder; mkdir -p $$folder/in; \
 	$(SYNTH) ref --top $(1) $(foreach lib,$(8) $($(1)_MACRO_LIBS),--lib $(lib)) \
 	    $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) $(foreach p,$($(1)_PARAMETERS),-G $(p)) \
 	    $(foreach port,$(6),--remove-port $(port)) --threads $(NUM_CORES) \
