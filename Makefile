@@ -146,24 +146,25 @@ build/clu_channel/trial/depth%/clu_channel.v: $(CHANNEL_SYNTH_DIR)/inputs.sha
 
 # EQUIVALENCE
 CHANNEL_CLOCKS := core_clk port_clk
+EQ_DIR = $(BUILD_DIR)/eq
 
-eq-channel: build/eq/clu_channel.pass
+eq-channel: $(EQ_DIR)/clu_channel.pass
 
-eq-channel-placed: build/eq/clu_channel_placed.pass
+eq-channel-placed: $(EQ_DIR)/clu_channel_placed.pass
 
-build/eq/clu_channel.sha: FORCE | $(CHANNEL_NETLIST)
+$(EQ_DIR)/clu_channel.sha: FORCE | $(CHANNEL_NETLIST)
 	@$(call content_stamp,$@,$(CHANNEL_NETLIST) $(clu_channel_RTL) tools/eq_synth.yaml tools/drop_outputs.tcl,)
 
-build/eq/clu_channel.pass: build/eq/clu_channel.sha
+$(EQ_DIR)/clu_channel.pass: $(EQ_DIR)/clu_channel.sha
 	@rm -f $@
 	$(call equivalence,clu_channel,$(CHANNEL_NETLIST),clu_channel,tools/eq_synth.yaml,$(CHANNEL_CLOCKS),,$(CHANNEL_SYNTH_DIR)/stages,$(SLOW_LIBS))
 	@touch $@
 
-build/eq/clu_channel_placed.sha: FORCE | $(CHANNEL_NETLIST) $(CHANNEL_PLACED_NETLIST) $(LAYOUT_SLOW_LIBS)
+$(EQ_DIR)/clu_channel_placed.sha: FORCE | $(CHANNEL_NETLIST) $(CHANNEL_PLACED_NETLIST) $(LAYOUT_SLOW_LIBS)
 	@test -n "$(CHANNEL_PLACED_NETLIST)" || { echo "CHANNEL_PLACED_NETLIST is not set by flow/flow.mk" >&2; exit 1; }
 	@$(call content_stamp,$@,$(CHANNEL_PLACED_NETLIST) $(clu_channel_RTL) tools/eq_placed.yaml tools/drop_outputs.tcl,)
 
-build/eq/clu_channel_placed.pass: build/eq/clu_channel_placed.sha
+$(EQ_DIR)/clu_channel_placed.pass: $(EQ_DIR)/clu_channel_placed.sha
 	@rm -f $@
 	$(call equivalence,clu_channel,$(CHANNEL_PLACED_NETLIST),clu_channel_placed,tools/eq_placed.yaml,$(CHANNEL_CLOCKS),scan_out,$(CHANNEL_SYNTH_DIR)/stages,$(LAYOUT_SLOW_LIBS))
 	@touch $@
@@ -196,11 +197,11 @@ endif
 sdc_unmatched = grep -E 'STA-(0351|0366|0363|0364|0365|0367|0471|0473)|not found\.' $(1)
 
 define placement_gate
-	@mkdir -p build/$(1)/reports build/$(1)/logs
-	$(call layout_env,$(1)) $(PNR_RUN) flow/check_placed.tcl > build/$(1)/logs/check_placed.log 2>&1 \
-	  || { grep -E 'unconstrained|illegal|overlapping|unconnected|CHECK' build/$(1)/logs/check_placed.log; exit 1; }
-	@if $(call sdc_unmatched,build/$(1)/logs/check_placed.log); then echo "CHECK FAIL: SDC names that match nothing"; exit 1; fi
-	@grep -E '^(unconstrained_endpoints|illegal_macros|unconnected_supply_pins|CHECK)' build/$(1)/logs/check_placed.log
+	@mkdir -p $(BUILD_DIR)/$(1)/reports $(BUILD_DIR)/$(1)/logs
+	$(call layout_env,$(1)) $(PNR_RUN) $(FLOW_DIR)/check_placed.tcl > $(BUILD_DIR)/$(1)/logs/check_placed.log 2>&1 \
+	  || { grep -E 'unconstrained|illegal|overlapping|unconnected|CHECK' $(BUILD_DIR)/$(1)/logs/check_placed.log; exit 1; }
+	@if $(call sdc_unmatched,$(BUILD_DIR)/$(1)/logs/check_placed.log); then echo "CHECK FAIL: SDC names that match nothing"; exit 1; fi
+	@grep -E '^(unconstrained_endpoints|illegal_macros|unconnected_supply_pins|CHECK)' $(BUILD_DIR)/$(1)/logs/check_placed.log
 endef
 
 .PHONY: place-gate-channel place-gate-top place-gate-test
@@ -212,24 +213,68 @@ place-gate-top: $(BUILD_DIR)/clu_top/06_global_place.odb
 
 # The gate must refuse a bad SDC (a clock missing, a port that does not exist) and a bad layout (overlapping
 # macros, a cut supply pin), both kept in tests/cases/ci_gate.
+PLACE_GATE_TEST_DIR = $(BUILD_DIR)/place_gate_test
+
 place-gate-test: $(BUILD_DIR)/clu_channel/06_global_place.odb $(BUILD_DIR)/clu_top/06_global_place.odb
-	@mkdir -p build/place_gate_test/bad
+	@mkdir -p $(PLACE_GATE_TEST_DIR)/bad
 	! $(call layout_env,clu_channel) SDC_FILE=$(CURDIR)/tests/cases/ci_gate/clu_channel_bad.sdc \
-	  REPORTS_DIR=$(CURDIR)/build/place_gate_test $(PNR_RUN) flow/check_placed.tcl > build/place_gate_test/sdc.log 2>&1
-	grep -q 'unconstrained_endpoints [1-9]' build/place_gate_test/sdc.log
-	$(call sdc_unmatched,build/place_gate_test/sdc.log) > /dev/null
-	$(call layout_env,clu_top) RESULTS_DIR=$(CURDIR)/build/place_gate_test/bad GOOD_DB=$(CURDIR)/build/clu_top/06_global_place.odb \
-	  $(PNR_RUN) tests/cases/ci_gate/break_layout.tcl > build/place_gate_test/break.log 2>&1
-	! $(call layout_env,clu_top) RESULTS_DIR=$(CURDIR)/build/place_gate_test/bad REPORTS_DIR=$(CURDIR)/build/place_gate_test \
-	  $(PNR_RUN) flow/check_placed.tcl > build/place_gate_test/layout.log 2>&1
-	grep -q 'illegal_macros [1-9]' build/place_gate_test/layout.log
-	grep -q 'unconnected_supply_pins [1-9]' build/place_gate_test/layout.log
+	  REPORTS_DIR=$(PLACE_GATE_TEST_DIR) $(PNR_RUN) $(FLOW_DIR)/check_placed.tcl > $(PLACE_GATE_TEST_DIR)/sdc.log 2>&1
+	grep -q 'unconstrained_endpoints [1-9]' $(PLACE_GATE_TEST_DIR)/sdc.log
+	$(call sdc_unmatched,$(PLACE_GATE_TEST_DIR)/sdc.log) > /dev/null
+	$(call layout_env,clu_top) RESULTS_DIR=$(PLACE_GATE_TEST_DIR)/bad GOOD_DB=$(BUILD_DIR)/clu_top/06_global_place.odb \
+	  $(PNR_RUN) tests/cases/ci_gate/break_layout.tcl > $(PLACE_GATE_TEST_DIR)/break.log 2>&1
+	! $(call layout_env,clu_top) RESULTS_DIR=$(PLACE_GATE_TEST_DIR)/bad REPORTS_DIR=$(PLACE_GATE_TEST_DIR) \
+	  $(PNR_RUN) $(FLOW_DIR)/check_placed.tcl > $(PLACE_GATE_TEST_DIR)/layout.log 2>&1
+	grep -q 'illegal_macros [1-9]' $(PLACE_GATE_TEST_DIR)/layout.log
+	grep -q 'unconnected_supply_pins [1-9]' $(PLACE_GATE_TEST_DIR)/layout.log
 	@echo "placement gate refuses both bad cases"
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci
+# CI builds the delivered release in that release's own make run and checks it there. The names below alone
+# point CI at a release: the run, the targets that write its sources and layout scripts, its build folder and
+# sources, and the sign-off configurations of the levels that the run builds.
+RELEASE_MAKE = $(RESPIN_MAKE)
+RELEASE_PREPARE = respin-src grade-flow
+RELEASE_BUILD = $(RESPIN_BUILD)
+RELEASE_SRC = $(RESPIN_SRC)
+RELEASE_CHANNEL_CONFIG = signoff/clu_channel_1250_respin.toml
+RELEASE_TOP_CONFIG = signoff/clu_top_1250_respin_start.toml
+
+.PHONY: ci ci-release ci-release-source ci-release-names ci-release-configs ci-release-configs-test
 ci:
 	bash scripts/ci.sh
+
+ci-release-source: $(RELEASE_PREPARE)
+
+# CI_TARGETS in the release's make run
+ci-release: ci-release-source
+	@test -n "$(CI_TARGETS)" || { echo "CI_TARGETS names no target of the release's make run"; exit 1; }
+	$(RELEASE_MAKE) $(CI_TARGETS)
+
+ci-release-names:
+	@echo $(RELEASE_BUILD_NAME) $(RELEASE_CHANNEL_CONFIG) $(RELEASE_TOP_CONFIG)
+
+# What CI reads from the configurations must be the release's: the design and constraints from its sources, and
+# the partition views that the top is timed with from its build folder.
+RELEASE_BUILD_NAME = $(patsubst $(CURDIR)/%,%,$(RELEASE_BUILD))
+
+ci-release-configs:
+	@for config in $(RELEASE_CHANNEL_CONFIG) $(RELEASE_TOP_CONFIG); do \
+	  grep -q '^design = "$(RELEASE_SRC)/' $$config \
+	    || { echo "CHECK FAIL: $$config takes its design from outside $(RELEASE_SRC)"; exit 1; }; \
+	  if grep '^sdc = ' $$config | grep -o '"[^"]*"' | grep -v '^"$(RELEASE_SRC)/'; \
+	  then echo "CHECK FAIL: $$config takes the constraints above from outside $(RELEASE_SRC)"; exit 1; fi; \
+	  if grep -E '^(lef|lib) = ' $$config | grep -o '"build/[^"]*"' | grep -v '^"$(RELEASE_BUILD_NAME)/'; \
+	  then echo "CHECK FAIL: $$config takes the views above from outside $(RELEASE_BUILD_NAME)"; exit 1; fi; \
+	done
+	@echo "CHECK PASS: $(RELEASE_CHANNEL_CONFIG) and $(RELEASE_TOP_CONFIG) judge $(RELEASE_SRC) and $(RELEASE_BUILD_NAME)"
+
+# The check must refuse release 1.0's partition configuration, and release 1.5's top configuration, whose
+# partition views are the recovery's, which CI does not build.
+ci-release-configs-test:
+	! $(MAKE) --no-print-directory ci-release-configs RELEASE_CHANNEL_CONFIG=signoff/clu_channel.toml
+	! $(MAKE) --no-print-directory ci-release-configs RELEASE_TOP_CONFIG=signoff/clu_top_1250_respin.toml
+	@echo "configuration check refuses both foreign configurations"
 
 # SIGN-OFF
 # Rebuilds every release to GDS. signoff then runs the sign-off command and the project's own checks on the

@@ -69,6 +69,19 @@ respin-same-partition-test:
 	! ( $(call same_layout,$(RESPIN_AR_BUILD),$(RESPIN_BUILD)) )
 	@echo "the partition comparison refuses the partition before recovery"
 
+# The release's copy must hold the grade's partition RTL file for file; the test compares a module of the top,
+# which the patch changes.
+.PHONY: respin-same-partition-rtl respin-same-partition-rtl-test
+same_rtl = for file in $(notdir $(1)); do cmp $(GRADE_SRC)/rtl/$$file $(RESPIN_SRC)/rtl/$$file || exit 1; done
+
+respin-same-partition-rtl: respin-src
+	$(call same_rtl,$(clu_channel_RTL))
+	@echo "release 1.5 holds the grade's partition RTL, file for file"
+
+respin-same-partition-rtl-test: respin-src
+	! ( $(call same_rtl,rtl/clu_axi.v) )
+	@echo "the RTL comparison refuses a changed module"
+
 # LEAKAGE BESIDE RELEASE 1.4
 # The mends add logic to the top, so the whole block's standard-cell leakage is reported beside release 1.4's
 # rather than bounded by it.
