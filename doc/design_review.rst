@@ -11,8 +11,9 @@ that the same change left. G1 to G11 are from a read of the 1.25 GHz grade's pla
 grade) with the interface specification, the integration notes and the grade's constraints, against release
 1.1's sign-off and flat-timing reports, in ordinary operation, at limits, at mode changes and against the
 budgets. A1 to A10 are from a read of the release 1.4 plan (specification, Area and power recovery) with the
-stage's scripts, against release 1.3's sign-off and census reports, and A11 from the stage's fifth round. Test names are testbench runs
-(``test=NAME``); model runs are targets of ``make model``.
+stage's scripts, against release 1.3's sign-off and census reports, and A11 from the stage's fifth round. F1
+to F3 are faults of release 1.1's RTL that reached release 1.4, mended in release 1.5, and F4 is from release
+1.5's own checks. Test names are testbench runs (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +105,9 @@ stage's scripts, against release 1.3's sign-off and census reports, and A11 from
    * - R13
      - Hit latency was written as cycle 10 in the table and 11 cycles in the text
      - low
-     - counted in edges from the FIFO read register to the result register: 10 against 12
-     - hit-latency check in ``test=workload``
+     - counted in edges from the FIFO read register to the result register: 10 for a hit in bucket A and 11
+       for a hit found only in bucket B, against 12
+     - hit-latency check in ``test=miss`` (``make hit-latency``), on hits in bucket A
    * - R14
      - An AHB access during a core reset can only be held with HREADYOUT low for the whole reset, stalling the host
        bus
@@ -151,8 +153,8 @@ stage's scripts, against release 1.3's sign-off and census reports, and A11 from
      - A host beat granted just before the fab-reset abort reaches the channel after the abort has ended its
        bucket and the entry may have been freed, so it could give a second result or disturb a reused entry
      - medium
-     - the channel drops a response for a bucket that waits for none, and holds an aborted entry until
-       ``host_abort`` falls
+     - the channel drops a response for a bucket that waits for none, and holds an entry whose fetch was
+       waiting or taken at the abort until ``host_abort`` falls
      - ``test=reset_fab``: fab reset at each offset after the R handshake; ``messages_no_stray_drop``,
        ``pipeline_no_stray_drop``
    * - N2
@@ -329,10 +331,12 @@ stage's scripts, against release 1.3's sign-off and census reports, and A11 from
      - none needed
    * - G10
      - The hit-latency judgement subtracts three crossing edges where the bench counts from the FIFO write,
-       so it reports 11 where the specification counts 10 from the FIFO read
+       so it reports 11 for the bucket A hits that it measures, where the specification counts 10 from the
+       FIFO read
      - low
-     - none: the figure is one edge pessimistic and does not depend on the clock ratio, and the check's
-       results for the earlier releases stay comparable
+     - none: the figure is one edge pessimistic for a hit in bucket A and does not depend on the clock ratio,
+       and the check's results for the earlier releases stay comparable. A hit found only in bucket B takes 11
+       edges from the FIFO read, which the check does not measure
      - ``make hit-latency``
    * - G11
      - The clears that drive the readies and valids come from reset synchronizers, so an assertion tree that
@@ -480,3 +484,36 @@ stage's scripts, against release 1.3's sign-off and census reports, and A11 from
        figures that the top's hold reads do not change. The top is built and signed off on the new views
      - ``make ar-checks-only AR_CHECKS=boundary-budgets``; sign-off hold of ``clu_top_1250_ar`` (+8.7 ps, run
        ``ar_signoff_1``)
+   * - F1
+     - After a core reset ``ins_cmd_ready`` rose without software, while BASE_LO and BASE_HI were 0. A command
+       offered from the release (INSERT of key ``0x13a23a``, bucket ``0x20c38d``) was taken three edges later
+       and its slot write left at ``AWADDR 0x20c38d0``, outside the table at ``0xe9b23bd0``, and its done came
+       without an error
+     - high
+     - after a core reset, and at power-up, ``ins_cmd_ready`` stays low until CTRL.LOOKUP_EN has been set
+     - ``test=reset_core`` (``test=reset_core_command`` alone)
+   * - F2
+     - The AHB front end read the fab_clk copy of the core reset, which the raw pin clears asynchronously, as a
+       level in several registers' next state. A reset that falls in a fab_clk edge's window can take the front
+       end to FAB_ERROR with HRESP still OKAY, so a read completes OKAY with old data, or a write OKAY without
+       being performed
+     - high
+     - the copy is registered once more before any fab_clk logic reads it, so the ERROR answer can come one fab
+       cycle later
+     - the crossing check of ``clu_top_1250_respin``, whose core reset entries take the fab_clk synchronizers
+       as chains of three (fails on release 1.4's netlist); ``test=ahb``
+   * - F3
+     - With ARREADY held low, an R beat for each read ID of channel 0 holding a key that memory does not hold
+       was taken and passed on, and the lookup reported a hit at bucket ``0x123069`` slot 0
+     - medium
+     - the AXI master keeps one bit per read ID that the channels issue, from the AR handshake to the beat, and
+       drops a beat whose bit is clear, one taken on its own handshake's edge or held over it included
+     - ``test=errors`` (``test=stray_beats`` alone)
+   * - F4
+     - At the top, ``port_clk0`` to ``3`` reach no register of the top's own, so the scan inputs' port budgets
+       count from an ideal clock, about 137 ps before the partition's mean arrival. The threshold swap made the
+       16 buffers from ``scan_in[15]`` to partition 3 RVT, and flat timing read -7.7 ps at SS in function mode
+     - medium
+     - the recovery stage of release 1.5 times the top flat with its four partitions and raises the top's cells
+       on every path under 18 ps, held to the top's own hold floor
+     - ``make respin-checks-only RESPIN_CHECKS=flat-timing``

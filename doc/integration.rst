@@ -479,8 +479,8 @@ are enough in the specification, section Clocks, resets and modes.
      - every ``reqN_ready`` and ``ins_cmd_ready`` low from the fall of the pin. AHB accesses answered ERROR.
        Lookups and the command in hand are lost with no result or done
      - AHB accesses are answered normally once the fab side sees the release, and with ERROR before.
-       ``ins_cmd_ready`` rises without software. Requests are taken only after software has set the block up
-       again (below)
+       Requests and insert commands are taken only after software has set the block up again and set
+       LOOKUP_EN (below)
    * - ``fab_rst_n``
      - 8 cycles of ``fab_clk`` (8 ns)
      - the AXI master drives no valid and no ready from the fall of the pin. HREADYOUT is high and HRESP OKAY.
@@ -497,12 +497,16 @@ request, a command and the AXI master's handshakes are also checked at the first
 the fall at 10%, 50% and 90% of the period after an edge, and an AHB read and write go out on the first
 ``fab_clk`` edge after a fab reset.
 
-After a core reset the registers are at their reset values. Software must:
+After a core reset, and at power-up, the registers are at their reset values and the block takes neither
+requests nor insert commands. Software must:
 
 1. wait for STATUS.INIT_DONE (the tag clear, about 256 core cycles) and STATUS.HOST_QUIET (every host
    transaction from before the reset has been answered),
 2. write ``BASE_LO``, ``BASE_HI`` and the 48 seed rows,
-3. set CTRL.LOOKUP_EN.
+3. set CTRL.LOOKUP_EN, which starts lookups and also lets the connection manager's commands in.
+
+``BASE_LO`` and ``BASE_HI`` may be changed only after a core reset, before LOOKUP_EN is set, as in step 2.
+Clearing LOOKUP_EN later stops lookups but not commands.
 
 A port reset or a fab reset alone needs no software action, and keeps every register.
 

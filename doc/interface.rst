@@ -9,8 +9,9 @@ command interface, and the table is read and written over an AXI4 master. This d
 those ports and registers, fully enough to verify from. The design behind it is in the specification
 (CAMBRILS-CLU specification).
 
-A transfer on a valid and ready interface takes place on a rising edge of its clock where both are 1.
-A pulse is one cycle long.
+A transfer on a valid and ready interface takes place on a rising edge of its clock where both are 1, and
+what the port holds at that edge is taken. An offer may be withdrawn or changed at any edge before its
+transfer. A pulse is one cycle long.
 
 Chip ports
 ==========
@@ -380,7 +381,8 @@ Registers live in ``core_clk`` and are reached through the AHB slave. Addresses 
    * - 0x0210 + 0x20 * c
      - CH_STATUS[c]
      - RO
-     - [5:0] live miss-table entries; [6] gate open; [7] lookups enabled in the channel
+     - [5:0] live miss-table entries; [6] gate open, as the read finds it (the read then opens it); [7] lookups
+       enabled in the channel
    * - other
      -
      -
@@ -388,7 +390,9 @@ Registers live in ``core_clk`` and are reached through the AHB slave. Addresses 
 
 Reserved bits read 0 and ignore writes. Every register, the table base and the seeds included, takes its reset
 value with the core reset. After a core reset the host must therefore write BASE_LO, BASE_HI and both seeds
-again, and IDLE_LIMIT where 16 cycles is not wanted, before it sets LOOKUP_EN. No register is changed by a port or fab reset.
+again, and IDLE_LIMIT where 16 cycles is not wanted, before it sets LOOKUP_EN. BASE_LO and BASE_HI may be
+changed only after a core reset, before LOOKUP_EN is set, because the cache keeps buckets read from the old
+table until a core reset clears it. No register is changed by a port or fab reset.
 
 Lookups
 =======
@@ -426,19 +430,23 @@ request read from the FIFO gets exactly one result pulse on ``resN_``, unless a 
      - 0
      - no hit, and a bucket ended with RRESP other than OKAY or was ended by the fab-reset cleanup
 
-* A hit from the cache returns 10 core cycles after the FIFO read, counted in edges from the FIFO read register
-  to the result register, without contention.
+* A hit from the cache loads the result register 10 ``core_clk`` edges after the edge that loads the FIFO read
+  register when bucket A holds the ID, and 11 when only bucket B holds it, since B is issued and compared one
+  cycle after A. Both figures are without contention.
 * Seen from the ports, a request taken at a ``port_clkN`` edge reaches the FIFO read register after the input
   stage and the FIFO write (one more ``port_clkN`` edge), the two-flop pointer synchronizer and the read
-  decision, at most six ``core_clk`` edges at the specified clock ratio. A cache hit therefore returns at most 16
-  ``core_clk`` edges after the request handshake, and the bench checks that bound.
+  decision, at most six ``core_clk`` edges at the specified clock ratio. On a channel whose clock gate is closed
+  the read waits for the gate to pass an edge, which adds one. A cache hit therefore returns at most 16
+  ``core_clk`` edges after the request handshake from bucket A and 17 from bucket B, or 17 and 18 when the
+  channel's gate was closed. The bench checks the bound for hits in bucket A with every gate forced open.
 * Results of one channel are not in request order: a hit can overtake an earlier miss. ``resN_tag`` names the
   request.
 * The handle names the bucket that held the ID when it was read, from the cache or from the host. Slot fields
   other than valid and bits 23:0 are ignored.
 * The counters CH_LOOKUPS, CH_HITS, CH_MISSES and CH_ERRORS count results as they are sent.
 * Sustained rate: with every lookup hitting and no bank conflict, every channel completes at least 500 lookups
-  per 1,000 core cycles.
+  per 1,000 core cycles, averaged over a run. With hits in both buckets a channel's results come 1 or 3 cycles
+  apart, so any 1,000 cycles hold at least 499.
 
 Outcomes with commands
 ----------------------
@@ -458,10 +466,15 @@ Insert commands
 ===============
 
 A command is taken on a ``core_clk`` edge with ``ins_cmd_valid`` and ``ins_cmd_ready``. The engine holds one
-command until its done, so ``ins_cmd_ready`` stays low from the transfer until the done pulse. It is also low
-during a core reset, during the fab-reset cleanup (STATUS.CLEANUP), and while the engine's clock gate has not
-yet passed an edge since it opened. A command offered to a gated engine opens its gate and is taken two edges
-later.
+command until its done, so ``ins_cmd_ready`` stays low from the transfer until the done pulse, and is high
+again in the cycle of the done pulse. The next command can therefore be taken on the edge that samples the
+done. ``ins_cmd_ready`` is also low during a core reset, during the fab-reset cleanup (STATUS.CLEANUP), and
+while the engine's clock gate has not yet passed an edge since it opened. A command offered to a gated engine
+opens its gate and is taken on the second edge after the first edge that samples ``ins_cmd_valid``.
+
+After a core reset, power-up included, ``ins_cmd_ready`` stays low until CTRL.LOOKUP_EN has been set to 1,
+so that no command writes the table before software has written BASE_LO and BASE_HI again. From then on it
+follows the rules above, and clearing LOOKUP_EN later does not hold commands off again.
 
 .. list-table::
    :header-rows: 1
@@ -506,7 +519,9 @@ AXI4 master
   and the next write waits for the BRESP and the invalidate of the last.
 * The host's reads and writes need not be ordered against each other, with one exception that the locator relies
   on: a read accepted after the BRESP of a write to the same bytes returns the written data or newer.
-* An R beat whose RID names no outstanding read is a protocol error. It is dropped.
+* An R beat whose RID names no outstanding read is a protocol error. It is dropped. A read is outstanding after
+  its AR handshake until its R beat is taken, so a beat taken on the handshake's own edge, or before it, does
+  not answer that read.
 
 AHB-Lite slave
 ==============
@@ -517,8 +532,8 @@ AHB-Lite slave
 * ``ahb_hsize`` other than word, or ``ahb_haddr[1:0]`` not zero, gets the two-cycle ERROR response and is not
   performed.
 * While the core domain is in reset, as seen in ``fab_clk``, every access gets the two-cycle ERROR response and is
-  not performed. An access in flight when the core reset is seen also ends with ERROR, and a write ended this way
-  may or may not have been performed.
+  not performed. An access in flight when the core reset is seen also ends with the two-cycle ERROR response,
+  and a write ended this way may or may not have been performed.
 * Unmapped addresses read 0, ignore writes and answer OKAY.
 
 Where requests meet
@@ -653,8 +668,9 @@ answered (``ins_done_err``, or a result with ``err``) as the table below says.
        AHB accesses get ERROR. Writes and reads already sent to the host still complete there, and the fab side
        drops their beats
      - the tags are cleared (INIT_DONE after about 256 cycles), the drain ends when the host has answered every
-       old transaction (HOST_QUIET), and LOOKUP_EN and the seeds are 0. Software must rewrite the seeds and then
-       set LOOKUP_EN, and until then ``reqN_ready`` stays low. ``ins_cmd_ready`` rises without software
+       old transaction (HOST_QUIET), and LOOKUP_EN, the table base and the seeds are 0. Software must rewrite
+       the table base and the seeds and then set LOOKUP_EN, and until then ``reqN_ready`` and ``ins_cmd_ready``
+       stay low
    * - ``fab_rst_n``
      - resets the AXI master and the AHB front end. The host's AXI and AHB ports must be reset with it. The core
        side runs the cleanup: fill entries freed, pending-write buckets invalidated, waiting lookups ended with
@@ -792,5 +808,6 @@ Channel word addresses on ``cfg_`` are 0x00 to 0x17 for the SEED_A rows and 0x20
 register map). Other addresses read 0.
 
 A channel drops a bank response for a bucket that is not waiting for one, which happens only for a host beat
-already in the bank pipeline when ``host_abort`` ended that bucket. An entry ended by ``host_abort`` is held until
-``host_abort`` falls.
+already in the bank pipeline when ``host_abort`` ended that bucket. An entry whose fetch was waiting or taken
+when ``host_abort`` ended it is held until ``host_abort`` falls. One ended by a MISS during ``host_abort`` is
+freed at once.

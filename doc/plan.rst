@@ -105,12 +105,13 @@ grant order. Each response carries ``{entry, sel}`` back.
      - slot compare of A (B follows one cycle later)
    * - 10
      - channel
-     - result register ``res_``
+     - result register ``res_`` for a hit in A (cycle 11 for a hit found only in B)
 
 Hit latency is counted in clock edges, from the edge that loads the FIFO read register (end of cycle 0) to
-the edge that loads the result register (end of cycle 10): 10 edges against the limit of 12, without
-contention. A hit is reported as soon as one bucket's compare hits, with the lowest matching slot, and A
-before B when both hit in the same cycle.
+the edge that loads the result register. That is 10 edges for a hit in bucket A (end of cycle 10) and 11 for
+a hit found only in bucket B (end of cycle 11), against the limit of 12, without contention. A hit is reported
+as soon as one bucket's compare hits, with the lowest matching slot, and A before B when both hit in the same
+cycle.
 
 The allocator is central, in the middle band. Each cycle it sees one head request from each channel, the host
 beat and the insert engine's invalidate, and grants at most one operation per bank:
@@ -184,6 +185,15 @@ never take the same way. A beat with no live entry goes to bank ``ARID[8:7]`` (i
 through without install. Either way the channel gets status HOST with the data and compares it as it lands.
 An RRESP other than OKAY installs nothing and gives status ERROR.
 
+Only beats of reads outstanding on AXI get that far. The AXI master keeps one bit for each read ID that can be
+issued (four channels, ``MISS_DEPTH`` entries and two buckets, 296 bits at the built depth of 37), set at the
+AR handshake and cleared when the beat is retired from the R input register. A beat is judged from that
+register, so one whose RID has no bit set has already been taken with RREADY high. It is dropped there,
+reaches no bank or channel, and leaves the count of reads that the drain after a core reset waits for as it
+was. A beat taken on the edge of the AR handshake of its own ID, or waiting in the input register while that
+handshake happens, is marked as it is taken or while it waits, and is dropped in the same way. The new read's
+bit stays set for its own beat.
+
 A fetch that finds no room in the fill table is still made, and its beat passes through. Four channels can
 have up to ``8 * MISS_DEPTH`` fetches outstanding, against 32 fill entries in all, so under heavy misses some
 buckets are fetched without being cached.
@@ -251,8 +261,9 @@ the insert engine because it owns the pending-write table:
    reset. The command in hand ends with done error and no further write.
 3. Raise ``host_abort``. Every entry that waits for a host beat, or has a fetch not yet taken, counts that
    bucket as ERROR. A MISS that arrives while ``host_abort`` is high counts as ERROR too and is not fetched.
-   An entry ended this way is not freed until ``host_abort`` falls, and a HOST or ERROR response for a bucket
-   that no longer waits for one is dropped.
+   An entry whose fetch was waiting or taken when ``host_abort`` ended it is held until ``host_abort`` falls.
+   One ended by a MISS during ``host_abort`` is freed at once. A HOST or ERROR response for a bucket that no
+   longer waits for one is dropped.
 4. Keep ``fill_block`` and ``host_abort`` high until ``fab_in_reset`` has fallen and 32 more cycles have
    passed. The bank pipeline and slice registers are then empty. Both fall in the same cycle.
 
@@ -963,6 +974,25 @@ goals are set from the stage's own counts: no cell moved, cells removed and resi
 what the stage reports, and leakage not above release 1.3's. Every own check of release 1.3 runs again on the
 1.4 layouts. The clock report is judged against its limits, and its figures are compared with release 1.3's,
 since the trees' cells and loads do not change but some of their wires may.
+
+Release 1.5
+===========
+
+Release 1.5 changes the top's RTL (commands held after a core reset, the AHB front end's core reset registered
+once more in fab_clk, and the record of outstanding reads in the AXI master), so it is built again from
+synthesis by the grade's flow, from the same constraints, settings and scripts, and then taken through the
+recovery stage above. The partition's RTL is unchanged, and both runs give release 1.3's and release 1.4's
+partition file for file. The top keeps release 1.4's ports, pins, pin order, outline and power grid, which
+sign-off holds with ``[frozen]`` against release 1.4's final DEF.
+
+At the top, ``port_clk0`` to ``3`` reach no register of the top's own, so the port budgets of the scan inputs,
+which the top timed in function mode, count from an ideal clock about 137 ps before the partition's mean
+arrival. The core clock's budgets count from the top's registers alone, earlier than the mean with the
+partitions' registers. Flat timing reads such paths as they are. So, after its ECO by flavour, the recovery
+stage times the top flat with its four partitions at SS in function mode, raises every top cell between the
+first and last instance of a path under 18 ps one flavour, and puts the raises into the database only where
+the top's own hold on both extractions keeps its floor. Registers, clock cells and the partitions keep their
+cells. The routed check and the final stages follow as in release 1.4.
 
 Protocol models
 ===============
