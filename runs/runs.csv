@@ -92,3 +92,6 @@ ar_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,acf8e5a working build,SI
 ar_signoff_1,clu_top,final,21.1,0.0,8.7,0,0,6044.9,acf8e5a working build,SIGNOFF PASS 30 (--record); 46147 cells; flat +19.2/+10.8; skew 86.5 ps; leakage whole block -3.6% SS
 make_signoff_8,all,signoff,21.1,0.0,8.7,0,0,6044.9,75a071f (clean checkout),release 1.4: make signoff 28 of 28 steps in 62 min; both 1.4 levels --release PASS 29 and 31; 1.0 to 1.3 DEF and GDS equal their digests; same DEFs and GDS as the working build
 ci_14,all,ci,,,,,,,2a20484 (clean clone),make ci 29 of 29 steps in 10.6 min with an empty HOME and CI_JOBS=8; the 1.4 configurations' lock and design checks and same-bench step pass
+respin_1,clu_top,14_vt_swap,19.0,0.0,,,,,d7dc643 working build (run 1 RTL),first netlist: res1_err +19.2 ps after routing (reference register 11.2 ps earlier than release 1.3's); swap stopped at round 21 with no cell left to raise; not kept
+respin_1,clu_channel,15_recover,19.8,0.0,9.8,0,0,4021.4,d7dc643 working build,partition of release 1.5: grade run and recovery give release 1.3's and 1.4's partition DEF and GDS byte for byte
+respin_1,clu_top,15_recover,20.9,0.0,9.1,0,0,6289.7,2c94cf6 working build,run 2: 5899 hold buffers removed and 3755 cells resized; flat ECO 117 cells raised; flat timing -7.7 to +18.4 ps at SS; own checks pass
