@@ -11,6 +11,37 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
+Release 1.5: three RTL mends
+============================
+
+Release 1.5 mends three faults of the RTL that releases 1.1 to 1.4 carry, and is built again from synthesis
+by the 1.25 GHz grade's flow with release 1.4's recovery stage after it. Its partition is release 1.4's, file
+for file, and its top keeps release 1.4's ports, pins, pin order, outline and power grid, so it takes release
+1.4's place in the chip. Its layout is in ``build/respin_ar`` (``make respin``) and its hand-off in
+``build/respin_ar/handoff`` (``make respin-handoff``). The figures below are the working build's (run
+``respin_signoff_1``). What the chip sees differ from release 1.4:
+
+* After a core reset, and at power-up, ``ins_cmd_ready`` stays low until software has set CTRL.LOOKUP_EN, so
+  the connection manager's commands wait for the table base, as lookups do (Resets, below).
+* The AHB front end sees the core reset one fab_clk edge later, and an access in flight then ends with the
+  two-cycle ERROR response one cycle later at most.
+* An R beat whose RID names no outstanding read is taken with ``axi_rready`` high and dropped; it reaches no
+  bank or channel. The drain after a core reset ends one fab cycle later.
+* Timing margins at sign-off: the partition's +22.9 / +10.1 ps as in release 1.4, the top's setup +24.0 ps
+  (release 1.4 +21.1) and hold +9.1 ps (+8.7). Flat timing of the top with four partitions: core_clk setup
+  +18.4 ps at SS (+19.2) and hold +9.7 ps at FF (+10.8), fab_clk +25.1 ps (+40.1).
+* Cells and area: the top's own 48,276 cells and 6,291.6 um2 (46,147 and 6,044.9), with 300 more registers,
+  4 more clock gates and 5,053 hold buffers (4,909). Power at TT in sign-off's workload: top 134.75 mW
+  (135.23), an estimate on the SRAMs' typical views, and the top's leakage 1.5898 mW (1.5822). Standard-cell
+  leakage of the whole block, our estimate from the kit's Liberty (``make respin-leakage``): 998.7 uW at SS
+  (938.8), +6.4%, and 108.0 uW at TT (99.2). Idle power, gate level at 0.8 ns: 6.051 mW at SS (6.010) and
+  6.374 mW at TT (6.396), 11.53% and 9.84% of full load.
+* Clocks: core_clk 325.4 to 415.0 ps derated at SS and 89.6 ps of skew (426.8 and 86.5), fab_clk 238.6 and
+  55.3 ps (228.8 and 50.7), port_clk 143.1 and 40.7 ps.
+* Reset windows 0.371 / 0.514 / 0.465 ns (port, core, fab), SLVT share 0.66% / 3.46%, and the IR estimate
+  0.62% / 1.46% (shares 1% and 2%).
+* The top's Liberty views, netlist, SPEF, LEF abstract and GDS are new; the partition's are release 1.4's.
+
 Release 1.4: area and power recovery
 ====================================
 
@@ -132,9 +163,9 @@ its sign-off are described in the README.
 Hand-off views and constraints
 ==============================
 
-``make lp-handoff`` builds the hand-off of release 1.2 from its databases, one folder a level,
-``build/lp/handoff/clu_top/`` and ``build/lp/handoff/clu_channel/`` (``make eco-handoff`` builds that of
-release 1.1 in ``build/eco/handoff/``, and ``make handoff`` that of release 1.0 in ``build/handoff/``). The chip
+``make respin-handoff`` builds the hand-off of release 1.5 from its databases, one folder a level,
+``build/respin_ar/handoff/clu_top/`` and ``build/respin_ar/handoff/clu_channel/`` (``make ar-handoff``,
+``grade-handoff``, ``lp-handoff``, ``eco-handoff`` and ``handoff`` build those of releases 1.4 to 1.0). The chip
 needs only the top's folder. Each folder contains:
 
 .. list-table::

@@ -610,7 +610,8 @@ of the port's clock after the pin falls, but for the window given below:
 
 * ``reqN_ready`` is low while the port side or the core side of that FIFO is in reset or clearing. It falls when
   ``port_rst_nN`` or ``core_rst_n`` falls,
-* ``ins_cmd_ready`` is low in a core reset and falls with ``core_rst_n``,
+* ``ins_cmd_ready`` is low in a core reset and falls with ``core_rst_n``. After the release it stays low until
+  CTRL.LOOKUP_EN has been set (Insert commands),
 * the AHB slave answers ERROR in a core reset,
 * in a fab reset the AXI master drives no valid and no ready (``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``,
   ``axi_bready``, ``axi_rready``), from the fall of ``fab_rst_n``, and the host's ports are in reset with it.
@@ -627,7 +628,7 @@ corner, is:
    * - reset
      - outputs
      - releases 1.1, 1.2
-     - release 1.3
+     - releases 1.3 to 1.5
    * - ``port_rst_nN``
      - ``reqN_ready``
      - 0.8 ns
@@ -641,7 +642,7 @@ corner, is:
      - 1.5 ns
      - 1.0 ns
 
-In release 1.3, the 1.25 GHz grade, no window is longer than one period of the core clock (port and core
+In releases 1.3 to 1.5, at 1.25 GHz, no window is longer than one period of the core clock (port and core
 resets) or of ``fab_clk`` (fab reset).
 
 A request or command offered at a later edge is not taken, and the sender offers it again after the reset. The

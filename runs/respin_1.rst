@@ -17,6 +17,9 @@ Release 1.5 mends three faults of release 1.1's RTL, which releases 1.1 to 1.4 a
   taken on its own ID's AR handshake, or held in the input register over it, is marked and dropped
   (``u_axi.r_in_early_q``). A retire is counted one fab cycle late.
 
+Before the work, ``make all`` at ``3ac5a04`` built releases 1.0 to 1.4 on this machine from an empty build
+folder, and their final DEF and GDS equalled the twenty digests of ``runs/releases.csv``.
+
 The RTL and the bench changes are one patch on the grade's sources (``respin/release_1_5.patch``), which
 ``make respin`` applies to a copy in ``build/respin/src``. The partition's modules are unchanged.
 

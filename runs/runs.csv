@@ -95,3 +95,5 @@ ci_14,all,ci,,,,,,,2a20484 (clean clone),make ci 29 of 29 steps in 10.6 min with
 respin_1,clu_top,14_vt_swap,19.0,0.0,,,,,d7dc643 working build (run 1 RTL),first netlist: res1_err +19.2 ps after routing (reference register 11.2 ps earlier than release 1.3's); swap stopped at round 21 with no cell left to raise; not kept
 respin_1,clu_channel,15_recover,19.8,0.0,9.8,0,0,4021.4,d7dc643 working build,partition of release 1.5: grade run and recovery give release 1.3's and 1.4's partition DEF and GDS byte for byte
 respin_1,clu_top,15_recover,20.9,0.0,9.1,0,0,6289.7,2c94cf6 working build,run 2: 5899 hold buffers removed and 3755 cells resized; flat ECO 117 cells raised; flat timing -7.7 to +18.4 ps at SS; own checks pass
+respin_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,2c94cf6 working build,SIGNOFF PASS 29 (--release); frozen against the grade run's partition; goals as release 1.4's; equal to release 1.4's partition
+respin_signoff_1,clu_top,final,24.0,0.0,9.1,0,0,6291.6,2c94cf6 working build,--record: 27 passed and power / ir / levels without the partition's report; those three pass with --only; 48276 cells; flat +18.4/+9.7; skew 89.6 ps
