@@ -145,7 +145,13 @@ AR_AFTER_clu_top = mkdir -p $(FLAT_ECO_DIR) && \
 	  LP_SPEF='$(call ar_new_spef,clu_top)' ECO_HOLD_GUARD=$(AR_HOLD_GUARD) FLAT_ECO_LIST=$(FLAT_ECO_DIR)/raise.txt \
 	  $(PNR_RUN) $(REPO_DIR)/respin/flat_eco_apply.tcl > $(BUILD_DIR)/clu_top/logs/flat_eco_apply.log 2>&1 && \
 	grep '^flat eco:' $(BUILD_DIR)/clu_top/logs/flat_eco_apply.log || \
-	{ tail -20 $(BUILD_DIR)/clu_top/logs/flat_eco*.log; exit 1; }
+	{ tail -n 20 $(BUILD_DIR)/clu_top/logs/flat_eco*.log; exit 1; }
+
+# The flat run reads the kit's SS libraries of every flavour and the recovered partition's netlist and
+# parasitics, which no other prerequisite of the stage names.
+ifneq ($(AR_LEVELS),)
+$(BUILD_DIR)/clu_top/15_recover.sha: | $(flat_libs_SS) $(CHANNEL_FINAL_NETLIST) $(CHANNEL_FINAL_SPEF_SS)
+endif
 
 build/respin/sim/bench.f build/respin_ar/sim/bench.f: FORCE
 	@mkdir -p $(@D)
