@@ -18,7 +18,8 @@ Release 1.5 mends three faults of the RTL that releases 1.1 to 1.4 carry, and is
 by the 1.25 GHz grade's flow with release 1.4's recovery stage after it. Its partition is release 1.4's, file
 for file, and its top keeps release 1.4's ports, pins, pin order, outline and power grid, so it takes release
 1.4's place in the chip. Its layout is in ``build/respin_ar`` (``make respin``) and its hand-off in
-``build/respin_ar/handoff`` (``make respin-handoff``). The figures below are the working build's (run
+``build/respin_ar/handoff`` (``make respin-handoff``). Release 1.5 is commit ``e7a88b7``. The figures below
+are those of its clean ``make signoff`` (run ``make_signoff_10``), equal to the working build's (run
 ``respin_signoff_1``). What the chip sees differ from release 1.4:
 
 * After a core reset, and at power-up, ``ins_cmd_ready`` stays low until software has set CTRL.LOOKUP_EN, so

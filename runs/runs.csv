@@ -97,3 +97,6 @@ respin_1,clu_channel,15_recover,19.8,0.0,9.8,0,0,4021.4,d7dc643 working build,pa
 respin_1,clu_top,15_recover,20.9,0.0,9.1,0,0,6289.7,2c94cf6 working build,run 2: 5899 hold buffers removed and 3755 cells resized; flat ECO 117 cells raised; flat timing -7.7 to +18.4 ps at SS; own checks pass
 respin_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,2c94cf6 working build,SIGNOFF PASS 29 (--release); frozen against the grade run's partition; goals as release 1.4's; equal to release 1.4's partition
 respin_signoff_1,clu_top,final,24.0,0.0,9.1,0,0,6291.6,2c94cf6 working build,--record: 27 passed and power / ir / levels without the partition's report; those three pass with --only; 48276 cells; flat +18.4/+9.7; skew 89.6 ps
+ci_15,all,ci,,,,,,,e7a88b7 (clean clone),make ci 48 of 48 steps in 21.0 min with an empty HOME and CI_JOBS=8 beside a top sign-off run; release 1.5 judged in its own make run beside release 1.0
+make_signoff_9,all,signoff,,,,,,,9188911 (clean checkout),release 1.5: stopped in the flat-timing ECO: the kit's SLVT and RVT SS libraries were not unpacked in a clean build
+make_signoff_10,all,signoff,24.0,0.0,9.1,0,0,6291.6,e7a88b7 (clean checkout),release 1.5: make signoff 26 of 26 steps in 101 min; both 1.5 levels --release PASS 29 and 31; 1.3 and 1.4 DEF and GDS equal their digests; same DEFs and GDS as the working build

@@ -8,7 +8,7 @@ engine moves entries along cuckoo paths without a relocated key ever being repor
 ASAP7 at 1.125 GHz as one top, `clu_top`, with four copies of one hardened channel partition, `clu_channel`,
 and 12 SRAM macros, and in a faster grade at 1.25 GHz that drops into the same place in the chip.
 
-![Routed top level](doc/images/clu_top.png)
+![Routed top level, release 1.5](doc/images/respin/clu_top.png)
 
 The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its ports and registers in the
 [CAMBRILS-CLU interface](doc/interface.rst), what the chip must provide in the
@@ -16,6 +16,60 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 [design review](doc/design_review.rst).
 
 ## Status
+
+**Release 1.5 is commit `e7a88b7`: three RTL mends, built again at 1.25 GHz.** It mends three faults of the RTL
+that releases 1.1 to 1.4 carry (specification, Release 1.5; interface, Insert commands, AXI4 master and Resets):
+
+- After a core reset, `ins_cmd_ready` now stays low until CTRL.LOOKUP_EN has been set, so no command writes
+  before the table base is back.
+- The AHB front end registers its fab_clk copy of the core reset once more before using it as a level.
+- The AXI master keeps a record of the reads outstanding on AXI and drops an R beat whose ID names none.
+
+The RTL and bench change is one patch on the grade's sources ([respin/](respin/)), and `make respin`
+builds the block again from synthesis with the grade's flow in `build/respin/` and takes it through release
+1.4's recovery stage in `build/respin_ar/`, with a flat-timing ECO by flavour at its end. The partition's RTL
+is unchanged, and its layout is release 1.4's, file for file. The top keeps release 1.4's ports, pins, pin
+order, outline and power grid, so release 1.5 takes release 1.4's place in the chip.
+A `make signoff` from a clean checkout of `e7a88b7`, with the locked files beside it and an empty HOME, passed all
+26 steps in 101 minutes (run `make_signoff_10`): both 1.5 levels SIGNOFF PASS under `signoff run --release` on
+their own configurations, which include the locked 1.25 GHz limits unchanged (`clu_channel_1250_respin` 29 checks,
+`clu_top_1250_respin` 31 checks), every own check of release 1.5, and the final DEF and GDS of releases 1.3 and
+1.4 equal to their recorded digests. It gave the same DEFs and GDS as the working build (run `respin_signoff_1`),
+and their digests join the release records. The commits after `e7a88b7` change only documents, run records and the
+pending list.
+
+| target (specification), release 1.5 | limit or aim | measured | run |
+|---|---|---|---|
+| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 29 and 31 checks (`--release`) | make_signoff_10 |
+| setup at SS with 5% OCV, 1.25 GHz | slack >= 0; guard +16 ps | partition +22.9 ps, top +24.0 ps (sign-off) | make_signoff_10 |
+| hold at FF | slack >= 0; guard +7 ps | partition +10.1 ps, top +9.1 ps (sign-off) | make_signoff_10 |
+| flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +18.4 ps at SS, hold +9.7 ps at FF | make_signoff_10 (`flat-timing`) |
+| commands after a core reset | none taken before LOOKUP_EN; no write outside the table | pass; fails on release 1.4's RTL | make_signoff_10 (bench, `test=reset_core`) |
+| stray R beats | dropped, lookups answer from their own reads | pass; fails on release 1.4's RTL | make_signoff_10 (bench, `test=errors`) |
+| core reset into the AHB front end | registered once more in fab_clk | crossing check passes; fails on release 1.4's netlist | make_signoff_10 (`crossings`), respin_1 |
+| partition | release 1.4's, file for file | equal | make_signoff_10 (`respin-same-partition`) |
+| boundary | release 1.4's ports, pins, pin order, outline, M8 and M9 | pass | make_signoff_10 (`frozen`) |
+| top's own standard-cell area | (against release 1.4) | 6,291.6 um2 (6,044.9), 48,276 cells (46,147), 300 more registers | make_signoff_10 |
+| hold buffers, top / partition | (against release 1.4) | 5,053 (4,909), 163 on scan links (107) / 337 (337) | make_signoff_10 (`hold-census-1-5`) |
+| power at TT, sign-off workload | (against release 1.4) | partition 8.044 mW (8.044), top 134.75 mW (135.23, estimate) | make_signoff_10 |
+| standard-cell leakage, whole block | (against release 1.4) | 998.7 against 938.8 uW at SS, +6.4% (estimate from Liberty) | make_signoff_10 (`respin-leakage`) |
+| idle power, gated | <= 18% of full load | 6.051 mW at SS, 6.374 mW at TT; 11.53% / 9.84% of full load | make_signoff_10 (`idle-power`) |
+| reset to ready or valid at SS | 0.8 / 0.8 / 1.0 ns | 0.371 / 0.514 / 0.465 ns | make_signoff_10 (`reset-assertion`) |
+| core_clk insertion and skew | <= 595 ps, <= 100 ps | 415.0 ps, 89.6 ps derated (release 1.4: 426.8, 86.5) | make_signoff_10 (`clock-report`) |
+| fab_clk and port_clk trees | <= 350 / 595 ps, <= 80 ps skew | 238.6 / 55.3 ps, 143.1 / 40.7 ps | make_signoff_10 (`clock-report`) |
+| scan shift through every chain | all 20 chains | pass, 0 wrong bits | make_signoff_10 (`scan-check`) |
+| floorplan and channel widths | utilization within a point of the start; channels <= 12 um | 54.0%, widest channel 8.03 um | make_signoff_10 (`floorplan-check-final`) |
+| SLVT share, partition / top | <= 32% of cells | 0.66% / 3.46% | make_signoff_10 (`slvt-check`) |
+| cache-hit latency | <= 12 core cycles | 11 | make_signoff_10 (`hit-latency`) |
+| static IR drop, partition / top (estimate) | shares 1% / 2% | 0.62% / 1.46% | make_signoff_10 (`ir-estimate`) |
+| hand-off timed alone against sign-off | within a few ps | +24.0 / +9.1 ps against +24.0 / +9.1 ps | make_signoff_10 (`handoff-timing`) |
+
+The first layout of the mended RTL reached the threshold swap with its output paths `res*_err` at +19.2 ps,
+under the swap's guard, and the final RTL's layout did not (run `respin_1`). Flat timing of the recovered top
+then read -7.7 ps on `scan_in[15]` into partition 3 and +13.8 ps on the insert command inputs, which the top's
+own timing reads better, since it times the partitions as views and counts the port budgets from the top's
+registers alone (review row F4). The flat-timing ECO raised 117 of the top's cells one flavour, with the top's
+own hold held. The figures in parentheses are release 1.4's.
 
 **Release 1.4 is commit `75a071f`: the 1.25 GHz grade with its area and power recovered.** It is release 1.3
 with its surplus hold buffers taken out and its oversized cells made one drive smaller, on the routed databases,
@@ -28,8 +82,8 @@ passed all 28 steps in 62 minutes (run `make_signoff_8`): both 1.4 levels SIGNOF
 against release 1.3's final DEFs and goals set from the stage's own counts (`clu_channel_1250_ar` 29 checks,
 `clu_top_1250_ar` 31 checks), every own check of release 1.3 on the 1.4 layouts, and the final DEF and GDS of
 releases 1.0 to 1.3 equal to their recorded digests. It gave the same DEFs and GDS as the working build (run
-`ar_signoff_1`), and their digests join the release records. The commits after `75a071f` change only documents
-and run records.
+`ar_signoff_1`), and their digests join the release records. Later commits leave release 1.4's build as it was,
+and `make signoff` holds its final DEF and GDS to their digests.
 
 ![Release 1.4, removed and resized cells of the top](doc/images/ar/clu_top_changes.png)
 
@@ -190,6 +244,22 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
+- Release 1.5: the three RTL faults of releases 1.1 to 1.4 mended (review rows F1 to F3), each with a bench
+  case that fails on release 1.1's RTL and passes on 1.5's (`test=reset_core`, `test=errors`), and the core
+  reset's crossing entries narrowed so that the crossing check refuses release 1.4's netlist and passes 1.5's
+  (run `respin_1`). The block built again from synthesis by the grade's flow and recovered by release 1.4's
+  stage, with a flat-timing ECO after it (review row F4). A clean `make signoff` of `e7a88b7` passed 26 of 26 steps in 101 minutes (run
+  `make_signoff_10`), after a first clean run stopped on libraries that the new step did not name (run
+  `make_signoff_9`).
+- CI judges the delivered release in its own make run: the placement gate, both equivalence proofs, the
+  floorplan and scan check and `--early` of both levels on release 1.5's sources, constraints and flow, and
+  coverage and mutants on its RTL, beside release 1.0's steps. On a clean clone of `e7a88b7` with an empty HOME, `make ci` passed 48 of 48 steps in
+  21.0 minutes at `CI_JOBS=8`, beside a sign-off run of the top (run `ci_15`).
+- The documents give the hit latency of a bucket B hit (11 edges from the FIFO read, 17 from the handshake) and
+  of a gated channel (one more), and close seven gaps of the interface.
+- `make` and `make signoff` build the release being made and the two it starts from (releases 1.3 and 1.4);
+  releases 1.0 to 1.2 are built by `make older-releases` and `make signoff-all`.
+
 - Release 1.4, area and power recovery of the 1.25 GHz grade: its plan in the specification, read for faults
   (review rows A1 to A10, each with its fix or the reason for none), the census of hold buffers by class and
   clock leaf for releases 1.2, 1.3 and 1.4 (`make hold-census`, `make hold-census-1-4`), five rounds of the
@@ -257,6 +327,28 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
+- Release 1.5: CI's aim of 20 minutes at `CI_JOBS=8`: 21.0 minutes on a clean clone of `e7a88b7`, beside a sign-off run of the top on the
+  same cores (run `ci_15`); the time on an idle machine was not measured. The item stands in `signoff/pending`.
+- Release 1.5: CI gates the partition's placement, not the top's: on the top the gate finds 8 unconstrained
+  endpoints, the partitions' raw reset pins, which the partition's timing view gives no check. The top's
+  constraints are held by its `--early` run in CI (`sdc`, `constrained`, `exceptions`). The recovery stage
+  and the flat-timing ECO run on routed databases and are not in CI.
+- Release 1.5: the floorplan check's thinned bad case is release 1.0's partition, since thinning takes 1.5
+  points off, which leaves release 1.0's 58.1% outside the plan's 58 +- 1 but the grade's 58.8% inside it.
+- Release 1.5: the flat-timing ECO raises cells after the flow; holding flat timing's port budgets in the
+  flow's own repair was not tried. The top's own standard-cell leakage is 16.9% above release 1.4's at SS
+  (estimate), from the 300 new registers and the raised cells.
+- Release 1.5: the bench's paired stray-beat case backs the R path up with 30 beats, which relies on a bank
+  taking a beat only every three or four core cycles, and holds the stray beat over exactly one AR edge. The
+  older stray-beat case of `test=errors` names entry 47, which no channel has.
+- Release 1.5: the AXI master sizes its record of outstanding reads by a constant of 37 miss-table entries,
+  which must follow the partition's `MISS_DEPTH` by hand.
+- Releases 1.0 to 1.4: their sign-off configurations keep the core reset's crossing entry without a `to` list,
+  since their RTL has the fault that the narrowed entry refuses. `make signoff-all` was not run at 1.5. Release 1.1's
+  ECO stage ([eco/](eco/)) and release 1.2's swap run ([lp/](lp/)) are not needed by release 1.5, so `make`,
+  `make signoff` and CI leave them out; they ran at commit `3ac5a04`, where releases 1.0 to 1.4 were built on
+  this machine and their final DEF and GDS equalled their digests (run `respin_1`). `make older-releases` still
+  names them, but was not run after `3ac5a04`.
 - Release 1.4: the partition's 17 hold buffers between its last registers and its outputs were not tried, since
   the views' clock-to-output figures, which the top's hold reads, are to stay; so not every one left is shown to
   be needed. The top's 2,064 buffers on port paths and 2,463 before the SRAMs and partitions were not tried
@@ -267,7 +359,6 @@ typical-only views are estimates and are marked so.
 - Release 1.4: the top's hold at FF is +8.7 ps, 1.7 ps over the guard, where release 1.3 had +16.3 ps; the
   stage lets a path fall to 10 ps on its estimate. A removed buffer whose path misses after routing is not put
   back; the stage's routed check stops it instead.
-- Release 1.4: `make signoff-all`, which signs off every release's levels, was not run at 1.4.
 - Releases 1.3 and 1.4: the core domain's skew varies by layout: one build of the grade read 107.1 ps and two
   others 101.8 and 100.2 ps, against the limit of 100, before the partition pins were padded alike (run
   `grade_closure_1`, rounds 10, 12 and 13); release 1.3 reads 87.7 ps and release 1.4 86.5 ps. The partition's
@@ -309,27 +400,35 @@ The test command, which continuous integration runs on every landing, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels of release 1.0, and
-the lock, design, bench and mutant checks on both ECO levels of release 1.1 (on the patched RTL and bench), all but
-the top's beside the next steps. It shows that the release 1.2 configurations name the same design, bench and
-model files as release 1.1's, so those runs stand for theirs, and runs their lock and design checks. It shows
-that the 1.25 GHz grade holds release 1.1's RTL and bench file for file, and runs the grade configurations' lock
-and design checks; the grade's bench at 0.8 ns runs in its sign-off. It shows that the release 1.4
-configurations judge the grade's design, bench and model files, and runs their lock and design checks. It then
-synthesizes both levels, takes the partition through placement with the placement gate (unconstrained
-endpoints, SDC names that match nothing, illegal macros, unconnected supplies), proves the placed partition equal
-to its RTL, routes the partition and places the top on its views, holds both placed levels to their floorplan
-and scan targets, shows that the project's own checks refuse their bad cases, and runs the early sign-off of
-both levels on their placed DEFs. It takes 10 to 15 minutes on 15 cores and ends with one line,
-`ci: N passed, N failed`.
+It judges the delivered release, release 1.5, and release 1.0 side by side. The Makefile names the delivered
+release once (`RELEASE_MAKE`, `RELEASE_BUILD`, `RELEASE_SRC` and the two `RELEASE_*_CONFIG`), and CI builds it
+in that release's own make run: release 1.1's RTL with release 1.5's patch, the grade's constraints and the
+grade's layout scripts. The sign-off command's lock, design, bench, mutant and coverage checks run on both levels
+of release 1.0 and of release 1.5, and the lock, design, bench and mutant checks on both ECO levels of release
+1.1, all beside the layout steps. CI shows that release 1.2's configurations name release 1.1's design, bench
+and model files, that the grade holds release 1.1's RTL and bench file for file, that release 1.4's
+configurations name the grade's files, that release 1.5 holds the grade's partition RTL file for file and that
+its top configuration judges the same files as the one CI runs, and it runs the lock and design checks of
+releases 1.2 to 1.5. For release 1.0 and again in release 1.5's run, it synthesizes both levels, takes the
+partition through placement with the placement gate (unconstrained endpoints, SDC names that match nothing,
+illegal macros, unconnected supplies), proves the synthesized and placed partition equal to its RTL, routes the
+partition and places the top on the partition's views from the same run, holds both placed levels to their
+floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
+release 1.5's configurations take their design and constraints from its sources and their partition views from
+its build, and shows that the project's own checks refuse their bad cases. It took 21.0 minutes at `CI_JOBS=8`
+on 15 cores shared with a sign-off run (run `ci_15`) and ends with one line, `ci: N passed, N failed`.
 
 Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | every level of release 1.0 from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) in `build/`, the release 1.1 ECO on them in `build/eco/`, the release 1.2 swap on those in `build/lp/`, the 1.25 GHz grade in `build/grade/`, and its release 1.4 recovery in `build/ar/` |
-| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.4 and its own checks, and the digests of the final DEF and GDS of releases 1.0 to 1.3 in [runs/releases.csv](runs/releases.csv) |
-| `make signoff-all` | `make`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.4 with `--release`) |
+| `make` | release 1.5 in `build/respin/` and `build/respin_ar/`, and the two releases it starts from: the 1.25 GHz grade (release 1.3) in `build/grade/` and its release 1.4 recovery in `build/ar/`, each level from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.5 and its own checks, and the digests of the final DEF and GDS of releases 1.3 and 1.4 in [runs/releases.csv](runs/releases.csv) |
+| `make signoff-all` | `make` and `make older-releases`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.5 with `--release`) |
+| `make older-releases` | release 1.0 from the RTL to GDS in `build/`, the release 1.1 ECO on it in `build/eco/`, and the release 1.2 swap on that in `build/lp/` |
+| `make respin` | release 1.5: the patched copy in `build/respin/src`, both levels by the grade's flow in `build/respin/`, then the recovery stage with the flat-timing ECO, final checks, GDS and views in `build/respin_ar/` |
+| `make respin-checks-only` | the project's own checks on the release 1.5 levels (`RESPIN_CHECKS` picks them); `make respin-same-partition`, `make respin-leakage`, `make hold-census-1-5`, `make respin-pictures`, `make respin-handoff` |
+| `make ci-release CI_TARGETS=...` | targets in the delivered release's make run, as CI runs them; `make ci-release-configs` checks the configurations that CI takes for it |
 | `make ar` | release 1.4: the recovery stage on each grade level's final database, the partition first, then final checks, GDS and views |
 | `make ar-checks` | the project's own checks on the release 1.4 levels (`AR_CHECKS` picks some; `ar-verify-test` shows that the stage's routed check refuses limits it can't meet) |
 | `make ar-leakage`, `make hold-census-1-4`, `make ar-pictures`, `make ar-handoff` | release 1.4's leakage by flavour against release 1.3's, its hold buffer census, its pictures in doc/images/ar, its hand-off in `build/ar/handoff/` |
@@ -373,6 +472,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 | `lp/` | the release 1.2 threshold swap: its stage, timing set-up, partition boundary script, level settings and make rules |
 | `grade/` | the 1.25 GHz grade: its constraints patch, level settings, the stage scripts that differ from the flow's, its setup and hold ECO, path classes and make rules |
 | `ar/` | release 1.4: the recovery stage and its routed check, level settings, the final stage that reads it, make rules for the stage, leakage bound and pictures |
+| `respin/` | release 1.5: the patch of the RTL and bench on the grade's sources, the flat-timing ECO of the top, and the make rules of its two runs |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
