@@ -44,11 +44,12 @@ grade as the release              trial        45 of 45     21.9 min (20 to 38)
 grade as the release, rebased     ``d7dc643``  45 of 45     23.7 min (15 to 35)
 release 1.5 as the release        ``9188911``  48 of 48     17 min (beside make signoff)
 release 1.5, ``CI_JOBS=8``        ``e7a88b7``  48 of 48     21.0 min (beside sign-off)
+release 1.5, ``CI_JOBS=8``        ``e0db9b0``  48 of 48     18.6 min (idle machine)
 ================================= ============ ============ ======================
 
 The last row is run ``ci_15``: ``CI_JOBS=8``, CI's own setting, on a clean clone with an empty HOME, while a
-sign-off run of release 1.5's top took 8 threads of the same 15 cores. It is 1 minute over the aim of 20; the
-time on an idle machine was not measured, and the item stands in ``signoff/pending``.
+sign-off run of release 1.5's top took 8 threads of the same 15 cores. Run ``ci_16``, the same on ``e0db9b0``
+with nothing else running, took 18.6 minutes, installs included, within the aim of 20.
 
 The longest path is the three function runs of the tops (mutants), not the layout steps, about 10 minutes.
 Coverage on release 1.1's RTL in the grade's run: partition lines 100% and branches 99.5%, top lines 99.3% and

@@ -100,3 +100,4 @@ respin_signoff_1,clu_top,final,24.0,0.0,9.1,0,0,6291.6,2c94cf6 working build,--r
 ci_15,all,ci,,,,,,,e7a88b7 (clean clone),make ci 48 of 48 steps in 21.0 min with an empty HOME and CI_JOBS=8 beside a top sign-off run; release 1.5 judged in its own make run beside release 1.0
 make_signoff_9,all,signoff,,,,,,,9188911 (clean checkout),release 1.5: stopped in the flat-timing ECO: the kit's SLVT and RVT SS libraries were not unpacked in a clean build
 make_signoff_10,all,signoff,24.0,0.0,9.1,0,0,6291.6,e7a88b7 (clean checkout),release 1.5: make signoff 26 of 26 steps in 101 min; both 1.5 levels --release PASS 29 and 31; 1.3 and 1.4 DEF and GDS equal their digests; same DEFs and GDS as the working build
+ci_16,all,ci,,,,,,,e0db9b0 (clean clone),make ci 48 of 48 steps in 18.6 min with an empty HOME and CI_JOBS=8 on an otherwise idle machine

@@ -35,8 +35,7 @@ A `make signoff` from a clean checkout of `e7a88b7`, with the locked files besid
 their own configurations, which include the locked 1.25 GHz limits unchanged (`clu_channel_1250_respin` 29 checks,
 `clu_top_1250_respin` 31 checks), every own check of release 1.5, and the final DEF and GDS of releases 1.3 and
 1.4 equal to their recorded digests. It gave the same DEFs and GDS as the working build (run `respin_signoff_1`),
-and their digests join the release records. The commits after `e7a88b7` change only documents, run records and the
-pending list.
+and their digests join the release records. The commits after `e7a88b7` change only documents and run records.
 
 | target (specification), release 1.5 | limit or aim | measured | run |
 |---|---|---|---|
@@ -253,8 +252,9 @@ typical-only views are estimates and are marked so.
   `make_signoff_9`).
 - CI judges the delivered release in its own make run: the placement gate, both equivalence proofs, the
   floorplan and scan check and `--early` of both levels on release 1.5's sources, constraints and flow, and
-  coverage and mutants on its RTL, beside release 1.0's steps. On a clean clone of `e7a88b7` with an empty HOME, `make ci` passed 48 of 48 steps in
-  21.0 minutes at `CI_JOBS=8`, beside a sign-off run of the top (run `ci_15`).
+  coverage and mutants on its RTL, beside release 1.0's steps. On a clean clone of `e0db9b0` with an empty HOME, `make ci` passed 48 of 48 steps in
+  18.6 minutes at `CI_JOBS=8` on an otherwise idle machine (run `ci_16`; 21.0 minutes beside a sign-off run,
+  run `ci_15`).
 - The documents give the hit latency of a bucket B hit (11 edges from the FIFO read, 17 from the handshake) and
   of a gated channel (one more), and close seven gaps of the interface.
 - `make` and `make signoff` build the release being made and the two it starts from (releases 1.3 and 1.4);
@@ -327,8 +327,6 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- Release 1.5: CI's aim of 20 minutes at `CI_JOBS=8`: 21.0 minutes on a clean clone of `e7a88b7`, beside a sign-off run of the top on the
-  same cores (run `ci_15`); the time on an idle machine was not measured. The item stands in `signoff/pending`.
 - Release 1.5: CI gates the partition's placement, not the top's: on the top the gate finds 8 unconstrained
   endpoints, the partitions' raw reset pins, which the partition's timing view gives no check. The top's
   constraints are held by its `--early` run in CI (`sdc`, `constrained`, `exceptions`). The recovery stage
@@ -415,8 +413,8 @@ illegal macros, unconnected supplies), proves the synthesized and placed partiti
 partition and places the top on the partition's views from the same run, holds both placed levels to their
 floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
 release 1.5's configurations take their design and constraints from its sources and their partition views from
-its build, and shows that the project's own checks refuse their bad cases. It took 21.0 minutes at `CI_JOBS=8`
-on 15 cores shared with a sign-off run (run `ci_15`) and ends with one line, `ci: N passed, N failed`.
+its build, and shows that the project's own checks refuse their bad cases. It took 18.6 minutes at `CI_JOBS=8`
+on 15 cores (run `ci_16`) and ends with one line, `ci: N passed, N failed`.
 
 Other targets:
 
