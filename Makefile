@@ -108,11 +108,13 @@ LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include ar/leakage.mk
 -include ar/pictures.mk
 -include respin/respin.mk
+-include depth/depth.mk
 
-# The release being made, 1.5, and the two it starts from: the grade's run, which builds it, and release 1.4,
-# whose boundary it keeps. Releases 1.0 to 1.2 are not needed by it; older-releases builds them.
+# The release being made, 1.6, and those it starts from: release 1.5, whose layout it keeps and which the grade's
+# run builds, and release 1.4, whose boundary that keeps. Releases 1.0 to 1.2 are not needed by it;
+# older-releases builds them.
 .PHONY: older-releases
-all: grade ar respin
+all: grade ar respin depth
 
 older-releases: synth-channel synth-top eq-channel $(FLOW_TARGETS) $(if $(CHANNEL_PLACED_NETLIST),eq-channel-placed) eco lp
 
