@@ -235,12 +235,12 @@ place-gate-test: $(BUILD_DIR)/clu_channel/06_global_place.odb $(BUILD_DIR)/clu_t
 # CI builds the delivered release in that release's own make run and checks it there. The names below alone
 # point CI at a release: the run, the targets that write its sources and layout scripts, its build folder and
 # sources, and the sign-off configurations of the levels that the run builds.
-RELEASE_MAKE = $(RESPIN_MAKE)
-RELEASE_PREPARE = respin-src grade-flow
-RELEASE_BUILD = $(RESPIN_BUILD)
-RELEASE_SRC = $(RESPIN_SRC)
-RELEASE_CHANNEL_CONFIG = signoff/clu_channel_1250_respin.toml
-RELEASE_TOP_CONFIG = signoff/clu_top_1250_respin_start.toml
+RELEASE_MAKE = $(DEPTH_MAKE)
+RELEASE_PREPARE = depth-src grade-flow
+RELEASE_BUILD = $(DEPTH_BUILD)
+RELEASE_SRC = $(DEPTH_SRC)
+RELEASE_CHANNEL_CONFIG = signoff/clu_channel_1250_depth.toml
+RELEASE_TOP_CONFIG = signoff/clu_top_1250_depth_start.toml
 
 .PHONY: ci ci-release ci-release-source ci-release-names ci-release-configs ci-release-configs-test
 ci:
@@ -271,11 +271,11 @@ ci-release-configs:
 	done
 	@echo "CHECK PASS: $(RELEASE_CHANNEL_CONFIG) and $(RELEASE_TOP_CONFIG) judge $(RELEASE_SRC) and $(RELEASE_BUILD_NAME)"
 
-# The check must refuse release 1.0's partition configuration, and release 1.5's top configuration, whose
+# The check must refuse release 1.0's partition configuration, and release 1.6's top configuration, whose
 # partition views are the recovery's, which CI does not build.
 ci-release-configs-test:
 	! $(MAKE) --no-print-directory ci-release-configs RELEASE_CHANNEL_CONFIG=signoff/clu_channel.toml
-	! $(MAKE) --no-print-directory ci-release-configs RELEASE_TOP_CONFIG=signoff/clu_top_1250_respin.toml
+	! $(MAKE) --no-print-directory ci-release-configs RELEASE_TOP_CONFIG=signoff/clu_top_1250_depth.toml
 	@echo "configuration check refuses both foreign configurations"
 
 # SIGN-OFF
@@ -291,7 +291,7 @@ signoff-all: all older-releases
 
 # The final DEF and GDS of each earlier release that make builds, as its release record gives their SHA-256.
 .PHONY: release-digests-test
-DIGEST_RELEASES ?= 1.3 1.4
+DIGEST_RELEASES ?= 1.3 1.4 1.5
 release-digests:
 	python3 scripts/release_digests.py runs/releases.csv $(DIGEST_RELEASES)
 

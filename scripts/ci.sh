@@ -114,6 +114,13 @@ step respin-same-bench bash -c "python3 scripts/same_bench.py signoff/clu_top_12
 step signoff-top-1250-respin-design signoff run signoff/clu_top_1250_respin.toml --only lock,design -j "$jobs" \
     --out build/signoff/ci/clu_top_1250_respin
 
+# Release 1.6 keeps release 1.5's layout and takes the miss-table depth from one package of its RTL. Its top
+# configuration judges the same design, bench and models as the one that the runs above take, and the bench's
+# case at the largest depth passes on its RTL and fails on release 1.5's.
+step depth-same-bench bash -c "python3 scripts/same_bench.py signoff/clu_top_1250_depth.toml signoff/clu_top_1250_depth_start.toml \
+    && ! python3 scripts/same_bench.py signoff/clu_top_1250_depth.toml signoff/clu_top_1250_respin.toml"
+step depth-largest make depth-test depth-test-before
+
 # RELEASE 1.0: PARTITION THROUGH PLACEMENT
 step synthesis make synth-channel synth-top
 step equivalence-synthesis make eq-channel

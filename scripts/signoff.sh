@@ -3,9 +3,10 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 # The sign-off command runs one level at a time with SIGNOFF_JOBS threads. The project's own checks run beside it,
-# each group in order, with CHECK_CORES threads. By default the release being made, 1.5, is signed off, and the
-# final layouts of releases 1.3 and 1.4, which make builds beside it, are held to their recorded digests; with
-# "all", every release is built, signed off and checked.
+# each group in order, with CHECK_CORES threads. By default the release being made, 1.6, is signed off with the
+# own checks of release 1.5's layout, which it keeps, and the final layouts of releases 1.3 to 1.5, which make
+# builds beside it, are held to their recorded digests; with "all", every release is built, signed off and
+# checked.
 scope="${1:-release}"
 case "$scope" in
     release|all) ;;
@@ -52,7 +53,8 @@ report() {
 
 # LEVELS BUILT ON EARLIER RELEASES
 # Release 1.1 is built on the routed databases of release 1.0, release 1.2 on those of release 1.1, and release
-# 1.4 on those of release 1.3. Release 1.5 is built again from synthesis by the grade's flow.
+# 1.4 on those of release 1.3. Release 1.5 is built again from synthesis by the grade's flow, and release 1.6
+# synthesizes its RTL to compare the netlists with release 1.5's.
 if [ "$scope" = all ]; then
     step eco make eco NUM_CORES="$jobs"
     step lp make lp NUM_CORES="$jobs"
@@ -60,6 +62,7 @@ fi
 step grade make grade NUM_CORES="$jobs"
 step ar make ar NUM_CORES="$jobs"
 step respin make respin NUM_CORES="$jobs"
+step depth make depth NUM_CORES="$jobs"
 step release-digests make release-digests
 
 # OWN CHECKS OF RELEASE 1.0
@@ -270,6 +273,26 @@ checks_1_5_pid=$!
 ) &
 idle_1_5_pid=$!
 
+# OWN CHECKS OF RELEASE 1.6
+# The release's RTL against release 1.5's netlists and routed netlists, and the bench's case at the largest depth,
+# each with a bad input that it must refuse.
+checks_1_6=(depth-same-netlist depth-same-netlist-test depth-equivalence depth-equivalence-test depth-test
+    depth-test-before)
+depth_built() {
+    [ "$(cut -d' ' -f1 "$logs/depth.status")" -eq 0 ]
+}
+(
+    export NUM_CORES="$check_cores"
+    respin_built && depth_built || exit 0
+    step depth-same-netlist make depth-same-netlist
+    step depth-same-netlist-test make depth-same-netlist-test
+    step depth-equivalence make depth-equivalence
+    step depth-equivalence-test make depth-equivalence-test
+    step depth-test make depth-test
+    step depth-test-before make depth-test-before
+) &
+checks_1_6_pid=$!
+
 # SIGN-OFF COMMAND, PARTITION BEFORE TOP, RELEASES IN ORDER
 # Release 1.0 is judged as it was signed off, every later release at the release bars.
 if [ "$scope" = all ]; then
@@ -299,14 +322,21 @@ if [ "$scope" = all ] && ar_built; then
     step signoff-clu_top_1250_ar signoff run signoff/clu_top_1250_ar.toml --release -j "$jobs" \
         --out build/signoff/clu_top_1250_ar
 fi
-if respin_built; then
+if [ "$scope" = all ] && respin_built; then
     step signoff-clu_channel_1250_respin signoff run signoff/clu_channel_1250_respin.toml --release -j "$jobs" \
         --out build/signoff/clu_channel_1250_respin
     step signoff-clu_top_1250_respin signoff run signoff/clu_top_1250_respin.toml --release -j "$jobs" \
         --out build/signoff/clu_top_1250_respin
 fi
+if respin_built && depth_built; then
+    step signoff-clu_channel_1250_depth signoff run signoff/clu_channel_1250_depth.toml --release -j "$jobs" \
+        --out build/signoff/clu_channel_1250_depth
+    step signoff-clu_top_1250_depth signoff run signoff/clu_top_1250_depth.toml --release -j "$jobs" \
+        --out build/signoff/clu_top_1250_depth
+fi
 
-wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_5_pid" "$idle_1_5_pid"
+wait "$checks_1_0_pid" "$checks_1_1_pid" "$checks_1_2_pid" "$idle_1_2_pid" "$checks_1_5_pid" "$idle_1_5_pid" \
+    "$checks_1_6_pid"
 
 passed=0
 failed=0
@@ -332,14 +362,22 @@ if [ "$scope" = all ]; then
     for name in ar signoff-clu_channel_1250_ar signoff-clu_top_1250_ar "${checks_1_4[@]}"; do
         report "$name"
     done
+    echo "release 1.5"
+    for name in respin signoff-clu_channel_1250_respin signoff-clu_top_1250_respin "${checks_1_5[@]}"; do
+        report "$name"
+    done
 else
-    echo "releases 1.3 and 1.4"
-    for name in grade ar release-digests; do
+    echo "releases 1.3 to 1.5"
+    for name in grade ar respin release-digests; do
+        report "$name"
+    done
+    echo "release 1.5's layout, which release 1.6 keeps"
+    for name in "${checks_1_5[@]}"; do
         report "$name"
     done
 fi
-echo "release 1.5"
-for name in respin signoff-clu_channel_1250_respin signoff-clu_top_1250_respin "${checks_1_5[@]}"; do
+echo "release 1.6"
+for name in depth signoff-clu_channel_1250_depth signoff-clu_top_1250_depth "${checks_1_6[@]}"; do
     report "$name"
 done
 
