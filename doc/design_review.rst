@@ -12,8 +12,9 @@ grade) with the interface specification, the integration notes and the grade's c
 1.1's sign-off and flat-timing reports, in ordinary operation, at limits, at mode changes and against the
 budgets. A1 to A10 are from a read of the release 1.4 plan (specification, Area and power recovery) with the
 stage's scripts, against release 1.3's sign-off and census reports, and A11 from the stage's fifth round. F1
-to F3 are faults of release 1.1's RTL that reached release 1.4, mended in release 1.5, and F4 is from release
-1.5's own checks. Test names are testbench runs (``test=NAME``); model runs are targets of ``make model``.
+to F3 are faults of release 1.1's RTL that reached release 1.4, mended in release 1.5, F4 is from release
+1.5's own checks, and F5 is a fault of release 1.5's RTL at depths above the built one, mended in release
+1.6. Test names are testbench runs (``test=NAME``); model runs are targets of ``make model``.
 
 .. list-table::
    :header-rows: 1
@@ -517,3 +518,11 @@ to F3 are faults of release 1.1's RTL that reached release 1.4, mended in releas
      - the recovery stage of release 1.5 times the top flat with its four partitions and raises the top's cells
        on every path under 18 ps, held to the top's own hold floor
      - ``make respin-checks-only RESPIN_CHECKS=flat-timing``
+   * - F5
+     - Built with the channels' ``MISS_DEPTH`` at 48, the AXI master kept its record of outstanding reads at 37
+       entries. The beat of ARID ``0x0ca`` (channel 1, entry 37) was taken and dropped, so the lookups in
+       entries 37 to 47 of every channel were never answered, and after a core reset HOST_QUIET never rose
+     - high
+     - the depth is set once, in the package ``clu_config``, which the channels and the AXI master both read
+     - ``test=depth_fill`` at 37 (end of ``test=miss``) and on a copy built at 48 (``make depth-test``); it
+       fails on release 1.5's RTL at 48 (``make depth-test-before``)

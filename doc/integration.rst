@@ -11,6 +11,19 @@ specification. These notes give what the chip must know and provide around the b
 
 Every figure names the run that made it. The runs' records and table are kept in ``runs/``.
 
+Release 1.6: one miss-table depth
+=================================
+
+Release 1.6 sets the miss-table depth in one place, the RTL package ``clu_config``, which the channels and the
+AXI master both read. At the built depth of 37 its logic is release 1.5's: synthesis gives the same netlists
+byte for byte, and the routed netlists of both levels are proved equal to its RTL. So release 1.6 keeps
+release 1.5's layout, views and hand-off file for file (``build/respin_ar``, ``make respin``, ``make
+respin-handoff``), and every figure of release 1.5 below stands. Nothing that the chip sees changes.
+
+A chip that needs another depth, from 16 to 48, changes ``MISS_DEPTH`` in ``clu_config`` alone and builds and
+signs off both levels again, since the partition's area and the AXI master's record of outstanding reads both
+follow it. Up to ``8 * MISS_DEPTH`` reads may then be outstanding (Host port rules, below).
+
 Release 1.5: three RTL mends
 ============================
 
@@ -555,7 +568,8 @@ these rules.
   those beats, and HOST_QUIET stays low until the last has come (specification, Core reset with host
   transactions outstanding).
 * The interconnect returns the ID that it was given, and may return reads in any order. Up to
-  ``8 * MISS_DEPTH`` reads, 296 at the built depth of 37, and one write can be outstanding.
+  ``8 * MISS_DEPTH`` reads, 296 at the built depth of 37 and 384 at the largest allowed depth of 48, and one
+  write can be outstanding.
 * A read accepted after the BRESP of a write to the same bytes must return the written data or newer. Reads and
   writes in flight together may be served in any order.
 * ``fab_rst_n`` is released synchronously to ``fab_clk``, within 500 ps of an edge, and the host's AHB master

@@ -510,8 +510,8 @@ AXI4 master
 ===========
 
 * Reads: one per fetch, with a unique ID. A channel can have two reads per miss-table entry outstanding, so up to
-  ``8 * MISS_DEPTH`` reads (296 at the built depth of 37) may be outstanding at once. The host may return them in any
-  order and may hold ``axi_arready`` low.
+  ``8 * MISS_DEPTH`` reads (296 at the built depth of 37, 384 at the largest allowed depth of 48) may be
+  outstanding at once. The host may return them in any order and may hold ``axi_arready`` low.
 * ``axi_rready`` is high whenever the input register can take a beat, and always while the fab side drains after
   a core reset.
 * A beat with RRESP other than OKAY gives that bucket an error and installs nothing.
@@ -669,7 +669,8 @@ answered (``ins_done_err``, or a result with ``err``) as the table below says.
        AHB accesses get ERROR. Writes and reads already sent to the host still complete there, and the fab side
        drops their beats
      - the tags are cleared (INIT_DONE after about 256 cycles), the drain ends when the host has answered every
-       old transaction (HOST_QUIET), and LOOKUP_EN, the table base and the seeds are 0. Software must rewrite
+       old transaction, and HOST_QUIET is set within 5 ``fab_clk`` and 4 ``core_clk`` edges of the last old
+       beat or response. LOOKUP_EN, the table base and the seeds are 0. Software must rewrite
        the table base and the seeds and then set LOOKUP_EN, and until then ``reqN_ready`` and ``ins_cmd_ready``
        stay low
    * - ``fab_rst_n``

@@ -630,6 +630,7 @@ The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An e
 synthesis (its key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers).
 The first synthesis, with registers kept as sign-off needs them, gave 20,978 cells at 32, 22,734 at 37, 23,302
 at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it.
+The depth is set in the RTL package ``clu_config``, which the channels and the AXI master both read.
 
 The top's own logic came out at about 26,100 cells, 45% over the first estimate of 18,000, before the SRAM hold
 buffers. With the FIFO entries and the AXI master's data registers on gated clocks their enable multiplexers
@@ -993,6 +994,21 @@ stage times the top flat with its four partitions at SS in function mode, raises
 first and last instance of a path under 18 ps one flavour, and puts the raises into the database only where
 the top's own hold on both extractions keeps its floor. Registers, clock cells and the partitions keep their
 cells. The routed check and the final stages follow as in release 1.4.
+
+Release 1.6
+===========
+
+Release 1.6 sets the miss-table depth in one place, the package ``clu_config``, from which both the channels
+and the AXI master take it. Before, the AXI master sized its record of outstanding reads by a constant of its
+own, so a block built at a depth above 37 dropped the beats of entries 37 and up, and the drain after a core
+reset never ended. ``clu_channel`` keeps the depth as a local parameter, because a hardened partition is
+instantiated without parameter overrides.
+
+At the built depth of 37 synthesis gives release 1.5's netlists of both levels byte for byte, so release 1.6
+keeps release 1.5's layout. The routed netlists of both levels are proved equal to release 1.6's RTL by the
+equivalence checker, and sign-off's own comparison of the final netlist with the RTL runs on the new
+configurations. The bench's case ``depth_fill`` runs at the end of ``test=miss`` at the built depth, and alone
+on a copy built at 48, where it fails on release 1.5's RTL.
 
 Protocol models
 ===============

@@ -101,3 +101,7 @@ ci_15,all,ci,,,,,,,e7a88b7 (clean clone),make ci 48 of 48 steps in 21.0 min with
 make_signoff_9,all,signoff,,,,,,,9188911 (clean checkout),release 1.5: stopped in the flat-timing ECO: the kit's SLVT and RVT SS libraries were not unpacked in a clean build
 make_signoff_10,all,signoff,24.0,0.0,9.1,0,0,6291.6,e7a88b7 (clean checkout),release 1.5: make signoff 26 of 26 steps in 101 min; both 1.5 levels --release PASS 29 and 31; 1.3 and 1.4 DEF and GDS equal their digests; same DEFs and GDS as the working build
 ci_16,all,ci,,,,,,,e0db9b0 (clean clone),make ci 48 of 48 steps in 18.6 min with an empty HOME and CI_JOBS=8 on an otherwise idle machine
+depth_1,all,rtl,,,,,,,9e31c96 working build,release 1.6: depth_fill passes at 37 and 48 and fails on release 1.5's RTL at 48; netlists equal release 1.5's byte for byte; routed partition and top proved equal to the new RTL in 7 s each; the routed top against the RTL at 48 not equivalent
+ci_17,all,ci,,,,,,,caddceb (clean clone),make ci 50 of 50 steps in 22.6 min with an empty HOME and CI_JOBS=6 beside a partition sign-off run; release 1.6 judged in its own make run beside release 1.0
+depth_signoff_1,clu_channel,final,22.9,0.0,10.1,0,0,4022.1,caddceb working build,--record: SIGNOFF PASS 28 in 24 min; release 1.5's partition with release 1.6's RTL and netlist; figures equal release 1.5's
+depth_signoff_1,clu_top,final,24.0,0.0,9.1,0,0,6291.6,caddceb working build,--record: SIGNOFF PASS 30 in 42 min; release 1.5's top with release 1.6's RTL and netlist; figures equal release 1.5's; mutant survivor 13 (set_channel constant) as in release 1.5

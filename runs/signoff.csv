@@ -59,6 +59,26 @@ clu_channel_1250_ar,setup_slack_ns,0.022918
 clu_channel_1250_ar,synth_cells,22189
 clu_channel_1250_ar,timed_endpoints,22120
 clu_channel_1250_ar,wire_length_um,175804
+clu_channel_1250_depth,bench_cycles,8363
+clu_channel_1250_depth,bench_hit_latency_edges,14
+clu_channel_1250_depth,bench_idle_end_ns,3811.7
+clu_channel_1250_depth,bench_idle_start_ns,1411.7
+clu_channel_1250_depth,bench_lookups_per_kcycle,500
+clu_channel_1250_depth,bench_workload_end_ns,6414.9
+clu_channel_1250_depth,bench_workload_start_ns,4015.7
+clu_channel_1250_depth,cell_area_um2,4022.14
+clu_channel_1250_depth,core_area_um2,6673.15
+clu_channel_1250_depth,die_area_um2,7056
+clu_channel_1250_depth,excepted_endpoints,11188
+clu_channel_1250_depth,exceptions,20
+clu_channel_1250_depth,hold_slack_ns,0.010094
+clu_channel_1250_depth,max_delays_ns,10.9
+clu_channel_1250_depth,period_ns,0.8
+clu_channel_1250_depth,power_mw,8.04378
+clu_channel_1250_depth,setup_slack_ns,0.022918
+clu_channel_1250_depth,synth_cells,22189
+clu_channel_1250_depth,timed_endpoints,22120
+clu_channel_1250_depth,wire_length_um,175804
 clu_channel_1250_respin,bench_cycles,8363
 clu_channel_1250_respin,bench_hit_latency_edges,14
 clu_channel_1250_respin,bench_idle_end_ns,3811.7
@@ -179,6 +199,26 @@ clu_top_1250_ar,setup_slack_ns,0.021128
 clu_top_1250_ar,synth_cells,22214
 clu_top_1250_ar,timed_endpoints,31402
 clu_top_1250_ar,wire_length_um,640456
+clu_top_1250_depth,bench_cycles,8363
+clu_top_1250_depth,bench_hit_latency_edges,14
+clu_top_1250_depth,bench_idle_end_ns,3811.7
+clu_top_1250_depth,bench_idle_start_ns,1411.7
+clu_top_1250_depth,bench_lookups_per_kcycle,500
+clu_top_1250_depth,bench_workload_end_ns,6414.9
+clu_top_1250_depth,bench_workload_start_ns,4015.7
+clu_top_1250_depth,cell_area_um2,6291.56
+clu_top_1250_depth,core_area_um2,87403
+clu_top_1250_depth,die_area_um2,88842
+clu_top_1250_depth,excepted_endpoints,4494
+clu_top_1250_depth,exceptions,17
+clu_top_1250_depth,hold_slack_ns,0.009067
+clu_top_1250_depth,max_delays_ns,12.1
+clu_top_1250_depth,period_ns,0.8
+clu_top_1250_depth,power_mw,134.753
+clu_top_1250_depth,setup_slack_ns,0.02396
+clu_top_1250_depth,synth_cells,24020
+clu_top_1250_depth,timed_endpoints,32608
+clu_top_1250_depth,wire_length_um,642914
 clu_top_1250_respin,bench_cycles,8363
 clu_top_1250_respin,bench_hit_latency_edges,14
 clu_top_1250_respin,bench_idle_end_ns,3811.7

@@ -1,0 +1,90 @@
+Release 1.6: the miss-table depth set once
+==========================================
+
+Built with the channels' ``MISS_DEPTH`` above 37, release 1.5 lost lookups. The AXI master sized its record
+of outstanding reads by a constant of its own, ``localparam MISS_DEPTH = 37``, so for a read ID of entry 37
+to 47 the one-hot slot ``1 << ar_id[6:0]`` fell outside the 74-bit record of its channel. No bit was set at the
+AR handshake, the beat was judged not outstanding and dropped, and ``read_retire`` never counted it, while
+``read_issue`` had. Those lookups were never answered, their entries stayed live, and once such a read had
+left, the drain after a core reset never ended.
+
+The depth now lives in one place, the package ``clu_config``. ``clu_channel`` takes it as a local parameter,
+since sign-off instantiates a hardened partition with no parameter override, and ``clu_axi`` sizes its record
+by it. No other unit of the top assumes the depth: read IDs carry the entry in six bits, and the read count of
+ten bits holds the 384 reads of depth 48. The bench takes the depth from the same package, and its own counts
+of 37 now follow it. The change is one patch on release 1.5's sources (``depth/release_1_6.patch``), which
+``make depth-src`` applies to a copy in ``build/depth/src``.
+
+Bench
+-----
+
+The case ``depth_fill`` runs at the end of ``+test=miss`` and alone as ``+test=depth_fill``. On all four
+channels it offers ``MISS_DEPTH + 3`` lookups whose buckets the cache has never held, with every read held at
+the host, and checks that each channel has exactly ``2 * MISS_DEPTH`` distinct read IDs out, all of entries
+below the depth, that CH_STATUS counts every entry live, and that the three surplus lookups wait. The host then
+answers in random order over 300 fab cycles, and every lookup must be answered once, with the right result,
+within 200 core cycles of the host's last beat. A second fill is then core-reset with every read outstanding:
+HOST_QUIET may not rise while an old read is owed, and must show in every STATUS read that starts 5 fab and 4
+core cycles (8.2 ns) after the last old beat. A third fill after ``configure`` checks that the block works
+again.
+
+``make depth-test`` runs the case alone on the release's copy and on a copy whose package says 48;
+``make depth-test-before`` runs it on release 1.5's RTL with the channels' default set to 48, and must fail:
+
+.. code-block:: text
+
+   depth37   depth fill: 37 entries per channel, HOST_QUIET read 16.0 ns after the last of 296 old beats  BENCH PASS
+   depth48   depth fill: 48 entries per channel, HOST_QUIET read 17.0 ns after the last of 384 old beats  BENCH PASS
+   before48  depth fill: channel 1, 11 lookups never answered, the host idle for 160 ns, tag 26 key 35c399
+             entry 37 (read IDs 0ca 0cb), ... entry 47 (read IDs 0de 0df)     (and channels 0, 2 and 3)
+             depth fill before a core reset: channel 0 has 74 reads (74 IDs) at the host with every read
+             held, expected 96: both buckets of entries 0 to 47              (and channels 1 to 3)
+             depth fill: HOST_QUIET never rose after a core reset with 296 reads outstanding, STATUS 00000001
+             2007 ns after the host answered the last (bound 8.2 ns)
+             BENCH FAIL (9 errors)
+
+The twelve runs that design.json lists pass at 37 in the simulator and in Verilator, and at 48 in the
+simulator; seeds 2 to 9 of ``depth_fill`` pass at both depths. The Verilator runs took 14.6 s together (14.8
+s before the change; only ``miss`` grew, by 0.45 s). A scratch copy of the RTL whose drain ignores the counts
+was caught by the check that HOST_QUIET stays low while a read is owed.
+
+Layout
+------
+
+At 37 the new RTL synthesizes to release 1.5's netlists of both levels byte for byte (``make
+depth-same-netlist``), so release 1.6 keeps release 1.5's layout in ``build/respin_ar``, and no ECO or new run
+was needed. The equivalence checker proves the routed netlists of both levels, as their views hold them, equal
+to the new RTL with scan held off (``make depth-equivalence``), and refuses the routed top against the RTL at
+48 with a difference found (``make depth-equivalence-test``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - RTL
+     - result
+     - time
+   * - routed partition
+     - release 1.6, depth 37
+     - equivalent
+     - 7 s
+   * - routed top, partitions and SRAMs boxed
+     - release 1.6, depth 37
+     - equivalent
+     - 7 s
+   * - routed top
+     - release 1.6 at depth 48
+     - not equivalent
+     - 119 s
+
+Not checked
+-----------
+
+- The block was not laid out at 48. Its cell count there was last read from the first synthesis (27,321 cells
+  for a partition, specification, Cell budget), before the record of outstanding reads existed.
+- ``test=miss`` on release 1.5's RTL at 48 fails earlier, in its deep-miss round, and reaches its watchdog
+  before ``depth_fill``; the case's own messages show only when it runs alone.
+- The reset case holds no write outstanding; ``test=reset_core`` covers writes in a drain.
+- ``test=reset_fab``'s round that keeps every entry waiting still offers 40 lookups, which leaves eight entries
+  idle at 48, because the bench runs out of unused sets there.
+- HOST_QUIET's bound is read through AHB STATUS reads of about 9 ns each, so a rise a few ns late could pass.

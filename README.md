@@ -8,7 +8,7 @@ engine moves entries along cuckoo paths without a relocated key ever being repor
 ASAP7 at 1.125 GHz as one top, `clu_top`, with four copies of one hardened channel partition, `clu_channel`,
 and 12 SRAM macros, and in a faster grade at 1.25 GHz that drops into the same place in the chip.
 
-![Routed top level, release 1.5](doc/images/respin/clu_top.png)
+![Routed top level, releases 1.5 and 1.6](doc/images/respin/clu_top.png)
 
 The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its ports and registers in the
 [CAMBRILS-CLU interface](doc/interface.rst), what the chip must provide in the
@@ -16,6 +16,26 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 [design review](doc/design_review.rst).
 
 ## Status
+
+**Release 1.6 (in sign-off): one miss-table depth for the channels and the AXI master.** Built with the
+channels' `MISS_DEPTH` above 37, release 1.5's AXI master dropped the beats of entries 37 and up, because it
+sized its record of outstanding reads by a constant of its own; those lookups were never answered, and the
+drain after a core reset never ended (review row F5). The depth is now set once, in the RTL package
+`clu_config`, which the channels and the AXI master both read (specification, Release 1.6). The RTL and bench
+change is one patch on release 1.5's sources ([depth/](depth/)). At the built depth of 37 the new RTL
+synthesizes to release 1.5's netlists byte for byte, and the routed netlists of both levels are proved equal to
+it, so release 1.6 keeps release 1.5's layout file for file: no ECO and no new run were needed, and `make`
+builds that layout with release 1.5's scripts.
+
+| target (specification), release 1.6 | limit or aim | measured | run |
+|---|---|---|---|
+| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 28 and 30 checks with `--record` on the working build; `--release` not yet run | depth_signoff_1 |
+| setup at SS / hold at FF, 1.25 GHz | slack >= 0; guards +16 / +7 ps | partition +22.9 / +10.1 ps, top +24.0 / +9.1 ps, as release 1.5 | depth_signoff_1 |
+| every lookup answered, HOST_QUIET after a core reset, at depths 37 and 48 | pass; the case fails on release 1.5's RTL at 48 | pass at 37 and 48; release 1.5 at 48: 11 lookups per channel never answered, HOST_QUIET never rose | depth_1 (`depth-test`, `depth-test-before`) |
+| logic at the built depth | release 1.5's | netlists equal byte for byte; routed partition and top proved equal to the RTL (7 s each); the routed top against the RTL at 48 not equivalent | depth_1 (`depth-same-netlist`, `depth-equivalence`) |
+| layout | release 1.5's | the same final DEF and GDS | depth_1 |
+
+Every layout figure of release 1.5 below stands for release 1.6.
 
 **Release 1.5 is commit `e7a88b7`: three RTL mends, built again at 1.25 GHz.** It mends three faults of the RTL
 that releases 1.1 to 1.4 carry (specification, Release 1.5; interface, Insert commands, AXI4 master and Resets):
@@ -35,7 +55,8 @@ A `make signoff` from a clean checkout of `e7a88b7`, with the locked files besid
 their own configurations, which include the locked 1.25 GHz limits unchanged (`clu_channel_1250_respin` 29 checks,
 `clu_top_1250_respin` 31 checks), every own check of release 1.5, and the final DEF and GDS of releases 1.3 and
 1.4 equal to their recorded digests. It gave the same DEFs and GDS as the working build (run `respin_signoff_1`),
-and their digests join the release records. The commits after `e7a88b7` change only documents and run records.
+and their digests join the release records. The commits after `e7a88b7` up to `a59a9bf` change only documents
+and run records, and release 1.6 keeps its layout.
 
 | target (specification), release 1.5 | limit or aim | measured | run |
 |---|---|---|---|
@@ -243,6 +264,12 @@ typical-only views are estimates and are marked so.
 
 ### Closed
 
+- Release 1.6: the miss-table depth set once, in the package `clu_config`, for the channels and the AXI master
+  (review row F5). The bench's case `depth_fill` fails on release 1.5's RTL built at 48 and passes on release
+  1.6's at 37 and 48; the layout is release 1.5's, shown by equal netlists and proofs of the routed netlists
+  against the new RTL (run `depth_1`). CI judges release 1.6 in its own make run: 50 of 50 steps in 22.6
+  minutes at `CI_JOBS=6` on a clean clone of `caddceb`, beside a partition sign-off run (run `ci_17`).
+
 - Release 1.5: the three RTL faults of releases 1.1 to 1.4 mended (review rows F1 to F3), each with a bench
   case that fails on release 1.1's RTL and passes on 1.5's (`test=reset_core`, `test=errors`), and the core
   reset's crossing entries narrowed so that the crossing check refuses release 1.4's netlist and passes 1.5's
@@ -327,23 +354,27 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
-- Release 1.5: CI gates the partition's placement, not the top's: on the top the gate finds 8 unconstrained
+- Release 1.6: the block was not laid out or signed off at any depth but 37; at 48 only the bench and the proof
+  against the routed top ran (run `depth_1`). `test=miss` on release 1.5's RTL at 48 fails in its deep-miss
+  round and reaches its watchdog before `depth_fill`, whose own messages show only when it runs alone. The
+  case's core reset holds no write outstanding (`test=reset_core` covers writes in a drain), its HOST_QUIET
+  bound is read through AHB STATUS reads of about 9 ns each, and at 48 `test=reset_fab`'s round that keeps
+  every entry waiting leaves eight entries idle.
+- Releases 1.5 and 1.6: CI gates the partition's placement, not the top's: on the top the gate finds 8 unconstrained
   endpoints, the partitions' raw reset pins, which the partition's timing view gives no check. The top's
   constraints are held by its `--early` run in CI (`sdc`, `constrained`, `exceptions`). The recovery stage
   and the flat-timing ECO run on routed databases and are not in CI.
-- Release 1.5: the floorplan check's thinned bad case is release 1.0's partition, since thinning takes 1.5
+- Releases 1.5 and 1.6: the floorplan check's thinned bad case is release 1.0's partition, since thinning takes 1.5
   points off, which leaves release 1.0's 58.1% outside the plan's 58 +- 1 but the grade's 58.8% inside it.
-- Release 1.5: the flat-timing ECO raises cells after the flow; holding flat timing's port budgets in the
+- Releases 1.5 and 1.6: the flat-timing ECO raises cells after the flow; holding flat timing's port budgets in the
   flow's own repair was not tried. The top's own standard-cell leakage is 16.9% above release 1.4's at SS
   (estimate), from the 300 new registers and the raised cells.
-- Release 1.5: the bench's paired stray-beat case backs the R path up with 30 beats, which relies on a bank
-  taking a beat only every three or four core cycles, and holds the stray beat over exactly one AR edge. The
-  older stray-beat case of `test=errors` names entry 47, which no channel has.
-- Release 1.5: the AXI master sizes its record of outstanding reads by a constant of 37 miss-table entries,
-  which must follow the partition's `MISS_DEPTH` by hand.
+- Releases 1.5 and 1.6: the bench's paired stray-beat case backs the R path up with 30 beats, which relies on
+  a bank taking a beat only every three or four core cycles, and holds the stray beat over exactly one AR edge.
+  The older stray-beat case of `test=errors` names entry 47, which no channel has at the built depth.
 - Releases 1.0 to 1.4: their sign-off configurations keep the core reset's crossing entry without a `to` list,
-  since their RTL has the fault that the narrowed entry refuses. `make signoff-all` was not run at 1.5. Release 1.1's
-  ECO stage ([eco/](eco/)) and release 1.2's swap run ([lp/](lp/)) are not needed by release 1.5, so `make`,
+  since their RTL has the fault that the narrowed entry refuses. `make signoff-all` was not run at 1.5 or 1.6.
+  Release 1.1's ECO stage ([eco/](eco/)) and release 1.2's swap run ([lp/](lp/)) are not needed by release 1.6, so `make`,
   `make signoff` and CI leave them out; they ran at commit `3ac5a04`, where releases 1.0 to 1.4 were built on
   this machine and their final DEF and GDS equalled their digests (run `respin_1`). `make older-releases` still
   names them, but was not run after `3ac5a04`.
@@ -398,21 +429,23 @@ The test command, which continuous integration runs on every landing, is
 
     make ci
 
-It judges the delivered release, release 1.5, and release 1.0 side by side. The Makefile names the delivered
+It judges the delivered release, release 1.6, and release 1.0 side by side. The Makefile names the delivered
 release once (`RELEASE_MAKE`, `RELEASE_BUILD`, `RELEASE_SRC` and the two `RELEASE_*_CONFIG`), and CI builds it
-in that release's own make run: release 1.1's RTL with release 1.5's patch, the grade's constraints and the
-grade's layout scripts. The sign-off command's lock, design, bench, mutant and coverage checks run on both levels
-of release 1.0 and of release 1.5, and the lock, design, bench and mutant checks on both ECO levels of release
-1.1, all beside the layout steps. CI shows that release 1.2's configurations name release 1.1's design, bench
-and model files, that the grade holds release 1.1's RTL and bench file for file, that release 1.4's
-configurations name the grade's files, that release 1.5 holds the grade's partition RTL file for file and that
-its top configuration judges the same files as the one CI runs, and it runs the lock and design checks of
-releases 1.2 to 1.5. For release 1.0 and again in release 1.5's run, it synthesizes both levels, takes the
+in that release's own make run: release 1.1's RTL with the patches of releases 1.5 and 1.6, the grade's
+constraints and the grade's layout scripts. The sign-off command's lock, design, bench, mutant and coverage
+checks run on both levels of release 1.0 and of release 1.6, and the lock, design, bench and mutant checks on
+both ECO levels of release 1.1, all beside the layout steps. CI shows that release 1.2's configurations name
+release 1.1's design, bench and model files, that the grade holds release 1.1's RTL and bench file for file,
+that release 1.4's configurations name the grade's files, that release 1.5 holds the grade's partition RTL file
+for file, that the top configurations of releases 1.5 and 1.6 each judge the same files as the one CI runs, and
+that the bench's case `depth_fill` passes on release 1.6's RTL at depths 37 and 48 and fails on release 1.5's
+at 48, and it runs the lock and design checks of releases 1.2 to 1.5. For release 1.0 and again in release
+1.6's run, it synthesizes both levels, takes the
 partition through placement with the placement gate (unconstrained endpoints, SDC names that match nothing,
 illegal macros, unconnected supplies), proves the synthesized and placed partition equal to its RTL, routes the
 partition and places the top on the partition's views from the same run, holds both placed levels to their
 floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
-release 1.5's configurations take their design and constraints from its sources and their partition views from
+release 1.6's configurations take their design and constraints from its sources and their partition views from
 its build, and shows that the project's own checks refuse their bad cases. It took 18.6 minutes at `CI_JOBS=8`
 on 15 cores (run `ci_16`) and ends with one line, `ci: N passed, N failed`.
 
@@ -420,9 +453,10 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make` | release 1.5 in `build/respin/` and `build/respin_ar/`, and the two releases it starts from: the 1.25 GHz grade (release 1.3) in `build/grade/` and its release 1.4 recovery in `build/ar/`, each level from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.5 and its own checks, and the digests of the final DEF and GDS of releases 1.3 and 1.4 in [runs/releases.csv](runs/releases.csv) |
-| `make signoff-all` | `make` and `make older-releases`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.5 with `--release`) |
+| `make` | release 1.6's sources and netlists in `build/depth/`, its layout (release 1.5's) in `build/respin/` and `build/respin_ar/`, and the releases that starts from: the 1.25 GHz grade (release 1.3) in `build/grade/` and its release 1.4 recovery in `build/ar/`, each level from the RTL to GDS and its views (LEF, Liberty per corner, netlist, SPEF, SDC) |
+| `make signoff` | `make`, then `signoff run --release` on both levels of release 1.6, its own checks and those of its layout, and the digests of the final DEF and GDS of releases 1.3 to 1.5 in [runs/releases.csv](runs/releases.csv) |
+| `make signoff-all` | `make` and `make older-releases`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.6 with `--release`) |
+| `make depth` | release 1.6: the patched copy in `build/depth/src` and its synthesis; `make depth-same-netlist`, `make depth-equivalence` (the routed netlists against its RTL), `make depth-test` (the case `depth_fill` at 37 and 48) and `make depth-test-before` (release 1.5 at 48), each with its refused case |
 | `make older-releases` | release 1.0 from the RTL to GDS in `build/`, the release 1.1 ECO on it in `build/eco/`, and the release 1.2 swap on that in `build/lp/` |
 | `make respin` | release 1.5: the patched copy in `build/respin/src`, both levels by the grade's flow in `build/respin/`, then the recovery stage with the flat-timing ECO, final checks, GDS and views in `build/respin_ar/` |
 | `make respin-checks-only` | the project's own checks on the release 1.5 levels (`RESPIN_CHECKS` picks them); `make respin-same-partition`, `make respin-leakage`, `make hold-census-1-5`, `make respin-pictures`, `make respin-handoff` |
@@ -471,6 +505,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 | `grade/` | the 1.25 GHz grade: its constraints patch, level settings, the stage scripts that differ from the flow's, its setup and hold ECO, path classes and make rules |
 | `ar/` | release 1.4: the recovery stage and its routed check, level settings, the final stage that reads it, make rules for the stage, leakage bound and pictures |
 | `respin/` | release 1.5: the patch of the RTL and bench on the grade's sources, the flat-timing ECO of the top, and the make rules of its two runs |
+| `depth/` | release 1.6: the patch of the RTL and bench on release 1.5's sources, and its make rules |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
