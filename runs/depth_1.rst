@@ -48,6 +48,35 @@ simulator; seeds 2 to 9 of ``depth_fill`` pass at both depths. The Verilator run
 s before the change; only ``miss`` grew, by 0.45 s). A scratch copy of the RTL whose drain ignores the counts
 was caught by the check that HOST_QUIET stays low while a read is owed.
 
+Stray beats on every channel
+----------------------------
+
+The top's mutant draw (run ``depth_signoff_1``, as in release 1.5) left alive bit 1 of the idle constant of
+``set_channel`` inverted (``: 4'b0010``). With it, channel 1's record takes, in every fab cycle without an AR
+handshake, the slot that the AR output register holds, so a stray beat with channel 1's ID for that slot is
+passed on. The bench's stray beats named only channel 0's IDs.
+
+The case ``stray_channels`` runs in ``test=errors`` and ``test=stray_beats``. It holds every entry of every
+channel busy and frees one spare entry on all four, so that their next lookups read the same entry and bucket
+IDs. With ARREADY low, one channel's read waits on AR while the host sends a beat for each of the 512 IDs that
+names no outstanding read, each holding every waiting key, in four rounds with each channel first once. With
+ARREADY high, a chain of lookups in the spare entry, with the host repeating beats on its eight IDs, gives each
+channel one lookup right after another channel's read and one right after its own retired read. Every lookup
+must miss from its own reads:
+
+.. code-block:: text
+
+   release RTL      stray beats on every channel, spare entry 33: 1225 sent, 1225 taken    BENCH PASS
+   4'b0010          res1 tag a2 key 9d93cb (requested at 5817.430 ns): hit at 43ffa1 not allowed
+                    res1 tag a2 key 9d93cb answered at 6041.250 ns among stray beats, while its reads
+                    waited behind read 042 held on AR
+                    BENCH FAIL (12 errors)
+
+The constants ``4'b0001``, ``4'b0100`` and ``4'b1000`` fail too, on channels 0, 2 and 3. The held rounds are
+deterministic; the steps after a just-sent or a retired read depend on the beat arriving while its lookup
+waits, and caught the mutant in every run made (seeds 1 to 5, depths 37 and 48), but not by construction.
+``test=errors`` grew by about 0.6 s in Verilator.
+
 Layout
 ------
 
