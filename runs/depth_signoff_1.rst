@@ -31,6 +31,9 @@ entry 31's ``state_b_q[1]`` stuck at 1, release 1.0's mutant 15, whose proof end
 The top caught 29 of 30 and 18 of 20 in control logic, as in release 1.5, with the same three survivors. One of
 them, bit 1 of the constant in ``set_channel`` of the AXI master inverted, lets channel 1's record take the
 slot of any AR that waits in the output register; the bench's stray beats named only channel 0's IDs, so it
-was not caught in release 1.5 either, and the bench gets a case for it before the release.
+was not caught in release 1.5 either. With the bench's new case on every channel's IDs (run ``depth_1``),
+``--only bench,mutants,coverage,gatesim`` passed on both levels at commit ``376fd54``: the top caught 30 of 30
+and 18 of 20 in control logic, the partition 29 of 30 and 19 of 20, with the survivors named above and in the
+README's open items.
 
 Not run here: ``--release``, which the clean ``make signoff`` runs.

@@ -269,6 +269,10 @@ typical-only views are estimates and are marked so.
   1.6's at 37 and 48; the layout is release 1.5's, shown by equal netlists and proofs of the routed netlists
   against the new RTL (run `depth_1`). CI judges release 1.6 in its own make run: 50 of 50 steps in 22.6
   minutes at `CI_JOBS=6` on a clean clone of `caddceb`, beside a partition sign-off run (run `ci_17`).
+- Release 1.6: a mutant of the AXI master's record that survived release 1.5's draw (channel 1's record set
+  from the waiting AR's slot) is caught by a new bench case with stray beats on every channel's read IDs
+  (`test=errors`, `test=stray_beats`); the top's mutant check now catches 30 of 30 (runs `depth_1`,
+  `depth_signoff_1`).
 
 - Release 1.5: the three RTL faults of releases 1.1 to 1.4 mended (review rows F1 to F3), each with a bench
   case that fails on release 1.1's RTL and passes on 1.5's (`test=reset_core`, `test=errors`), and the core
