@@ -18,7 +18,9 @@ Release 1.6 sets the miss-table depth in one place, the RTL package ``clu_config
 AXI master both read. At the built depth of 37 its logic is release 1.5's: synthesis gives the same netlists
 byte for byte, and the routed netlists of both levels are proved equal to its RTL. So release 1.6 keeps
 release 1.5's layout, views and hand-off file for file (``build/respin_ar``, ``make respin``, ``make
-respin-handoff``), and every figure of release 1.5 below stands. Nothing that the chip sees changes.
+respin-handoff``), and every figure of release 1.5 below stands. Nothing that the chip sees changes. Release
+1.6 is commit ``0a36c24``; its clean ``make signoff`` (run ``make_signoff_11``) signed off both levels and
+found their final DEF and GDS equal to release 1.5's.
 
 A chip that needs another depth, from 16 to 48, changes ``MISS_DEPTH`` in ``clu_config`` alone and builds and
 signs off both levels again, since the partition's area and the AXI master's record of outstanding reads both

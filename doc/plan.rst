@@ -1008,7 +1008,8 @@ At the built depth of 37 synthesis gives release 1.5's netlists of both levels b
 keeps release 1.5's layout. The routed netlists of both levels are proved equal to release 1.6's RTL by the
 equivalence checker, and sign-off's own comparison of the final netlist with the RTL runs on the new
 configurations. The bench's case ``depth_fill`` runs at the end of ``test=miss`` at the built depth, and alone
-on a copy built at 48, where it fails on release 1.5's RTL.
+on a copy built at 48, where it fails on release 1.5's RTL. The stray-beat cases of ``test=errors`` send beats
+on every channel's read IDs, with another channel's read of the same entry and bucket waiting on AR.
 
 Protocol models
 ===============

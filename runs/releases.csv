@@ -23,3 +23,7 @@ release,level,file,sha256
 1.5,clu_channel,build/respin_ar/clu_channel/final.gds,235bb53d00c481eda794aaffc9e6182e09cdf5234cb71efd20b50289163826d1
 1.5,clu_top,build/respin_ar/clu_top/final.def,9f5a1c91193fd7039584f0b64e6cca12519d7dbb93a26cb27873023ec6f961e5
 1.5,clu_top,build/respin_ar/clu_top/final.gds,59666fa6fdd5c01c5dcbffe8bbae7aa96ee1fd3567ca739b14f99d283f0555c2
+1.6,clu_channel,build/respin_ar/clu_channel/final.def,92ed6c5881c25292a393a2f346d3d2b2fed8b9126b41024750f84efab0993bfb
+1.6,clu_channel,build/respin_ar/clu_channel/final.gds,235bb53d00c481eda794aaffc9e6182e09cdf5234cb71efd20b50289163826d1
+1.6,clu_top,build/respin_ar/clu_top/final.def,9f5a1c91193fd7039584f0b64e6cca12519d7dbb93a26cb27873023ec6f961e5
+1.6,clu_top,build/respin_ar/clu_top/final.gds,59666fa6fdd5c01c5dcbffe8bbae7aa96ee1fd3567ca739b14f99d283f0555c2

@@ -17,25 +17,37 @@ The design is described in the [CAMBRILS-CLU specification](doc/plan.rst), its p
 
 ## Status
 
-**Release 1.6 (in sign-off): one miss-table depth for the channels and the AXI master.** Built with the
+**Release 1.6 is commit `0a36c24`: one miss-table depth for the channels and the AXI master.** Built with the
 channels' `MISS_DEPTH` above 37, release 1.5's AXI master dropped the beats of entries 37 and up, because it
 sized its record of outstanding reads by a constant of its own; those lookups were never answered, and the
 drain after a core reset never ended (review row F5). The depth is now set once, in the RTL package
 `clu_config`, which the channels and the AXI master both read (specification, Release 1.6). The RTL and bench
 change is one patch on release 1.5's sources ([depth/](depth/)). At the built depth of 37 the new RTL
 synthesizes to release 1.5's netlists byte for byte, and the routed netlists of both levels are proved equal to
-it, so release 1.6 keeps release 1.5's layout file for file: no ECO and no new run were needed, and `make`
-builds that layout with release 1.5's scripts.
+it, so release 1.6 keeps release 1.5's layout file for file. No ECO and no new run were needed: `make` builds
+that layout with release 1.5's scripts ([respin/](respin/)), and no script or patch was retired.
+A `make signoff` from a clean checkout of `0a36c24`, with the locked files beside it and an empty HOME, passed
+all 33 steps in 118 minutes (run `make_signoff_11`): both 1.6 levels SIGNOFF PASS under `signoff run
+--release` on their own configurations, which include the locked 1.25 GHz limits unchanged
+(`clu_channel_1250_depth` 29 checks, `clu_top_1250_depth` 31 checks), every own check of release 1.6
+and of release 1.5's layout, and the final DEF and GDS of releases 1.3 to 1.5 equal to their recorded digests,
+so release 1.6's layout is release 1.5's. The bench also gained a case with stray beats on every channel's read
+IDs, which catches a mutant of the AXI master's record that release 1.5's bench let through. The commits after
+`0a36c24` change only documents and run records.
 
 | target (specification), release 1.6 | limit or aim | measured | run |
 |---|---|---|---|
-| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 28 and 30 checks with `--record` on the working build; `--release` not yet run | depth_signoff_1 |
-| setup at SS / hold at FF, 1.25 GHz | slack >= 0; guards +16 / +7 ps | partition +22.9 / +10.1 ps, top +24.0 / +9.1 ps, as release 1.5 | depth_signoff_1 |
-| every lookup answered, HOST_QUIET after a core reset, at depths 37 and 48 | pass; the case fails on release 1.5's RTL at 48 | pass at 37 and 48; release 1.5 at 48: 11 lookups per channel never answered, HOST_QUIET never rose | depth_1 (`depth-test`, `depth-test-before`) |
-| logic at the built depth | release 1.5's | netlists equal byte for byte; routed partition and top proved equal to the RTL (7 s each); the routed top against the RTL at 48 not equivalent | depth_1 (`depth-same-netlist`, `depth-equivalence`) |
-| layout | release 1.5's | the same final DEF and GDS | depth_1 |
+| partition and top sign-off | SIGNOFF PASS under `--release` | **PASS**, 29 and 31 checks (`--release`) | make_signoff_11 |
+| every lookup answered, HOST_QUIET after a core reset, at depths 37 and 48 | pass; the case fails on release 1.5's RTL at 48 | pass at 37 and 48; release 1.5 at 48: 11 lookups per channel never answered, HOST_QUIET never rose | make_signoff_11 (`depth-test`, `depth-test-before`) |
+| logic at the built depth | release 1.5's | netlists equal byte for byte; routed partition and top proved equal to the RTL; the routed top against the RTL at 48 not equivalent | make_signoff_11 (`depth-same-netlist`, `depth-equivalence`) |
+| layout | release 1.5's | final DEF and GDS of both levels equal release 1.5's digests | make_signoff_11 (`release-digests`) |
+| stray R beats on any channel's read IDs | dropped | pass; the mutant of the record that release 1.5's bench let through fails it | make_signoff_11 (bench, `test=errors`; mutants), depth_1 |
+| setup at SS / hold at FF, 1.25 GHz | slack >= 0; guards +16 / +7 ps | partition +22.9 / +10.1 ps, top +24.0 / +9.1 ps | make_signoff_11 |
+| flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +18.4 ps at SS, hold +9.7 ps at FF | make_signoff_11 (`flat-timing`) |
+| power at TT, sign-off workload | (against release 1.5) | partition 8.044 mW, top 134.75 mW (estimate), as release 1.5 | make_signoff_11 |
 
-Every layout figure of release 1.5 below stands for release 1.6.
+Every other figure of release 1.5 below stands for release 1.6, and `make signoff` ran all of its own checks
+again on the layout.
 
 **Release 1.5 is commit `e7a88b7`: three RTL mends, built again at 1.25 GHz.** It mends three faults of the RTL
 that releases 1.1 to 1.4 carry (specification, Release 1.5; interface, Insert commands, AXI4 master and Resets):
@@ -268,7 +280,12 @@ typical-only views are estimates and are marked so.
   (review row F5). The bench's case `depth_fill` fails on release 1.5's RTL built at 48 and passes on release
   1.6's at 37 and 48; the layout is release 1.5's, shown by equal netlists and proofs of the routed netlists
   against the new RTL (run `depth_1`). CI judges release 1.6 in its own make run: 50 of 50 steps in 22.6
-  minutes at `CI_JOBS=6` on a clean clone of `caddceb`, beside a partition sign-off run (run `ci_17`).
+  minutes at `CI_JOBS=6` on a clean clone of `caddceb`, beside a partition sign-off run (run `ci_17`), and 50
+  of 50 in 20.0 minutes on a clean clone of `2988f07`, beside the clean `make signoff` (run `ci_18`).
+- Release 1.6 signed off: a clean `make signoff` of `0a36c24`, 33 of 33 steps in 118 minutes, both 1.6 levels
+  under `--release`, release 1.6's own checks and every own check of release 1.5's layout, and the final DEF
+  and GDS of releases 1.3 to 1.5 equal to their digests (run `make_signoff_11`). Release 1.6's digests, equal
+  to release 1.5's, join the release records.
 - Release 1.6: a mutant of the AXI master's record that survived release 1.5's draw (channel 1's record set
   from the waiting AR's slot) is caught by a new bench case with stray beats on every channel's read IDs
   (`test=errors`, `test=stray_beats`); the top's mutant check now catches 30 of 30 (runs `depth_1`,
@@ -450,8 +467,9 @@ illegal macros, unconnected supplies), proves the synthesized and placed partiti
 partition and places the top on the partition's views from the same run, holds both placed levels to their
 floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
 release 1.6's configurations take their design and constraints from its sources and their partition views from
-its build, and shows that the project's own checks refuse their bad cases. It took 18.6 minutes at `CI_JOBS=8`
-on 15 cores (run `ci_16`) and ends with one line, `ci: N passed, N failed`.
+its build, and shows that the project's own checks refuse their bad cases. It took 20.0 minutes at `CI_JOBS=6`
+beside a `make signoff` run (run `ci_18`; release 1.5's took 18.6 minutes at `CI_JOBS=8` on an idle machine,
+run `ci_16`) and ends with one line, `ci: N passed, N failed`.
 
 Other targets:
 
