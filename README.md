@@ -281,7 +281,8 @@ typical-only views are estimates and are marked so.
   1.6's at 37 and 48; the layout is release 1.5's, shown by equal netlists and proofs of the routed netlists
   against the new RTL (run `depth_1`). CI judges release 1.6 in its own make run: 50 of 50 steps in 22.6
   minutes at `CI_JOBS=6` on a clean clone of `caddceb`, beside a partition sign-off run (run `ci_17`), and 50
-  of 50 in 20.0 minutes on a clean clone of `2988f07`, beside the clean `make signoff` (run `ci_18`).
+  of 50 in 20.0 minutes on a clean clone of `2988f07`, beside the clean `make signoff` (run `ci_18`), and in
+  16.2 minutes at `CI_JOBS=8` on a clean clone of `caee418` on an otherwise idle machine (run `ci_19`).
 - Release 1.6 signed off: a clean `make signoff` of `0a36c24`, 33 of 33 steps in 118 minutes, both 1.6 levels
   under `--release`, release 1.6's own checks and every own check of release 1.5's layout, and the final DEF
   and GDS of releases 1.3 to 1.5 equal to their digests (run `make_signoff_11`). Release 1.6's digests, equal
@@ -467,9 +468,8 @@ illegal macros, unconnected supplies), proves the synthesized and placed partiti
 partition and places the top on the partition's views from the same run, holds both placed levels to their
 floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
 release 1.6's configurations take their design and constraints from its sources and their partition views from
-its build, and shows that the project's own checks refuse their bad cases. It took 20.0 minutes at `CI_JOBS=6`
-beside a `make signoff` run (run `ci_18`; release 1.5's took 18.6 minutes at `CI_JOBS=8` on an idle machine,
-run `ci_16`) and ends with one line, `ci: N passed, N failed`.
+its build, and shows that the project's own checks refuse their bad cases. It took 16.2 minutes at `CI_JOBS=8`
+on 15 cores (run `ci_19`) and ends with one line, `ci: N passed, N failed`.
 
 Other targets:
 
