@@ -109,6 +109,7 @@ LEAKAGE_LIBS_TT := $(call kit_libs,TT,R L SL)
 -include ar/pictures.mk
 -include respin/respin.mk
 -include depth/depth.mk
+-include depth/miss_rate.mk
 
 # The release being made, 1.6, and those it starts from: release 1.5, whose layout it keeps and which the grade's
 # run builds, and release 1.4, whose boundary that keeps. Releases 1.0 to 1.2 are not needed by it;
