@@ -24,7 +24,9 @@ found their final DEF and GDS equal to release 1.5's.
 
 A chip that needs another depth, from 16 to 48, changes ``MISS_DEPTH`` in ``clu_config`` alone and builds and
 signs off both levels again, since the partition's area and the AXI master's record of outstanding reads both
-follow it. Up to ``8 * MISS_DEPTH`` reads may then be outstanding (Host port rules, below).
+follow it. Up to ``8 * MISS_DEPTH`` reads may then be outstanding (Host port rules, below). Above about 38
+entries, with a 400 ns round trip, the R path rather than the depth bounds the misses of four channels
+together (specification, Misses and fills).
 
 Release 1.5: three RTL mends
 ============================

@@ -514,6 +514,12 @@ AXI4 master
   outstanding at once. The host may return them in any order and may hold ``axi_arready`` low.
 * ``axi_rready`` is high whenever the input register can take a beat, and always while the fab side drains after
   a core reset.
+* The R path takes at most one beat a ``fab_clk`` cycle. A bank of the cache takes a beat at most every third
+  core cycle (every fourth after an install), and the beats reach the banks in arrival order through one holding
+  register, so a beat for a busy bank holds up those behind it. A beat that no fill entry waits for goes to its
+  own channel's bank. At release 1.6's clocks (``core_clk`` 0.8 ns, ``fab_clk`` 1.0 ns) the R path takes about
+  0.75 to 0.79 beats a ``fab_clk`` cycle when they are spread over the four channels, and 0.54 to 0.57 when
+  they are all one channel's (run ``miss_rate_1``). While it is behind, ``axi_rready`` is low.
 * A beat with RRESP other than OKAY gives that bucket an error and installs nothing.
 * Writes: one at a time. ``axi_awvalid`` and ``axi_wvalid`` rise together, each is held until its own handshake,
   and the next write waits for the BRESP and the invalidate of the last.

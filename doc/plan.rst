@@ -201,8 +201,59 @@ buckets are fetched without being cached.
 A channel holds a miss-table entry from FIFO read until its result has left and both buckets' final responses
 (HIT, HOST or ERROR) have returned, so an entry index, and so an ARID, is never reused while a response for it
 can arrive. With a host round trip of R core cycles a channel sustains at most ``MISS_DEPTH / R`` misses per
-cycle. At the planned depth of 32 and a round trip of 450 cycles (400 ns) that is 80 M misses per second per
-channel.
+cycle. At the built depth of 37 and a round trip of 400 ns that is 92.5 M misses per second per channel.
+
+The four channels share the R path, whose beat rate the interface gives (AXI4 master). A miss in both buckets
+needs two beats, so four channels that all miss need ``8 * MISS_DEPTH`` beats per round trip. With a 400 ns
+round trip that is more than the R path takes above about 38 entries, and there the R path, not the depth,
+bounds the misses of the four channels together. A longer round trip moves that point up, past 75 entries at
+800 ns, beyond the largest depth allowed. We measured it on the RTL with each named channel's port
+offering a lookup of a key absent from the table in every cycle, and a host that holds ``axi_arready`` high and
+answers each read a fixed latency after its AR handshake (run ``miss_rate_1``, three seeds):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 24 20 20
+
+   * - depth
+     - channels
+     - host latency
+     - results per channel, % of ``MISS_DEPTH`` / latency
+     - R beats per ``fab_clk`` cycle
+     - cycles with a beat waiting and ``axi_rready`` low
+   * - 37
+     - 4
+     - 400 ns
+     - 96.6 to 100.3
+     - 0.64 to 0.65
+     - 3%
+   * - 48
+     - 1
+     - 400 ns
+     - 95.7 to 97.0
+     - 0.21
+     - 0
+   * - 48
+     - 2
+     - 400 ns
+     - 97.3 to 99.6
+     - 0.42
+     - 1 to 2%
+   * - 48
+     - 4
+     - 400 ns
+     - 90.4 to 93.2
+     - 0.78 to 0.79
+     - 20 to 21%
+   * - 48
+     - 4
+     - 800 ns
+     - 99.7 to 103.4
+     - 0.46
+     - 2 to 3%
+
+Some buckets of the load's 2,000 keys were cached, so a result took 1.76 to 1.88 reads rather than two, and the
+results come out a few per cent above the misses.
 
 Inserts and coherence
 =====================
@@ -629,7 +680,8 @@ buffers on the SRAM inputs, placed in the bank columns.
 The sizing parameter is ``MISS_DEPTH``, 32 as planned and 16 to 48 allowed. An entry costs about 390 cells after
 synthesis (its key, tag, two buckets and state, the ``mv_key`` compare and its share of the read multiplexers).
 The first synthesis, with registers kept as sign-off needs them, gave 20,978 cells at 32, 22,734 at 37, 23,302
-at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it.
+at 38 and 27,321 at 48, so ``MISS_DEPTH`` is 37, nearest 23,000. The sustained miss bandwidth follows it, up
+to the R path's rate (Misses and fills).
 The depth is set in the RTL package ``clu_config``, which the channels and the AXI master both read.
 
 The top's own logic came out at about 26,100 cells, 45% over the first estimate of 18,000, before the SRAM hold

@@ -33,7 +33,7 @@ all 33 steps in 118 minutes (run `make_signoff_11`): both 1.6 levels SIGNOFF PAS
 and of release 1.5's layout, and the final DEF and GDS of releases 1.3 to 1.5 equal to their recorded digests,
 so release 1.6's layout is release 1.5's. The bench also gained a case with stray beats on every channel's read
 IDs, which catches a mutant of the AXI master's record that release 1.5's bench let through. The commits after
-`0a36c24` change only documents and run records.
+`0a36c24` change only documents, run records and a measurement outside the release (`make miss-rate`).
 
 | target (specification), release 1.6 | limit or aim | measured | run |
 |---|---|---|---|
@@ -45,6 +45,7 @@ IDs, which catches a mutant of the AXI master's record that release 1.5's bench 
 | setup at SS / hold at FF, 1.25 GHz | slack >= 0; guards +16 / +7 ps | partition +22.9 / +10.1 ps, top +24.0 / +9.1 ps | make_signoff_11 |
 | flat timing, top with four partitions | guard +16 / +7 ps | core_clk setup +18.4 ps at SS, hold +9.7 ps at FF | make_signoff_11 (`flat-timing`) |
 | power at TT, sign-off workload | (against release 1.5) | partition 8.044 mW, top 134.75 mW (estimate), as release 1.5 | make_signoff_11 |
+| miss bandwidth, four channels missing, 400 ns host | follows the depth up to the R path's rate | 37: 96.6 to 100.3% of `MISS_DEPTH` / latency per channel, R path 0.64 beats a fab cycle; 48: 90.4 to 93.2%, R path full at 0.78 to 0.79 | miss_rate_1 (RTL, outside CI) |
 
 Every other figure of release 1.5 below stands for release 1.6, and `make signoff` ran all of its own checks
 again on the layout.
@@ -292,6 +293,12 @@ typical-only views are estimates and are marked so.
   (`test=errors`, `test=stray_beats`); the top's mutant check now catches 30 of 30 (runs `depth_1`,
   `depth_signoff_1`).
 
+- The miss bandwidth of the four channels together: the R path takes about 0.75 to 0.79 beats a fab_clk cycle
+  with beats of four channels and 0.54 to 0.57 with one channel's, so above about 38 entries, with a 400 ns
+  round trip, it bounds four channels' misses rather than the depth (specification, Misses and fills;
+  interface, AXI4 master). Measured on release 1.6's RTL at 37 and 48 by the bench's case `miss_rate`, a patch
+  on release 1.6's sources that `make miss-rate` applies to copies (run `miss_rate_1`).
+
 - Release 1.5: the three RTL faults of releases 1.1 to 1.4 mended (review rows F1 to F3), each with a bench
   case that fails on release 1.1's RTL and passes on 1.5's (`test=reset_core`, `test=errors`), and the core
   reset's crossing entries narrowed so that the crossing check refuses release 1.4's netlist and passes 1.5's
@@ -376,6 +383,9 @@ typical-only views are estimates and are marked so.
 
 ### Open
 
+- The miss-rate measurement: the buckets of its 2,000 keys are partly cached (1.76 to 1.88 reads a result), so
+  its results run a few per cent above the misses; the window's phase moves the 800 ns figure by about 8%; only
+  the RTL at a core clock of 0.8 ns was measured, and the measurement is outside CI (run `miss_rate_1`).
 - Release 1.6: the block was not laid out or signed off at any depth but 37; at 48 only the bench and the proof
   against the routed top ran (run `depth_1`). `test=miss` on release 1.5's RTL at 48 fails in its deep-miss
   round and reaches its watchdog before `depth_fill`, whose own messages show only when it runs alone. The
@@ -479,6 +489,7 @@ Other targets:
 | `make signoff` | `make`, then `signoff run --release` on both levels of release 1.6, its own checks and those of its layout, and the digests of the final DEF and GDS of releases 1.3 to 1.5 in [runs/releases.csv](runs/releases.csv) |
 | `make signoff-all` | `make` and `make older-releases`, then the sign-off command and own checks on every release's levels (releases 1.1 to 1.6 with `--release`) |
 | `make depth` | release 1.6: the patched copy in `build/depth/src` and its synthesis; `make depth-same-netlist`, `make depth-equivalence` (the routed netlists against its RTL), `make depth-test` (the case `depth_fill` at 37 and 48) and `make depth-test-before` (release 1.5 at 48), each with its refused case |
+| `make miss-rate` | the bench's case `miss_rate` on copies of release 1.6's sources at depths 37 and 48: miss bandwidth and the R path's beat rate, sustained and draining, three seeds each; summary in `build/depth/rate/summary.txt` (outside CI) |
 | `make older-releases` | release 1.0 from the RTL to GDS in `build/`, the release 1.1 ECO on it in `build/eco/`, and the release 1.2 swap on that in `build/lp/` |
 | `make respin` | release 1.5: the patched copy in `build/respin/src`, both levels by the grade's flow in `build/respin/`, then the recovery stage with the flat-timing ECO, final checks, GDS and views in `build/respin_ar/` |
 | `make respin-checks-only` | the project's own checks on the release 1.5 levels (`RESPIN_CHECKS` picks them); `make respin-same-partition`, `make respin-leakage`, `make hold-census-1-5`, `make respin-pictures`, `make respin-handoff` |
@@ -527,7 +538,7 @@ runs the bench under the sign-off command, and Debian's `rumur` runs the protoco
 | `grade/` | the 1.25 GHz grade: its constraints patch, level settings, the stage scripts that differ from the flow's, its setup and hold ECO, path classes and make rules |
 | `ar/` | release 1.4: the recovery stage and its routed check, level settings, the final stage that reads it, make rules for the stage, leakage bound and pictures |
 | `respin/` | release 1.5: the patch of the RTL and bench on the grade's sources, the flat-timing ECO of the top, and the make rules of its two runs |
-| `depth/` | release 1.6: the patch of the RTL and bench on release 1.5's sources, and its make rules |
+| `depth/` | release 1.6: the patch of the RTL and bench on release 1.5's sources, and its make rules; the miss-rate measurement's bench patch and make rules |
 | `tb/` | the top-level testbench, the scan and four-state benches, and the project's SRAM and cell models |
 | `model/` | the reference model of the locator and the Murphi protocol models |
 | `constraints/` | SDC per level and mode |
