@@ -207,7 +207,7 @@ The four channels share the R path, whose beat rate the interface gives (AXI4 ma
 needs two beats, so four channels that all miss need ``8 * MISS_DEPTH`` beats per round trip. With a 400 ns
 round trip that is more than the R path takes above about 38 entries, and there the R path, not the depth,
 bounds the misses of the four channels together. A longer round trip moves that point up, past 75 entries at
-800 ns, beyond the largest depth allowed. We measured it on the RTL with each named channel's port
+800 ns, beyond the largest depth allowed. We measured it on the RTL with the ports of the channels in use
 offering a lookup of a key absent from the table in every cycle, and a host that holds ``axi_arready`` high and
 answers each read a fixed latency after its AR handshake (run ``miss_rate_1``, three seeds):
 
