@@ -109,3 +109,5 @@ ci_18,all,ci,,,,,,,2988f07 (clean clone),make ci 50 of 50 steps in 20.0 min with
 make_signoff_11,all,signoff,24.0,0.0,9.1,0,0,6291.6,0a36c24 (clean checkout),release 1.6: make signoff 33 of 33 steps in 118 min; both 1.6 levels --release PASS 29 and 31; 1.3 to 1.5 DEF and GDS equal their digests; release 1.6's layout is release 1.5's
 ci_19,all,ci,,,,,,,caee418 (clean clone),make ci 50 of 50 steps in 16.2 min with an empty HOME and CI_JOBS=8 on an otherwise idle machine; release 1.6 judged in its own make run beside release 1.0
 miss_rate_1,clu_top,rtl,,,,,,,release 1.6 RTL at 37 and 48,miss bandwidth: at 48 four channels reach 90.4 to 93.2% of MISS_DEPTH / latency with the R path at 0.78 to 0.79 beats a fab cycle and rready low in 20 to 21% of cycles; at 37 96.6 to 100.3%; drain 0.75 to 0.76 (four channels) and 0.54 to 0.57 (one)
+ci_20,all,ci,,,,,,,416ac75 (clean clone),make ci 50 of 50 steps in 20.8 min with an empty HOME and CI_JOBS=8 on an otherwise idle machine; the measurement target outside CI
+ci_21,all,ci,,,,,,,c8f96b0 (clean clone),make ci 50 of 50 steps in 19.0 min with an empty HOME and CI_JOBS=8 on an otherwise idle machine; the partition's views 275 s (319 in ci_20)

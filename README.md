@@ -297,7 +297,8 @@ typical-only views are estimates and are marked so.
   with beats of four channels and 0.54 to 0.57 with one channel's, so above about 38 entries, with a 400 ns
   round trip, it bounds four channels' misses rather than the depth (specification, Misses and fills;
   interface, AXI4 master). Measured on release 1.6's RTL at 37 and 48 by the bench's case `miss_rate`, a patch
-  on release 1.6's sources that `make miss-rate` applies to copies (run `miss_rate_1`).
+  on release 1.6's sources that `make miss-rate` applies to copies (run `miss_rate_1`). CI passed 50 of 50 steps
+  on clean clones with the change (runs `ci_20`, `ci_21`).
 
 - Release 1.5: the three RTL faults of releases 1.1 to 1.4 mended (review rows F1 to F3), each with a bench
   case that fails on release 1.1's RTL and passes on 1.5's (`test=reset_core`, `test=errors`), and the core
@@ -478,8 +479,9 @@ illegal macros, unconnected supplies), proves the synthesized and placed partiti
 partition and places the top on the partition's views from the same run, holds both placed levels to their
 floorplan and scan targets, and runs the early sign-off of both levels on their placed DEFs. It checks that
 release 1.6's configurations take their design and constraints from its sources and their partition views from
-its build, and shows that the project's own checks refuse their bad cases. It took 16.2 minutes at `CI_JOBS=8`
-on 15 cores (run `ci_19`) and ends with one line, `ci: N passed, N failed`.
+its build, and shows that the project's own checks refuse their bad cases. It took 19.0 minutes at `CI_JOBS=8`
+on 15 cores on a clean clone of `c8f96b0` (run `ci_21`; 20.8 in `ci_20`, 16.2 in `ci_19`, each on an otherwise
+idle machine) and ends with one line, `ci: N passed, N failed`.
 
 Other targets:
 
