@@ -68,5 +68,7 @@ Weak points
 * The window counts from the bench's record of the LOOKUP_EN write, not from the register in the design.
 * The target was seen to fail on a log without a FIGURE line, on a log ending BENCH FAIL, and on release 1.5's
   RTL at 48 (``RATE_SOURCE_48=build/depth/before48``: entries left live, lookups unanswered, BENCH FAIL).
+* Under the sustained load the host answers oldest first; a host answering due reads in random order was run
+  only in the drain.
 * Only the RTL was measured, at 0.8 ns; the 888.8 ps core clock of releases 1.0 to 1.2 and the netlists were
   not run. The measurement is outside CI.

@@ -385,7 +385,8 @@ typical-only views are estimates and are marked so.
 ### Open
 
 - The miss-rate measurement: the buckets of its 2,000 keys are partly cached (1.76 to 1.88 reads a result), so
-  its results run a few per cent above the misses; the window's phase moves the 800 ns figure by about 8%; only
+  its results run a few per cent above the misses; the host answers oldest first under the sustained load; the
+  window's phase moves the 800 ns figure by about 8%; only
   the RTL at a core clock of 0.8 ns was measured, and the measurement is outside CI (run `miss_rate_1`).
 - Release 1.6: the block was not laid out or signed off at any depth but 37; at 48 only the bench and the proof
   against the routed top ran (run `depth_1`). `test=miss` on release 1.5's RTL at 48 fails in its deep-miss
